@@ -1,12 +1,14 @@
 # Setup first, then hold, which respects setup, then setup again for what
 # the hold buffers took, without removing buffers, which would undo hold.
-# The caller legalises and repairs setup once more in the same way.
+# The caller legalises and repairs setup once more in the same way. With
+# parasitics none, the delay cells' new nets keep no parasitics until the
+# caller estimates them (after global routing).
 #
 # The HB delay cells are barred with the other small cells and freed for hold
 # repair, which takes about twice the buffers without them. A delay cell is
 # too long for a port whose window is narrow, and the repair then leaves the
 # port alone, so a second pass with plain buffers and no margin takes those.
-proc repair_setup_hold { hold_margin setup_margin } {
+proc repair_setup_hold { hold_margin setup_margin { parasitics placement } } {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
   set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
@@ -14,8 +16,75 @@ proc repair_setup_hold { hold_margin setup_margin } {
   repair_timing -hold -hold_margin $hold_margin -verbose
   set_dont_use $delay_cells
   repair_timing -hold -hold_margin 0 -verbose
+  pad_holds [expr { $hold_margin + 5 }] 80 $parasitics
 
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+}
+
+# Hold repair leaves a few endpoints under its margin: on the partition's
+# row_in inputs the worst stayed 0.1 ps under it through 2,160 iterations
+# (run 5), and these paths then lost 14 ps to sign-off's -4.3 ps at FF. Each
+# register data pin still under the margin whose setup slack is at least
+# room gets a delay cell in front of it, a larger one each round while it
+# stays under. The pins of a round are chosen on one timing update and then
+# changed together. After each round the parasitics are those of mode:
+# placement estimates; none, where the caller's extracted or global-route
+# parasitics stay and the new nets have none; or reroute, where the round's
+# nets are routed again globally, since on global-route parasitics each
+# inserted cell would reroute the congested top (GlobalRouter::updateDirtyRoutes
+# at every insert_buffer).
+proc pad_holds { margin room mode } {
+  set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+  set tag [lindex $::vt_tags 0]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set padded 0
+  for { set round 0 } { $round < [llength $sizes] } { incr round } {
+    set chosen {}
+    foreach pin [all_registers -data_pins] {
+      if { [get_property $pin slack_min] < $margin && [get_property $pin slack_max] >= $room } {
+        lappend chosen $pin
+      }
+    }
+    if { $mode eq "reroute" } {
+      global_route -start_incremental
+      estimate_parasitics -placement
+    }
+    set changed 0
+    foreach pin $chosen {
+      set net [get_nets -of_objects $pin]
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+      set cell [expr { $driver eq "" ? "" : [get_cells -of_objects $driver] }]
+      if { $cell ne "" && [string match hold_pad* [get_full_name $cell]] } {
+        set index [lsearch $sizes [lindex [split [get_property $cell ref_name] _] 0]]
+        if { $index < 0 || $index == [llength $sizes] - 1 } {
+          continue
+        }
+        replace_cell $cell [lindex $sizes [expr { $index + 1 }]]_ASAP7_75t_$tag
+      } else {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        insert_buffer -buffer_cell [lindex $sizes 0]_ASAP7_75t_$tag -load_pins [list $pin] \
+          -buffer_name hold_pad -net_name hold_pad_net \
+          -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+        incr padded
+      }
+      incr changed
+    }
+    switch $mode {
+      placement {
+        estimate_parasitics -placement
+      }
+      reroute {
+        detailed_placement
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+      }
+    }
+    utl::report "hold padding round $round: $changed endpoints, $padded delay cells"
+    if { $changed == 0 } {
+      break
+    }
+  }
 }
 
 # Antenna violations by the technology LEF's rules. ASAP7's LEF has none, and

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/built.tcl
-load_built_stage 5_2_route.odb
+load_built_stage 5_3_eco.odb
 
 # Fill of every threshold flavour, because the filler follows its
 # neighbours' implant. Decap is left out, because decap cells after routing

@@ -90,8 +90,8 @@ liu_lane_pair_ENV = $(PAIR_MACROS)
 liu_top_ENV = $(TOP_MACROS)
 
 # settings of the stages after placement, margins in ps
-liu_lane_pair_BUILT_ENV = TOP_ROUTING_LAYER=M5 HOLD_MARGIN=10 SETUP_MARGIN=10 BALANCE_LEAVES=0
-liu_top_BUILT_ENV = TOP_ROUTING_LAYER=M7 HOLD_MARGIN=10 SETUP_MARGIN=10 BALANCE_LEAVES=1 MACRO_LIBS_FF="$(PAIR_DIR)/liu_lane_pair_fast.lib"
+liu_lane_pair_BUILT_ENV = TOP_ROUTING_LAYER=M5 HOLD_MARGIN=10 SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 BALANCE_LEAVES=0
+liu_top_BUILT_ENV = TOP_ROUTING_LAYER=M7 HOLD_MARGIN=10 SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 BALANCE_LEAVES=1 MACRO_LIBS_FF="$(PAIR_DIR)/liu_lane_pair_fast.lib"
 
 run_openroad = mkdir -p build/$(1)/logs && env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow BUILD_DIR=build/$(1) DESIGN_NAME=$(1) \
   SDC_FILE=$(4) LIB_CORNER=$(or $(5),SS) $($(1)_ENV) $($(1)_BUILT_ENV) \
@@ -128,7 +128,8 @@ $(eval $(call stage,$(PAIR_DIR),liu_lane_pair,3_place,flow/detail_place.tcl,$(PA
 $(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,4_cts,flow/cts.tcl,$(PAIR_DIR)/3_place.odb,$(PAIR_SDC)))
 $(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,5_1_grt,flow/global_route.tcl,$(PAIR_DIR)/4_cts.odb,$(PAIR_SDC)))
 $(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,5_2_route,flow/detail_route.tcl,$(PAIR_DIR)/5_1_grt.odb,$(PAIR_SDC)))
-$(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,5_3_fill,flow/fill.tcl,$(PAIR_DIR)/5_2_route.odb,$(PAIR_SDC)))
+$(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,5_3_eco,flow/eco.tcl,$(PAIR_DIR)/5_2_route.odb,$(PAIR_SDC)))
+$(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,5_3_fill,flow/fill.tcl,$(PAIR_DIR)/5_3_eco.odb,$(PAIR_SDC)))
 $(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,6_final,flow/final.tcl,$(PAIR_DIR)/5_3_fill.odb,$(PAIR_SDC)))
 
 $(eval $(call stage,$(TOP_DIR),liu_top,2_1_floorplan,flow/liu_top/floorplan.tcl,$(TOP_DIR)/1_2_yosys.v $(PAIR_DIR)/liu_lane_pair.lef $(PAIR_DIR)/liu_lane_pair_slow.lib,$(TOP_SDC)))
@@ -140,7 +141,8 @@ $(eval $(call stage,$(TOP_DIR),liu_top,3_place,flow/detail_place.tcl,$(TOP_DIR)/
 $(eval $(call built_stage,$(TOP_DIR),liu_top,4_cts,flow/cts.tcl,$(TOP_DIR)/3_place.odb $(PAIR_DIR)/liu_lane_pair_fast.lib,$(TOP_SDC)))
 $(eval $(call built_stage,$(TOP_DIR),liu_top,5_1_grt,flow/global_route.tcl,$(TOP_DIR)/4_cts.odb,$(TOP_SDC)))
 $(eval $(call built_stage,$(TOP_DIR),liu_top,5_2_route,flow/detail_route.tcl,$(TOP_DIR)/5_1_grt.odb,$(TOP_SDC)))
-$(eval $(call built_stage,$(TOP_DIR),liu_top,5_3_fill,flow/fill.tcl,$(TOP_DIR)/5_2_route.odb,$(TOP_SDC)))
+$(eval $(call built_stage,$(TOP_DIR),liu_top,5_3_eco,flow/eco.tcl,$(TOP_DIR)/5_2_route.odb,$(TOP_SDC)))
+$(eval $(call built_stage,$(TOP_DIR),liu_top,5_3_fill,flow/fill.tcl,$(TOP_DIR)/5_3_eco.odb,$(TOP_SDC)))
 $(eval $(call built_stage,$(TOP_DIR),liu_top,6_final,flow/final.tcl,$(TOP_DIR)/5_3_fill.odb,$(TOP_SDC)))
 
 # the final stage writes the DEF, netlist and parasitics beside its database

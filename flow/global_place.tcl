@@ -5,6 +5,43 @@ load_stage 2_floorplan.odb
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Constant nets: synthesis gives a tie cell a buffer and one net to all of
+# its loads, and repair leaves constants alone, since they have no timing.
+# Two such nets ran across the routed top to six channel registers each and
+# had its worst slews (1.7 ns at SS, run 5). The buffers go, and every load
+# gets a tie cell of its own, which placement puts beside it.
+set tie_buffers {}
+set tie_ports {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![regexp {^TIE(HI|LO)x1_ASAP7_75t_} [$master getName] -> kind] } {
+    continue
+  }
+  set port [expr { $kind eq "HI" ? "H" : "L" }]
+  lappend tie_ports [$master getName]/$port
+  set net [[$inst findITerm $port] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if { ![string match BUFx* [[$load getMaster] getName]] } {
+      continue
+    }
+    set out [[$load findITerm Y] getNet]
+    if { $out ne "NULL" && [llength [$out getBTerms]] == 0 } {
+      lappend tie_buffers [get_cells [$load getName]]
+    }
+  }
+}
+if { [llength $tie_buffers] > 0 } {
+  remove_buffers {*}$tie_buffers
+}
+foreach port [lsort -unique $tie_ports] {
+  repair_tie_fanout -separation 1 $port
+}
+utl::report "tie cells: [llength $tie_buffers] buffers removed, [llength [lsort -unique $tie_ports]] tie masters spread to their loads"
+
 # The top's overflow lies in the row-bus corridor over the inner partitions,
 # which cell inflation cannot relieve, so its routability loop is left out.
 set routability [expr { $design eq "liu_top" ? {} : {-routability_driven} }]

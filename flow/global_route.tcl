@@ -44,15 +44,26 @@ report_built_stage 5_1_grt_initial
 # nets that moved; each incremental route of a partition takes minutes. At the
 # top, every buffer that repair adds reroutes the congested nets on these
 # parasitics, and the first 869 hold endpoints had not been repaired in 15
-# minutes; on placement parasitics the repair crashed. The top's repair is
-# the one after its clock tree.
+# minutes; on placement parasitics the repair crashed. So the top repairs
+# without repair_timing here. Slew keeps a margin of 15%: on the routed
+# partition of run 5 sign-off read 71 pins up to 11% over the limit.
 if { !$over_partitions } {
-  repair_design
-  repair_setup_hold $::env(HOLD_MARGIN) $::env(SETUP_MARGIN)
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_setup_hold $::env(HOLD_MARGIN) $::env(SETUP_MARGIN) none
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
+} else {
+  # Slew, and hold with delay cells in front of the register pins under the
+  # margin, each round's cells added together: run 5's routed top missed hold
+  # by 44 ps at FF, where these parasitics had read 74 ps.
+  repair_design -slew_margin 15 -cap_margin 15
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  pad_holds $::env(HOLD_MARGIN) 80 reroute
 }
 check_placement -verbose
 global_connect

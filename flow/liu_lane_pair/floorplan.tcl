@@ -29,10 +29,11 @@ foreach inst [$block getInsts] {
 
 # Utilization is held on the routed layout, so the core is sized for the scan
 # flops plus the growth that the tree, hold and timing repair and taps add.
-# The growth is the first routed partition's: 6,722 um2 of cells against
-# 6,373 um2 synthesized with scan flops.
+# The growth is that of run 6's partition after global routing, with its
+# delay cells for hold: 6,842 um2 of cells against 6,373 um2 synthesized
+# with scan flops (7.4%), where the first routed partition had grown 5.5%.
 set utilization 0.54
-set layout_growth 0.055
+set layout_growth 0.075
 set routed_area [expr { ($cell_area + $flop_growth) * (1 + $layout_growth) }]
 set core_area [expr { ($routed_area + $macro_area) / $utilization }]
 
