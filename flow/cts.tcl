@@ -29,9 +29,12 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 repair_clock_inverters
 # Clusters of 30 within 50 um cut a level off the stock tree and the spread
-# of the arrivals from about 60 to 25 ps.
+# of the arrivals from about 60 to 25 ps. At the top, whose leaves route
+# through congestion, such leaves reached 60 to 90 ps of slew at TT (run 5),
+# so its clusters are smaller.
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets -apply_ndr none
 
 # ungated leaf buffers of the tree that the net fed
@@ -182,10 +185,16 @@ proc branch_need { net } {
 proc pad_chain { pins count } {
   global padded chains
   set dbu [expr { double([[ord::get_db_block] getDbUnitsPerMicron]) }]
-  set driver [[sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] getFirstOutput]
-  set box [expr { [llength $pins] > 1 && $driver ne "NULL" ? [[$driver getInst] getBBox] \
-    : [[sta::sta_to_db_pin [lindex $pins 0]] getBBox] }]
-  set location [list [expr { [$box xMin] / $dbu }] [expr { [$box yMin] / $dbu }]]
+  # at the loads' centre: placed at their driver, a chain's last buffer drove
+  # a long wire and reached 263 ps of slew at TT (run 5)
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr { $x + [$box xCenter] / $dbu }]
+    set y [expr { $y + [$box yCenter] / $dbu }]
+  }
+  set location [list [expr { $x / [llength $pins] }] [expr { $y / [llength $pins] }]]
   for { set index 0 } { $index < $count } { incr index } {
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] \
       -load_pins $pins -location $location -buffer_name clkpad_$padded -net_name clkpad_$padded

@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -14,12 +15,17 @@ parser.add_argument("--allow-empty", default="", help="pattern of cells that may
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
-# LEF paths are given absolute, because the .lyt would count relative ones
-# from the DEF's folder
+# The reader counts relative LEF paths from the DEF's folder, and a macro it
+# cannot find becomes an empty dummy, which places mirrored copies one width
+# off (run 5's top). So the paths are made absolute, and each must exist.
+lefs = [os.path.abspath(name) for name in args.lef]
+missing = [name for name in lefs if not os.path.isfile(name)]
+if missing:
+    sys.exit(f"error: LEF not found: {' '.join(missing)}")
 tech = db.Technology()
 tech.load(args.tech)
 options = tech.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()

@@ -52,7 +52,14 @@ model = ["macros/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones and the chains are stitched in the layout"
+reason = "scan flops replace the plain ones and the chains are stitched in the layout, with the top's own chains between pairs 2 and 3"
+
+# Synthesis keeps the alignment controller's per-lane counters as one vector
+# (count[0][0] to count[0][83]) and merges the two equal epoch registers of
+# each pair, so these have no register of the same name to be proved against.
+[[retimed]]
+registers = ["u_align.count", "align_epoch"]
+reason = "the counter array is one vector in the netlist, and each pair's two epoch registers are one"
 
 # resets
 [[crossing]]
@@ -60,12 +67,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "asynchronous resets from outside, each taken only by its own two-flop synchroniser"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "in shift the synchroniser flops are links of the scan chains and take scan data"
 
 # configuration crossing, one transaction at a time
 [[crossing]]
