@@ -29,10 +29,11 @@ proc repair_setup_hold { hold_margin setup_margin { parasitics placement } } {
 # stays under. The pins of a round are chosen on one timing update and then
 # changed together. After each round the parasitics are those of mode:
 # placement estimates; none, where the caller's extracted or global-route
-# parasitics stay and the new nets have none; or reroute, where the round's
-# nets are routed again globally, since on global-route parasitics each
-# inserted cell would reroute the congested top (GlobalRouter::updateDirtyRoutes
-# at every insert_buffer).
+# parasitics stay and the new nets have none; or reroute, where the cells go
+# in on placement estimates and the design is routed globally again by the
+# caller's route_globally. On global-route parasitics each inserted cell
+# rerouted the congested top (GlobalRouter::updateDirtyRoutes at every
+# insert_buffer), and a second incremental round there stopped with EST-0104.
 proc pad_holds { margin room mode } {
   set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
   set tag [lindex $::vt_tags 0]
@@ -47,7 +48,6 @@ proc pad_holds { margin room mode } {
       }
     }
     if { $mode eq "reroute" } {
-      global_route -start_incremental
       estimate_parasitics -placement
     }
     set changed 0
@@ -76,7 +76,7 @@ proc pad_holds { margin room mode } {
       }
       reroute {
         detailed_placement
-        global_route -end_incremental -allow_congestion
+        route_globally
         estimate_parasitics -global_routing
       }
     }

@@ -2,8 +2,8 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/built.tcl
 load_built_stage 5_2_route.odb
 
-# Repair on the extracted parasitics of the routed layout, when hold or setup
-# misses there. The stages before repair on estimates, and run 5's routed top
+# Repair on the extracted parasitics of the routed layout, when hold misses
+# there. The stages before repair on estimates, and run 5's routed top
 # missed hold by 44 ps at FF. The repaired cells are routed globally, and then
 # every net is routed again in detail.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -40,10 +40,11 @@ utl::report [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d capacit
   $setup $hold $slews $caps]
 
 # The margin covers the difference between this extraction and sign-off's.
-# Slew is repaired before routing with a margin; repair_design here buffers on
-# its own wire estimates, so slew misses alone start no repair.
+# Only a hold miss starts the repair, because its detailed route takes as
+# long as the first (80 minutes at the top). Slew is repaired before routing
+# with a margin, and repair_design here buffers on its own wire estimates.
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if { $hold >= $hold_margin && $setup >= 0 } {
+if { $hold >= $hold_margin } {
   utl::report "no repair needed"
   file delete $build_dir/5_3_eco.spef
   file rename $build_dir/5_3_eco_routed.spef $build_dir/5_3_eco.spef

@@ -30,13 +30,17 @@ set_placement_padding -global -left 1 -right 1
 # Its congestion iterations cannot clear that overflow: 5 of them took the top
 # of run 5 to 1,815 in under 3 minutes, and 30 had not ended after 39.
 set over_partitions [expr { [string range $top_layer 1 end] > 5 }]
-if { $over_partitions } {
-  global_route -congestion_iterations 5 -allow_congestion \
-    -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt
-} else {
-  global_route -congestion_iterations 30 \
-    -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt
+proc route_globally { } {
+  global over_partitions build_dir
+  if { $over_partitions } {
+    global_route -congestion_iterations 5 -allow_congestion \
+      -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt
+  } else {
+    global_route -congestion_iterations 30 \
+      -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt
+  }
 }
+route_globally
 estimate_parasitics -global_routing
 report_built_stage 5_1_grt_initial
 
