@@ -44,83 +44,85 @@ utl::report [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d capacit
 # long as the first (80 minutes at the top). Slew is repaired before routing
 # with a margin, and repair_design here buffers on its own wire estimates.
 set hold_margin $::env(ECO_HOLD_MARGIN)
+proc repair_routed { hold_margin } {
+  global build_dir
+
+  # Cells as routed: only new and resized cells may move.
+  set block [ord::get_db_block]
+  set before [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin -skip_gate_cloning -verbose
+  set_dont_use $delay_cells
+  repair_timing -hold -hold_margin 0 -verbose
+  pad_holds $hold_margin 80 none
+  repair_timing -setup -skip_buffer_removal -skip_gate_cloning -verbose
+  detailed_placement
+
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      incr changed
+    }
+  }
+  utl::report "cells added, resized or moved: $changed"
+  global_route -end_incremental -allow_congestion
+  global_connect
+
+  # The detailed router routes every net that has guides, and the routed
+  # database keeps every net's guides. Over the old wires that left 720,120
+  # violations a fifth of the way through the first pass on the routed top,
+  # and 579,202 on the partition with the untouched nets' guides cleared. So
+  # every signal wire goes and the router lays all nets again on the guides.
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [lsearch {POWER GROUND} [$net getSigType]] >= 0 } {
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::report "nets routed again $destroyed"
+
+  detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+  set violations 0
+  if { [file exists $build_dir/reports/5_3_eco_drc.rpt] } {
+    set channel [open $build_dir/reports/5_3_eco_drc.rpt]
+    set violations [regexp -all {violation type} [read $channel]]
+    close $channel
+  }
+  utl::report "routing violations $violations"
+  if { ![design_is_routed] } {
+    utl::error FLW 21 "nets left unrouted after the repair"
+  }
+
+  read_extracted 5_3_eco
+  report_built_stage 5_3_eco
+  lassign [routed_figures] setup hold slews caps
+  utl::report [format "repaired: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $setup $hold $slews $caps]
+}
+
 if { $hold >= $hold_margin } {
   utl::report "no repair needed"
-  file delete $build_dir/5_3_eco.spef
-  file rename $build_dir/5_3_eco_routed.spef $build_dir/5_3_eco.spef
-  save_stage 5_3_eco.odb
-  return
+} else {
+  repair_routed $hold_margin
 }
-
-# Cells as routed: only new and resized cells may move.
-set block [ord::get_db_block]
-set before [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin -skip_gate_cloning -verbose
-set_dont_use $delay_cells
-repair_timing -hold -hold_margin 0 -verbose
-pad_holds $hold_margin 80 none
-repair_timing -setup -skip_buffer_removal -skip_gate_cloning -verbose
-detailed_placement
-
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    incr changed
-  }
-}
-utl::report "cells added, resized or moved: $changed"
-global_route -end_incremental -allow_congestion
-global_connect
-
-# The detailed router routes every net that has guides, and the routed
-# database keeps every net's guides. Over the old wires that left 720,120
-# violations a fifth of the way through the first pass on the routed top,
-# and 579,202 on the partition with the untouched nets' guides cleared. So
-# every signal wire goes and the router lays all nets again on the guides.
-set destroyed 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [lsearch {POWER GROUND} [$net getSigType]] >= 0 } {
-    continue
-  }
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-utl::report "nets routed again $destroyed"
-
-detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
-set violations 0
-if { [file exists $build_dir/reports/5_3_eco_drc.rpt] } {
-  set channel [open $build_dir/reports/5_3_eco_drc.rpt]
-  set violations [regexp -all {violation type} [read $channel]]
-  close $channel
-}
-utl::report "routing violations $violations"
-if { ![design_is_routed] } {
-  utl::error FLW 21 "nets left unrouted after the repair"
-}
-
-read_extracted 5_3_eco
-report_built_stage 5_3_eco
-lassign [routed_figures] setup hold slews caps
-utl::report [format "repaired: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-  $setup $hold $slews $caps]
 save_stage 5_3_eco.odb
