@@ -31,9 +31,11 @@ proc repair_setup_hold { hold_margin setup_margin { parasitics placement } } {
 # placement estimates; none, where the caller's extracted or global-route
 # parasitics stay and the new nets have none; or reroute, where the cells go
 # in on placement estimates and the design is routed globally again by the
-# caller's route_globally. On global-route parasitics each inserted cell
-# rerouted the congested top (GlobalRouter::updateDirtyRoutes at every
-# insert_buffer), and a second incremental round there stopped with EST-0104.
+# caller's route_globally, once: there the cell is sized for the whole
+# shortfall at FF. On global-route parasitics each inserted cell rerouted the
+# congested top (GlobalRouter::updateDirtyRoutes at every insert_buffer), a
+# second round of padding stopped with EST-0104, and each global route moved
+# the clock enough that rounds did not converge (864, 669, 762 endpoints).
 proc pad_holds { margin room mode } {
   set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
   set tag [lindex $::vt_tags 0]
@@ -43,15 +45,17 @@ proc pad_holds { margin room mode } {
   for { set round 0 } { $round < [llength $sizes] } { incr round } {
     set chosen {}
     foreach pin [all_registers -data_pins] {
-      if { [get_property $pin slack_min] < $margin && [get_property $pin slack_max] >= $room } {
-        lappend chosen $pin
+      set hold [get_property $pin slack_min]
+      if { $hold < $margin && [get_property $pin slack_max] >= $room } {
+        lappend chosen [list $pin [expr { $margin - $hold }]]
       }
     }
     if { $mode eq "reroute" } {
       estimate_parasitics -placement
     }
     set changed 0
-    foreach pin $chosen {
+    foreach choice $chosen {
+      lassign $choice pin shortfall
       set net [get_nets -of_objects $pin]
       set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
       set cell [expr { $driver eq "" ? "" : [get_cells -of_objects $driver] }]
@@ -62,8 +66,18 @@ proc pad_holds { margin room mode } {
         }
         replace_cell $cell [lindex $sizes [expr { $index + 1 }]]_ASAP7_75t_$tag
       } else {
+        # delays at FF with one register load: about 11, 18, 25 and 33 ps
+        set size [lindex $sizes 0]
+        if { $mode eq "reroute" } {
+          foreach candidate $sizes delay {11 18 25 33} {
+            set size $candidate
+            if { $delay >= $shortfall } {
+              break
+            }
+          }
+        }
         lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-        insert_buffer -buffer_cell [lindex $sizes 0]_ASAP7_75t_$tag -load_pins [list $pin] \
+        insert_buffer -buffer_cell ${size}_ASAP7_75t_$tag -load_pins [list $pin] \
           -buffer_name hold_pad -net_name hold_pad_net \
           -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
         incr padded
@@ -81,7 +95,7 @@ proc pad_holds { margin room mode } {
       }
     }
     utl::report "hold padding round $round: $changed endpoints, $padded delay cells"
-    if { $changed == 0 } {
+    if { $changed == 0 || $mode eq "reroute" } {
       break
     }
   }

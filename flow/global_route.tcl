@@ -60,14 +60,16 @@ if { !$over_partitions } {
   estimate_parasitics -global_routing
 } else {
   # Slew, and hold with delay cells in front of the register pins under the
-  # margin, each round's cells added together: run 5's routed top missed hold
-  # by 44 ps at FF, where these parasitics had read 74 ps.
+  # margin: run 5's routed top missed hold by 44 ps at FF, where these
+  # parasitics had read 74 ps. A new global route moves the clock, and a
+  # third of the padded endpoints were under the margin again after one, so
+  # the margin here is 10 ps wider.
   repair_design -slew_margin 15 -cap_margin 15
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
-  pad_holds $::env(HOLD_MARGIN) 80 reroute
+  pad_holds [expr { $::env(HOLD_MARGIN) + 10 }] 80 reroute
 }
 check_placement -verbose
 global_connect
