@@ -61,9 +61,9 @@ if { !$over_partitions } {
 } else {
   # Slew, and hold with delay cells in front of the register pins under the
   # margin: run 5's routed top missed hold by 44 ps at FF, where these
-  # parasitics had read 74 ps. A new global route moves the clock, and a
-  # third of the padded endpoints were under the margin again after one, so
-  # the margin here is 10 ps wider.
+  # parasitics had read 74 ps. A new global route moves the clock: after one,
+  # a quarter of 864 padded endpoints and 443 others were under the margin,
+  # so the margin here is 10 ps wider.
   repair_design -slew_margin 15 -cap_margin 15
   global_route -start_incremental
   detailed_placement
