@@ -66,10 +66,15 @@ proc pad_holds { margin room mode } {
         }
         replace_cell $cell [lindex $sizes [expr { $index + 1 }]]_ASAP7_75t_$tag
       } else {
-        # delays at FF with one register load: about 11, 18, 25 and 33 ps
+        # delays with one register load: about 11, 18, 25 and 33 ps at FF, and
+        # 2.5 times that at SS, where the setup slack must take it within room
         set size [lindex $sizes 0]
         if { $mode eq "reroute" } {
+          set setup [get_property $pin slack_max]
           foreach candidate $sizes delay {11 18 25 33} {
+            if { $setup - 2.5 * $delay < $room - 27.5 } {
+              break
+            }
             set size $candidate
             if { $delay >= $shortfall } {
               break

@@ -61,15 +61,13 @@ if { !$over_partitions } {
 } else {
   # Slew, and hold with delay cells in front of the register pins under the
   # margin: run 5's routed top missed hold by 44 ps at FF, where these
-  # parasitics had read 74 ps. A new global route moves the clock: after one,
-  # a quarter of 864 padded endpoints and 443 others were under the margin,
-  # so the margin here is 10 ps wider.
+  # parasitics had read 74 ps.
   repair_design -slew_margin 15 -cap_margin 15
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
-  pad_holds [expr { $::env(HOLD_MARGIN) + 10 }] 80 reroute
+  pad_holds $::env(HOLD_MARGIN) 80 reroute
 }
 check_placement -verbose
 global_connect

@@ -54,12 +54,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones and the chains are stitched in the layout, with the top's own chains between pairs 2 and 3"
 
-# Synthesis keeps the alignment controller's per-lane counters as one vector
-# (count[0][0] to count[0][83]) and merges the two equal epoch registers of
-# each pair, so these have no register of the same name to be proved against.
+# Synthesis keeps the alignment controller's per-lane arrays as one vector each
+# (count[0][0] to count[0][83], miss[0][0] to miss[5][7]) and merges the two
+# equal epoch registers of each pair, so these have no register of the same
+# name to be proved against.
 [[retimed]]
-registers = ["u_align.count", "align_epoch"]
-reason = "the counter array is one vector in the netlist, and each pair's two epoch registers are one"
+registers = ["u_align.count", "u_align.miss", "channel_epoch", "align_epoch"]
+reason = "the controller's counter and miss arrays are vectors in the netlist, and each pair's two epoch registers are one"
 
 # resets
 [[crossing]]
