@@ -30,12 +30,13 @@ proc repair_setup_hold { hold_margin setup_margin { parasitics placement } } {
 # changed together. After each round the parasitics are those of mode:
 # placement estimates; none, where the caller's extracted or global-route
 # parasitics stay and the new nets have none; or reroute, where the cells go
-# in on placement estimates and the design is routed globally again by the
-# caller's route_globally, once: there the cell is sized for the whole
-# shortfall at FF. On global-route parasitics each inserted cell rerouted the
-# congested top (GlobalRouter::updateDirtyRoutes at every insert_buffer), a
-# second round of padding stopped with EST-0104, and each global route moved
-# the clock enough that rounds did not converge (864, 669, 762 endpoints).
+# in on placement estimates and only their nets are routed again globally,
+# in one round, with each cell sized for the whole shortfall at FF. On
+# global-route parasitics each inserted cell rerouted the congested top
+# (GlobalRouter::updateDirtyRoutes at every insert_buffer), and a second
+# incremental round stopped with EST-0104. A full global route after each
+# round moved the partitions' clock pins 40 to 49 ps later and left setup
+# at -393 ps.
 proc pad_holds { margin room mode } {
   set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
   set tag [lindex $::vt_tags 0]
@@ -51,6 +52,7 @@ proc pad_holds { margin room mode } {
       }
     }
     if { $mode eq "reroute" } {
+      global_route -start_incremental
       estimate_parasitics -placement
     }
     set changed 0
@@ -95,7 +97,7 @@ proc pad_holds { margin room mode } {
       }
       reroute {
         detailed_placement
-        route_globally
+        global_route -end_incremental -allow_congestion
         estimate_parasitics -global_routing
       }
     }
