@@ -83,10 +83,11 @@ proc pad_holds { margin room mode } {
             }
           }
         }
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        # at the pin, which on a partition is far from the instance's origin
+        set box [[sta::sta_to_db_pin $pin] getBBox]
         insert_buffer -buffer_cell ${size}_ASAP7_75t_$tag -load_pins [list $pin] \
           -buffer_name hold_pad -net_name hold_pad_net \
-          -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+          -location [list [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]]
         incr padded
       }
       incr changed
