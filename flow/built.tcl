@@ -83,11 +83,18 @@ proc pad_holds { margin room mode } {
             }
           }
         }
-        # at the pin, which on a partition is far from the instance's origin
-        set box [[sta::sta_to_db_pin $pin] getBBox]
+        # beside a register, or at a partition's pin, which lies far from the
+        # partition's origin
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [[$iterm getInst] getLocation] x y
+        if { [[[$iterm getInst] getMaster] isBlock] } {
+          set box [$iterm getBBox]
+          set x [$box xCenter]
+          set y [$box yCenter]
+        }
         insert_buffer -buffer_cell ${size}_ASAP7_75t_$tag -load_pins [list $pin] \
           -buffer_name hold_pad -net_name hold_pad_net \
-          -location [list [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]]
+          -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
         incr padded
       }
       incr changed
