@@ -1395,12 +1395,15 @@ but the first synthesis (run 1 in the run records) gave 5,812 um2 of cells for a
 
 The layout growth was first taken as 15%, which gave a die of 106.92 x 150.12 um. The
 first routed partition (run 4 in the run records) held 6,722 um2 of cells against 6,373
-um2 synthesized with scan flops, 5.5% more, and 50.0% utilisation. With that growth the
-outline is a die of 99.576 x 150.12 um and a core of 97.416 x 147.96 um (14,414 um2),
-with the width on the 0.432 um grid of the top. The partition of run 5 was routed at
-54.0% on this outline. With six such partitions, the row-engine region and the channels,
-the top's die is about 763 x 158.8 um (4.8 to 1), with its core inside the 1.08 um margin
-on each side.
+um2 synthesized with scan flops, 5.5% more, and 50.0% utilisation, and the partition of run
+5 was routed at 54.0% on the outline that this growth gave. Run 6 adds delay cells in front
+of the register pins that hold repair leaves under its margin, and its first partition
+reached 54.6% at global route, so the growth is now 7.5%. The outline is a die of 100.872 x
+150.12 um and a core of 98.712 x 147.96 um (14,605 um2), with the width on the 0.432 um grid
+of the top, and run 6's partition was routed at 53.9% on it. With six such partitions, the
+row-engine region of 110.376 um and four channels of 8.424 um, the top's die is 770.904 x
+158.76 um (4.86 to 1), with its core of 768.744 x 156.6 um inside the 1.08 um margin on each
+side.
 
 RTL freeze
 ~~~~~~~~~~
