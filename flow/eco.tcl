@@ -2,6 +2,11 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/built.tcl
 load_built_stage 5_2_route.odb
 
+# Extraction drops the detailed router's patches, so the database is saved
+# before it: run 6's first partition, saved after it, read 14,613 M2 area
+# misses in sign-off's routing check.
+save_stage 5_3_eco.odb
+
 # Repair on the extracted parasitics of the routed layout, when hold misses
 # there. The stages before repair on estimates, and run 5's routed top
 # missed hold by 44 ps at FF. The repaired cells are routed globally, and then
@@ -112,6 +117,7 @@ proc repair_routed { hold_margin } {
   if { ![design_is_routed] } {
     utl::error FLW 21 "nets left unrouted after the repair"
   }
+  save_stage 5_3_eco.odb
 
   read_extracted 5_3_eco
   report_built_stage 5_3_eco
@@ -125,4 +131,3 @@ if { $hold >= $hold_margin } {
 } else {
   repair_routed $hold_margin
 }
-save_stage 5_3_eco.odb
