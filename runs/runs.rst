@@ -1,11 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build folder at the commit named. Timing is at
-the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty and ideal clocks,
-from the func constraints, with the SRAMs on their typical view derated by 10%, so the
-figures are estimates. Hold, overflow and DRC are not measured before the clock tree and
-routing, which no run has reached yet.
+Each row is one run of the flow at the commit named. Setup is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, from the func constraints, with the
+SRAMs on their typical view derated by 10%. Runs 1 to 3 stop at placement and are timed
+with ideal clocks. From run 4 on, the clock trees are built, hold is at FF with propagated
+clocks, and the figures come from extracted parasitics, sign-off's own where it says so.
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +107,31 @@ routing, which no run has reached yet.
      - -2.8
      - -43.9 ps at FF, 130 endpoints
      - 1,988 in global route, over pairs 2 and 3
-     - 0 after detailed route
-     - not counted
+     - 0 after detailed route; signoff drc judged a wrong GDS
+     - 48,659
      - 83.3% (partitions included)
+   * - 6
+     - feaf98d (``make``, 8 threads)
+     - partition
+     - GDS, whole sign-off
+     - +18.8 (extracted, signoff)
+     - 0
+     - +4.4 ps at FF (signoff)
+     - none
+     - 0 after detailed route; signoff drc and lvs passed
+     - 44,743
+     - 53.88% routed
+   * - 6
+     - feaf98d (``make``, 10 threads)
+     - top
+     - detailed route; repair stage running at the record
+     - -39.7 (extracted, flow)
+     - -214.9
+     - -43.5 ps at FF (flow's extraction)
+     - overflow left over pairs 2 and 3, as in run 5
+     - 0 after detailed route (9 passes)
+     - 48,659
+     - 83.7% (partitions included)
 
 Run 4 is the first with clock trees and routing: hold is measured with propagated clocks at
 FF, and timing comes from signoff's own extraction. Its partition was built in a scratch
@@ -117,4 +139,4 @@ folder without the later changes named in its record.
 
 Records: :doc:`run1_first_synthesis_and_placement`, :doc:`run2_strip_and_channels`,
 :doc:`run3_bench_and_mutants`, :doc:`run4_first_routing`,
-:doc:`run5_outline_and_budgets`.
+:doc:`run5_outline_and_budgets`, :doc:`run6_repair_and_whole_signoff`.

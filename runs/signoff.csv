@@ -1,17 +1,17 @@
 name,figure,value
 liu_lane_pair,bench_stream_gbps,609.07
-liu_lane_pair,cell_area_um2,6680.92
-liu_lane_pair,core_area_um2,14413.7
-liu_lane_pair,die_area_um2,14948.3
+liu_lane_pair,cell_area_um2,6773.68
+liu_lane_pair,core_area_um2,14605.4
+liu_lane_pair,die_area_um2,15142.9
 liu_lane_pair,excepted_endpoints,0
 liu_lane_pair,exceptions,2
-liu_lane_pair,hold_slack_ns,-0.025064
+liu_lane_pair,hold_slack_ns,0.004368
 liu_lane_pair,period_ns,0.941
-liu_lane_pair,power_mw,21.7989
-liu_lane_pair,setup_slack_ns,0.012828
+liu_lane_pair,power_mw,21.8926
+liu_lane_pair,setup_slack_ns,0.018761
 liu_lane_pair,synth_cells,44743
 liu_lane_pair,timed_endpoints,31474
-liu_lane_pair,wire_length_um,266463
+liu_lane_pair,wire_length_um,273494
 liu_top,bench_stream_gbps,609.07
 liu_top,cell_area_um2,9336.99
 liu_top,core_area_um2,119168

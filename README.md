@@ -8,54 +8,59 @@ twelve-word row per valid cycle (609 Gb/s of stream). It is implemented in the A
 1.0625 GHz as six lane-pair partitions (`liu_lane_pair`) and the top (`liu_top`), with 24
 SRAM macros.
 
-![Partition after routing, run 5](runs/liu_lane_pair_route.png)
+![Partition after routing, run 6](runs/liu_lane_pair_route.png)
 
 The design is **not signed off**. The RTL is frozen at commit 3d87820; after it, an RTL change
-needs a reason from a report, a review or a failing test, written in its commit. The partition
-is routed to GDS on its 54% outline and judged by a whole `signoff run` (run 5, flow of
-759cc00 with `make final-pair NUM_CORES=8`). The top is routed on that partition's views
-with 0 detailed-routing violations (run 5, flow of f1687cf with `make final-top
-NUM_CORES=10`), but its whole `signoff run` has not been made. The bench, coverage and
-mutant figures at the top come from CI of 759cc00. Figures below name their run.
+needs a reason from a report, a review or a failing test, written in its commit. Both levels
+are routed by `make` from committed files. The partition of run 6 (`make final-pair
+abstract-pair NUM_CORES=8`, flow of feaf98d) is at GDS and judged by a whole `signoff run`
+(SIGNOFF FAIL with 26 checks passing: ir measured VDD 0.336% and VSS 0.460% against 0.5%, and failed only on the pending row of run 5's drop, which is removed since). The top's whole `signoff run` was made on run 5's layout (SIGNOFF FAIL, 19
+checks passing), and found the GDS fault, the clock slews and the configuration items that
+run 6 mends. Run 6's top (`make final-top NUM_CORES=10`, same flow) is routed with 0
+violations, and its repair stage after routing was still running at this commit. Figures
+below name their run; the records are in `runs/`.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 941 ps, WNS >= 0 | partition routed: +12.8 ps (signoff); top routed: -2.0 ps (signoff timing checks alone) | run 5 |
-| hold at FF, 8 ps | >= 0 | partition routed: -4.3 ps at FF, -4.6 ps at SS, on 12 to 27 `row_in` input paths; top routed: -43.9 ps at FF on 130 endpoints (signoff timing checks alone), flat -57.5 ps | run 5 |
-| stream rate, workload bench run | >= 608.9 Gb/s | 609.07 Gb/s; all 12 bench runs pass, 16 of 16 items (top), 15 of 15 (partition) | run 5, CI of 759cc00 |
-| coverage | 90% of lines and branches | partition 98.4% and 97.2% (run 5); top 96.1% and 95.2% (CI of 759cc00) | signoff coverage |
-| mutants caught | 85% of 30, 70% of 20 control | partition 86.7% and 100% (run 5); top 86.7% and 85% (CI of 759cc00) | signoff mutants |
-| outline | strip 5 to 1 | top die 763.128 x 158.760 um, 4.81 to 1 | run 5 |
-| partition utilisation (routed) | 54% | 53.96% at 99.576 x 150.12 um | run 5 |
-| top channels | <= 12 um | 8.424 um | run 5 |
-| SLVT share per level | <= 28% | partition 261 of 48,589 cells (0.54%), top 126 of 68,797 (0.18%), both routed | run 5 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 941 ps, WNS >= 0 | partition routed: +18.8 ps (signoff); top routed: -39.7 ps (flow's extraction, before its repair stage) | run 6 |
+| hold at FF, 8 ps | >= 0 | partition routed: +4.4 ps at FF, +9.2 ps at SS (signoff); top routed: -43.5 ps at FF (flow's extraction, before its repair stage); run 5's whole sign-off -43.9 ps | run 6 |
+| stream rate, workload bench run | >= 608.9 Gb/s | 609.07 Gb/s; all 12 bench runs pass, 16 of 16 items (top), 15 of 15 (partition) | run 6, CI |
+| coverage | 90% of lines and branches | partition 99.6% and 98.1%, top 96.6% and 95.6% | signoff coverage at 83973d9 |
+| mutants caught | 85% of 30, 70% of 20 control | partition 96.7% and 100%, top 93.3% and 95% | signoff mutants at 83973d9 |
+| outline | strip 5 to 1 | top die 770.904 x 158.760 um, 4.86 to 1 | run 6 |
+| partition utilisation (routed) | 54% | 53.88% at 100.872 x 150.12 um | run 6 |
+| top channels | <= 12 um | 8.424 um | run 6 |
+| SLVT share per level | <= 28% | partition 246 of 50,206 cells (0.49%); top 148 of 63,296 (0.23%) routed | run 6 |
 | cells, whole unit | about 137,000 | 315,741 at synthesis (44,501 per partition, 48,735 top) | run 2 |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.587% VDD (signoff); top not measured | run 5 |
+| static IR drop | 0.5% partition, 2.5% top | partition VDD 0.336%, VSS 0.460% (signoff); top not judged | run 6 |
 | row loop | <= 8 cycles | 7 register stages; checked in CI | CI |
 
-Figures rest on the typical-only SRAM Liberty, taken with a 10% derate. The run records are
-in `runs/`, and the open sign-off items in `signoff/pending`.
+Figures rest on the typical-only SRAM Liberty, taken with a 10% derate. The open sign-off
+items are in `signoff/pending`.
 
 ## Open
 
-* The top is routed but not signed off. Over the partitions the global router counts less
-  than half of M6's tracks, so the top's global route keeps overflow there (1,988) and
-  detailed routing, which sees every track, cleared it. Repair after the top's global
-  route either rerouted the congested nets at every buffer or crashed, so the top is only
-  repaired after its tree, and its routed clock arrives up to 106 ps after the mean at
-  SS: setup -36.3 ps and hold -73.8 ps at FF on global-route parasitics.
-* The partition misses hold by 4.3 to 5.1 ps on `row_in` inputs that repair does not pad,
-  has 71 pins over the 320 ps slew limit, and drops 0.587% on VDD beside its south-west
-  SRAM, against 0.5%.
-* A post-route repair stage was written but not put in the flow: the detailed router
-  crashed on the routed partition (run 5).
-* The top's timing checks alone (run 5) read setup -2.0 ps, hold -43.9 ps at FF on 130
-  endpoints and 150 pins over the slew limit. Flat timing reads hold -57.5 ps at FF. The
-  whole sign-off of the top, its IR drop, `make signoff` and `make views` end to end have
-  not been run.
-* Surviving mutants have no better test yet: 4 at the partition, 7 at the top.
+* The top of run 6 is routed with 0 detailed-routing violations, but on the flow's
+  extraction it misses hold by 43.5 ps at FF and setup by 39.7 ps. Its repair stage (644
+  hold buffers, then every net routed again) was still running at this commit, so run 6's
+  top has no final stage, GDS, views or sign-off yet.
+* The top's whole `signoff run` (run 5) judged a GDS in which the mirrored pairs 3 to 5
+  stood one width west, so its lvs and drc say nothing about the layout; `flow/gds.py` is
+  mended. Its clock slew at TT (225 pins over 60 ps), hold, setup and signal slew misses
+  led to run 6's changes, which are not judged yet. Its IR drop was not judged (the bump
+  points lay off the die).
+* equiv and rtl at the top fail on `u_pair3/scan_in[0..7]`, which the top's own scan chains
+  rewire, and `[[inserted]]` takes only ports. This is a `tool:` row; the top's scan flush
+  stands in.
+* The repair stage after routing routes every net again, because the detailed router
+  reroutes every net that has guides; it costs a whole detailed route (72 minutes at the
+  top) and runs only on a hold miss.
+* Surviving mutants: partition 14 and top 19 are counter bits that need 1,024 FIFO
+  overflows or 65,536 CRC32 errors, beyond the bench's 40 s. Top 15 and 108 cannot be
+  observed (reasoning in `runs/run6_repair_and_whole_signoff.rst`).
+* Flat timing, `make signoff` and `make views` have not been run on run 6.
 * No RTL assertion shows that no alignment FIFO is read while empty or that restarts stay
   16 cycles apart. The bench may not reach inside the design, so it shows both only
   through its row comparison.
@@ -71,7 +76,7 @@ failing on a bad case under `tests/cases/` in CI.
 | scan shift through every chain of a written netlist | `scripts/scan_flush.sh` | CI (placed partition), `make signoff` (both levels) |
 | row loop within 8 cycles | `scripts/check_row_loop.py` | CI |
 | floorplan and scan plan of the placed partition | `scripts/check_floorplan.tcl` | CI |
-| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff`; on run 5's final data it fails (hold -57.5 ps at FF, setup -2.0 ps) |
+| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff`; on run 5's final data it fails (hold -57.5 ps at FF, setup -2.0 ps); not run on run 6 |
 | routed utilisation, channels, aspect, SLVT share | `scripts/check_layout.tcl` | `make signoff` |
 
 ## Tools
