@@ -153,6 +153,31 @@ there after 47 passes:
 
 The grid is run 5's again (16e1fa4), and the drop stays open.
 
+Bench and mutants
+-----------------
+
+Eight surviving mutants got tests (83973d9): skew 58 in ``skew_max``, where the early FIFOs
+fill and reads already sent still arrive (lane 1's FIFO write enable stuck at 1); a
+Scrambler State rule over bits 23:8 and a control register with every bit set, read back,
+in ``framing``; three lost Sync words on lane 2, and four on lane 9 followed by the first
+Sync word of the new lock, in ``lock``; and a core reset with every lane at bit offset 1,
+then 15 and 16 invalid headers in the first block lock window, in ``crc_errors``. With
+``signoff run --only lock,design,bench,coverage,mutants`` the partition caught 96.7% and
+100% of its mutants (86.7% and 100% before), the top 93.3% and 95% (86.7% and 85%), and the
+bench runs took 32.1 s and 36.2 s of their 40 s.
+
+Two survivors are counter bits that no run within 40 s reaches: bit 10 of lane 1's FIFO
+overflow count in the partition needs 1,024 overflows, each after 64 new writes (about
+88,000 cycles), and bit 16 of lane 8's CRC32 error count at the top needs 65,536 errors.
+Two others, ``~rst_n`` stuck at 0 in ``restart = ~rst_n | delay_write`` of the transmit
+delay line, cannot be observed. While ``rst_n`` is low, ``accept`` is 0, so nothing is
+written, and the only difference is that the pointers and ``received`` hold instead of
+reloading. The same reset clears the lane's delay, and while the delay is 0 every word
+takes the bypass. The delay becomes non-zero only by a TX_DELAY write, which raises
+``delay_write`` in the same cycle, so ``restart`` reloads the pointers in both designs
+before any word is read from the memory. Sign-off's proof did not report them as
+equivalent, so they stay in its survivors.
+
 Repair after routing
 --------------------
 
