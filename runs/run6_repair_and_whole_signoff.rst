@@ -13,8 +13,8 @@ Whole sign-off of run 5's top
 -----------------------------
 
 ``signoff run signoff/liu_top.toml -j 6 --record``, on copies of run 5's top and partition
-files, took about two hours (drc alone 7,022 s) and ended in SIGNOFF FAIL: 19 checks passed (among them lock, size,
-structure, design, placement, grid, bench, coverage, macros, power at 154.8 mW,
+files, took about two hours (drc ended at 7,022 s) and ended in SIGNOFF FAIL: 19 checks
+passed (among them lock, size, structure, design, placement, grid, bench, coverage, macros, power at 154.8 mW,
 parasitics, corners, gate simulation, exceptions, constrained, sdc, routing and mutants),
 slack and electrical were open on their pending rows, and equiv, rtl, crossings, ir, drc,
 lvs, clocks and levels failed.
@@ -23,7 +23,7 @@ lvs, clocks and levels failed.
 
    FAIL  lvs    fail gds/cells: 6 cells differ between the GDS and the database: u_pair3 (liu_lane_pair)
                 is not at its place in the GDS, ... only the GDS has a liu_lane_pair at 436.752 4.320 um
-   FAIL  drc    2 of 44 items passed: ACTIVE.S.2A 24,827, LIG.LISD.S.6 10,062, ... near x = 366 to 436 um
+   FAIL  drc    2 of 44 items passed: ACTIVE.S.2A 24,827 (first at 385.75, 64.48), LIG.LISD.S.6 10,062, ...
    FAIL  clocks slew/func/TT: 262.98 ps (at most 60), u_row_engine/t1_fields[166]$_DFF_P_/CLK; 225 of 10562 pins over
    ERROR ir     drop/VDD: power.sources: ['M9', 786.08, 51.38] lies on no wire of VDD
    FAIL  crossings  other/rst_core_n: rst_core_n, rst_cfg_n: matches no crossing that an earlier entry has not taken
@@ -41,9 +41,10 @@ The causes, and what changed:
   about their origin. The script now makes every LEF path absolute and stops on one that
   does not exist (b33d62b). Streamed again, the same DEF puts pair 3 at 436.752 to
   536.328 um, as the database has it. Run 5's drc figures therefore judge a wrong GDS.
-* clocks: at TT the top's leaves, clusters of 30 sinks within 50 um, reached 60 to 90 ps
-  of slew on their routed wires, and the padding buffers that balance the top to the
-  partitions stood at their driver and drove long wires to their loads (263 ps). The top
+* clocks: at TT, leaf buffers with clusters of 30 sinks within 50 um drove their routed
+  wires to over 60 ps of slew at whole clusters, and the padding buffers that balance the
+  top to the partitions stood at their driver and drove long wires to their loads (263 ps
+  at 7 registers of the row engine, 158 ps at channel 5's registers). The top
   now clusters 16 sinks within 30 um, and each padding buffer stands at the centre of its
   loads (b33d62b). The partition keeps 30 and 50 um.
 * ir: the bump points in the configuration were for an earlier, wider die. They are
@@ -80,7 +81,8 @@ Three flow changes act on the partition:
   setup slack is at least 80 ps gets a delay cell (HB1) in front of it, a larger one in a
   later round while it stays under. Run 5's ``row_in`` inputs had stayed 0.1 ps under the
   margin through 2,160 iterations of ``repair_timing -hold`` (RSZ-0064) and then lost 14 ps
-  to sign-off. The tree stage pads to 15 ps, the global-route stage to the 10 ps margin.
+  to sign-off. The tree and global-route stages pad to 15 ps, the 10 ps margin and 5 more;
+  the top's global-route stage pads to 10 ps (below).
 * slew: ``repair_design`` at global route keeps 15% of margin.
 * tie cells: every load of a tie cell gets its own, placed beside it. The partition has
   no buffer behind a tie cell, so nothing else changed there.
@@ -133,7 +135,7 @@ drc, lvs, rtl, equiv, gate simulation and mutants. It failed ir only because
    SIGNOFF FAIL liu_lane_pair (not signed off): 26 passed; failed: ir
 
 The row is removed, as are those of run 5's hold and slew misses, which an earlier run on
-this layout had shown met. Setup is +18.8 ps at SS, hold +4.4 ps at FF and +9.2 ps at SS,
+this layout, before the router's patches were restored (below), had shown met. Setup is +18.8 ps at SS, hold +4.4 ps at FF and +9.2 ps at SS,
 both on register-bus inputs, and no pin is over the slew limit.
 
 The own checks on the routed partition passed: utilisation 53.88% (6,839.9 um2 of cells
