@@ -61,7 +61,9 @@ items are in `signoff/pending`.
 * Surviving mutants: partition 14 and top 19 are counter bits that need 1,024 FIFO
   overflows or 65,536 CRC32 errors, beyond the bench's 40 s. Top 15 and 108 cannot be
   observed (reasoning in `runs/run6_repair_and_whole_signoff.rst`).
-* Flat timing, `make signoff` and `make views` have not been run on run 6.
+* Flat timing and `make signoff` have not been run on run 6. `make
+  build/views/liu_lane_pair/.done` wrote the partition's hand-off views of run 6 without
+  rebuilding anything; the top's wait for its final stage.
 * No RTL assertion shows that no alignment FIFO is read while empty or that restarts stay
   16 cycles apart. The bench may not reach inside the design, so it shows both only
   through its row comparison.
