@@ -2,11 +2,6 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/built.tcl
 load_built_stage 5_2_route.odb
 
-# Extraction drops the detailed router's patches, so the database is saved
-# before it: run 6's first partition, saved after it, read 14,613 M2 area
-# misses in sign-off's routing check.
-save_stage 5_3_eco.odb
-
 # Repair on the extracted parasitics of the routed layout, when hold misses
 # there. The stages before repair on estimates, and run 5's routed top
 # missed hold by 44 ps at FF. The repaired cells are routed globally, and then
@@ -126,8 +121,14 @@ proc repair_routed { hold_margin } {
     $setup $hold $slews $caps]
 }
 
+# Extraction drops the detailed router's patches, so this stage never saves
+# the database after it: run 6's first partition, saved so, read 14,613 M2
+# area misses in sign-off's routing check. Without a repair the routed
+# database passes on as it is.
 if { $hold >= $hold_margin } {
   utl::report "no repair needed"
+  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb.tmp
+  file rename -force $build_dir/5_3_eco.odb.tmp $build_dir/5_3_eco.odb
 } else {
   repair_routed $hold_margin
 }
