@@ -265,8 +265,9 @@ The first whole sign-off of run 6's partition failed routing (14,613 M2, 820 M3 
 minimum-area misses and about 3,300 corner-spacing misses, with ``note: no wire has a
 patch``), drc and lvs (3 M2 wires of the database missing from the GDS). The new repair
 stage had saved its database after extraction, which drops the detailed router's patches,
-so fill, the final stage and the GDS had none. The stage now saves before extracting
-(feaf98d). Stages 5_3_eco to the views were run again: the LEF and the three Liberty views
+so fill, the final stage and the GDS had none. The stage now never saves after extracting:
+without a repair it passes the routed database on as a copy, at its end (feaf98d,
+79e3c93). Stages 5_3_eco to the views were run again: the LEF and the three Liberty views
 came out byte for byte as before, so the top, already built on them, stands.
 
 Stamps
@@ -275,6 +276,7 @@ Stamps
 The partition was built while later commits changed shared scripts (``flow/built.tcl``,
 ``flow/global_route.tcl``, ``flow/cts.tcl``, ``flow/flow.mk``) only in ways that do not
 act on it: the padding modes and cell placement used at the top, and the top's cluster
-settings with the partition's values as before. Its stage stamps up to detailed routing
-were written again for the committed files without running the stages, so that ``make``
-does not rebuild it.
+settings with the partition's values as before, and the repair stage's copy of the routed
+database in place of a save (79e3c93). Its stage stamps were written again for the
+committed files without running the stages, so that ``make`` does not rebuild it; ``make
+build/views/liu_lane_pair/.done`` then wrote its views and rebuilt nothing.
