@@ -15,7 +15,8 @@ needs a reason from a report, a review or a failing test, written in its commit.
 are routed by `make` from committed files. The partition of run 6 (`make final-pair
 abstract-pair NUM_CORES=8`, flow of feaf98d) is at GDS and judged by a whole `signoff run`:
 SIGNOFF FAIL with 26 checks passing, where ir measured VDD 0.336% and VSS 0.460% against
-0.5% and failed only on the pending row of run 5's drop, which is removed since. The top's
+0.5% and failed only on the pending row of run 5's drop; with the row removed, `signoff run
+--only ir` passes. The top's
 whole `signoff run` was made on run 5's layout (SIGNOFF FAIL, 19 checks passing), and found the GDS fault, the clock slews and the configuration items that
 run 6 mends. Run 6's top (`make final-top NUM_CORES=10`, same flow) is routed with 0
 violations, and its repair stage after routing was still running at this commit. Figures
