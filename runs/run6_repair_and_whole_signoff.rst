@@ -136,8 +136,9 @@ drc, lvs, rtl, equiv, gate simulation and mutants. It failed ir only because
 
 With the row removed, ``signoff run --only ir`` on the same files passed 2 of 2 in 1,373 s.
 The rows of run 5's hold and slew misses are removed too, since an earlier run on this
-layout, before the router's patches were restored (below), had shown them met. Setup is +18.8 ps at SS, hold +4.4 ps at FF and +9.2 ps at SS,
-both on register-bus inputs, and no pin is over the slew limit.
+layout, before the router's patches were restored (below), had shown them met. Setup is
++18.8 ps at SS, hold +4.4 ps at FF and +9.2 ps at SS, both on register-bus inputs, and no
+pin is over the slew limit.
 
 The own checks on the routed partition passed: utilisation 53.88% (6,839.9 um2 of cells
 and 1,030.0 um2 of SRAMs over 14,605.4 um2) with SLVT 0.49%, and the scan flush of the
