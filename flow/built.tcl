@@ -116,6 +116,28 @@ proc pad_holds { margin room mode } {
   }
 }
 
+# Violations in a detailed router's report, which it writes only when there
+# are some
+proc route_violations { report } {
+  if { ![file exists $report] } {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Extracted parasitics, written and read for both corners from the kit's one
+# set of rules. The caller defines the process corner once.
+proc read_extracted { name } {
+  global build_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  read_spef -corner slow $build_dir/$name.spef
+  read_spef -corner fast $build_dir/$name.spef
+}
+
 # Antenna violations by the technology LEF's rules. ASAP7's LEF has none, and
 # the checker still takes many minutes over a routed partition, so it runs
 # only where a layer has a rule.

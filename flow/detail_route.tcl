@@ -8,13 +8,7 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt \
   -drc_report_iter_step 5 -verbose 1
 
-set violations 0
-if { [file exists $build_dir/reports/5_2_route_drc.rpt] } {
-  set channel [open $build_dir/reports/5_2_route_drc.rpt]
-  set violations [regexp -all {violation type} [read $channel]]
-  close $channel
-}
-utl::report "routing violations $violations"
+utl::report "routing violations [route_violations $build_dir/reports/5_2_route_drc.rpt]"
 
 if { ![design_is_routed] } {
   utl::error FLW 20 "nets left unrouted"

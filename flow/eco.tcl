@@ -14,16 +14,7 @@ if { [string range $top_layer 1 end] > 5 } {
   set_global_routing_layer_adjustment M6-$top_layer 0.0
 }
 
-# The kit has one set of extraction rules, read for both corners, as in the
-# final stage.
 define_process_corner -ext_model_index 0 X
-proc read_extracted { name } {
-  global build_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  read_spef -corner slow $build_dir/$name.spef
-  read_spef -corner fast $build_dir/$name.spef
-}
 
 proc routed_figures { } {
   set setup [sta::time_sta_ui [sta::worst_slack_scene slow max]]
@@ -102,13 +93,7 @@ proc repair_routed { hold_margin } {
   utl::report "nets routed again $destroyed"
 
   detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
-  set violations 0
-  if { [file exists $build_dir/reports/5_3_eco_drc.rpt] } {
-    set channel [open $build_dir/reports/5_3_eco_drc.rpt]
-    set violations [regexp -all {violation type} [read $channel]]
-    close $channel
-  }
-  utl::report "routing violations $violations"
+  utl::report "routing violations [route_violations $build_dir/reports/5_3_eco_drc.rpt]"
   if { ![design_is_routed] } {
     utl::error FLW 21 "nets left unrouted after the repair"
   }

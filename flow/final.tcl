@@ -17,12 +17,8 @@ foreach master [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $build_dir/6_final.v
 
-# The kit has one set of extraction rules, read for both corners.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef -corner slow $build_dir/6_final.spef
-read_spef -corner fast $build_dir/6_final.spef
+read_extracted 6_final
 
 report_built_stage 6_final
 report_clock_skew -scenes slow > $build_dir/reports/6_final_skew.rpt
