@@ -243,8 +243,8 @@ On the routed layout the hold misses came back: the delay cells of the global-ro
 were sized on the clock that global routing predicts, and the routed clock differs from it
 as much as in run 5. The repair stage found 639 hold endpoints on the extracted
 parasitics, added 644 hold buffers and 19 slew buffers, changed 698 cells in all, and
-removed the wires of 65,418 nets to route them again. That detailed route was still
-running when this record was written, so the top of run 6 has no final stage, GDS or
+removed the wires of 65,418 nets to route them again. That detailed route was stopped
+unfinished after about 40 minutes, so the top of run 6 has no final stage, GDS or
 sign-off yet, and the misses listed for the top are those of run 5's whole sign-off and of
 this extraction.
 
@@ -281,4 +281,7 @@ act on it: the padding modes and cell placement used at the top, and the top's c
 settings with the partition's values as before, and the repair stage's copy of the routed
 database in place of a save (79e3c93). Its stage stamps were written again for the
 committed files without running the stages, so that ``make`` does not rebuild it; ``make
-build/views/liu_lane_pair/.done`` then wrote its views and rebuilt nothing.
+build/views/liu_lane_pair/.done`` then wrote its views and rebuilt nothing. The same holds
+after 180de89, which moves the violation count and the extraction into shared procedures;
+on the partition they read what the stages had read. The top's stamps up to detailed
+routing were written for it too, and its repair stage runs again.

@@ -124,7 +124,7 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
    * - 6
      - feaf98d (``make``, 10 threads)
      - top
-     - detailed route; repair stage running at the record
+     - detailed route; repair stage stopped unfinished
      - -39.7 (extracted, flow)
      - -214.9
      - -43.5 ps at FF (flow's extraction)

@@ -19,7 +19,8 @@ SIGNOFF FAIL with 26 checks passing, where ir measured VDD 0.336% and VSS 0.460%
 --only ir` passes. The top's
 whole `signoff run` was made on run 5's layout (SIGNOFF FAIL, 19 checks passing), and found the GDS fault, the clock slews and the configuration items that
 run 6 mends. Run 6's top (`make final-top NUM_CORES=10`, same flow) is routed with 0
-violations, and its repair stage after routing was still running at this commit. Figures
+violations; its repair stage after routing was stopped unfinished, and `make final-top`
+runs it again. Figures
 below name their run; the records are in `runs/`.
 
 ## Targets and results
@@ -46,7 +47,7 @@ items are in `signoff/pending`.
 
 * The top of run 6 is routed with 0 detailed-routing violations, but on the flow's
   extraction it misses hold by 43.5 ps at FF and setup by 39.7 ps. Its repair stage (644
-  hold buffers, then every net routed again) was still running at this commit, so run 6's
+  hold buffers, then every net routed again) was stopped unfinished, so run 6's
   top has no final stage, GDS, views or sign-off yet.
 * The top's whole `signoff run` (run 5) judged a GDS in which the mirrored pairs 3 to 5
   stood one width west, so its lvs and drc say nothing about the layout; `flow/gds.py` is
