@@ -1204,18 +1204,20 @@ Scan
 ~~~~
 
 The design uses full scan. Each partition has 8 chains. At the top the chains are
-concatenated in the order pair 0, 1, 2, top, 3, 4, 5 into ``scan_in[7:0]`` and
-``scan_out[7:0]``, and a ninth chain (``scan_in[8]``, ``scan_out[8]``) holds the ``clk_cfg``
-flops. The chains are stitched in the layout. SRAMs, clock gates and synchronisers are
-reached only through their wrappers.
+concatenated in the order pair 0 to 5 and then the top's own flops, from ``scan_in[7:0]``
+to ``scan_out[7:0]``, so that every partition's scan inputs are wired as in the RTL. A
+ninth chain (``scan_in[8]``, ``scan_out[8]``) holds the ``clk_cfg`` flops. The chains are
+stitched in the layout. The top's part of each chain takes one eighth of the strip's height
+and runs from pair 5 west to the west edge. A lockup latch (``DLLx1``, open while the clock
+is low) follows pair 5 and each change between the top's clock branches. SRAMs, clock gates
+and synchronisers are reached only through their wrappers.
 
 Floorplan
 ---------
 
 The unit is a strip of 807.2 x 158.8 um, five times as long as it is high, between the
 receive PHY on the south and the transmit PHY on the north. Lane ports follow each PHY's
-lane order and configuration enters at the west end. The core scan chains run west to east
-and leave on ``scan_out[7:0]`` at the east edge, so that no chain's last link crosses the strip.
+lane order, and configuration and scan enter and leave at the west end.
 
 .. list-table:: Regions, west to east
    :header-rows: 1
@@ -1282,8 +1284,11 @@ the same cycle, so the read and restart broadcasts have equal depth to every par
 Clock tree
 ~~~~~~~~~~
 
-The ``clk_core`` pin is at the centre of the south edge. A balanced trunk on M6 and M7 runs
-along the strip's axis to each partition's clock pin and to the top's regions. Each
+The ``clk_core`` pin is at the centre of the south edge. A trunk of placed buffers runs
+along the strip's middle row, where every partition's clock pin lies, under a rule of double
+width and spacing. Each partition pin is three buffers from the clock pin. The top's
+registers form five branches, one beside the pins of pairs 0, 1, 4 and 5 and one at the
+root for the row engine, and each register belongs to the branch whose tap is nearest. Each
 partition builds its own tree, with about 150 ps of insertion at SS. The top balances its
 own registers to the partitions' pin latency plus that internal latency, so that registers
 talking across a boundary see the same arrival within about 30 ps.

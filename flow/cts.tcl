@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/built.tcl
+source $::env(FLOW_DIR)/scan_stitch.tcl
 read_kit_corners
 read_db $build_dir/3_place.odb
 read_constraints
@@ -25,17 +26,140 @@ foreach inst [$block getInsts] {
   lappend srams [list $inst $net $pins]
 }
 
+# The top's core clock is a trunk of placed buffers along the strip's middle
+# row, from the south-centre pin out to the partitions' clock pins, which
+# all lie on that row, and to one tap for each branch of the top's own
+# registers. The tree builder with its stock root left the strip's ends
+# about 100 ps behind its middle, and padding then clocked the registers
+# 819 to 887 ps after the pin at SS (run 5). Pins 0 to 2 hang from a buffer
+# in the channel east of pair 1, pins 3 to 5 from one west of pair 4, so
+# every pin is three buffers from the clock pin, and the row engine's tap
+# stands at the root. A branch's registers are fed beside its partition's
+# pin, so that paths between them share the clock as far as that point.
+proc trunk_buffer { name input x y { cell BUFx16f_ASAP7_75t_L } } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr { round($x - $width / 2) }] [expr { round($y) }]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc data_source { net } {
+  while { [set driver [$net getFirstOutput]] ne "NULL" } {
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc build_trunk { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set offset [expr { round(4.2 * $dbu) }]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "liu_lane_pair" } {
+      set index [pair_index [$inst getName]]
+      set pairs($index) $inst
+      set box [[$inst findITerm clk_core] getBBox]
+      set pin_x($index) [$box xCenter]
+      set pin_y [$box yCenter]
+      # the tap stands in the channel beside the pin, away from its partition
+      set outline [$inst getBBox]
+      set inner [expr { ([$outline xMin] + [$outline xMax]) / 2 }]
+      set tap_x($index) [expr { $pin_x($index) + ($pin_x($index) > $inner ? $offset : -$offset) }]
+    }
+  }
+  set port_net [[$block findBTerm clk_core] getNet]
+  set sinks {}
+  foreach iterm [$port_net getITerms] {
+    lappend sinks $iterm
+    $iterm disconnect
+  }
+
+  set centre [expr { ($pin_x(2) + $pin_x(3)) / 2 }]
+  set root [trunk_buffer clk_trunk_root $port_net $centre $pin_y]
+  set west [trunk_buffer clk_trunk_west $root $tap_x(1) $pin_y]
+  set east [trunk_buffer clk_trunk_east $root $tap_x(4) $pin_y]
+  foreach index {0 1 2 3 4 5} {
+    set side [expr { $index < 3 ? $west : $east }]
+    set pin_net($index) [trunk_buffer clk_trunk_pair$index $side $tap_x($index) $pin_y]
+    [$pairs($index) findITerm clk_core] connect $pin_net($index)
+  }
+  set taps [list [trunk_buffer clk_tap_pair0 $west $tap_x(0) $pin_y BUFx12_ASAP7_75t_L] \
+    [trunk_buffer clk_tap_pair1 $west $tap_x(1) $pin_y BUFx12_ASAP7_75t_L] \
+    [trunk_buffer clk_tap_centre $root $centre $pin_y BUFx12_ASAP7_75t_L] \
+    [trunk_buffer clk_tap_pair4 $east $tap_x(4) $pin_y BUFx12_ASAP7_75t_L] \
+    [trunk_buffer clk_tap_pair5 $east $tap_x(5) $pin_y BUFx12_ASAP7_75t_L]]
+
+  # registers, clock gates and lockup latches to their branch's tap; a
+  # lockup latch takes the clock of the register that drives it
+  set centres [clock_taps]
+  set counts {0 0 0 0 0}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set anchor $inst
+    if { [string match scan_lockup_* [$inst getName]] } {
+      set anchor [data_source [[$inst findITerm D] getNet]]
+      if { $anchor ne "NULL" && [[$anchor getMaster] isBlock] } {
+        $iterm connect $pin_net([pair_index [$anchor getName]])
+        continue
+      }
+      if { $anchor eq "NULL" } {
+        set anchor $inst
+      }
+    }
+    set region [clock_region $centres [lindex [$anchor getLocation] 0]]
+    $iterm connect [lindex $taps $region]
+    lset counts $region [expr { [lindex $counts $region] + 1 }]
+  }
+  utl::report "clock trunk: pins at x [lmap index {0 1 2 3 4 5} { format %.1f [expr { $pin_x($index) / double($dbu) }] }],\
+    branch sinks $counts"
+
+  # the trunk's nets at double width and spacing
+  create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+  foreach net [concat [list $port_net $root $west $east] [lmap index {0 1 2 3 4 5} { set pin_net($index) }]] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  return $taps
+}
+
 # tree
 estimate_parasitics -placement
 repair_clock_inverters
 # Clusters of 30 within 50 um cut a level off the stock tree and the spread
 # of the arrivals from about 60 to 25 ps. At the top, whose leaves route
 # through congestion, such leaves reached 60 to 90 ps of slew at TT (run 5),
-# so its clusters are smaller.
-clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+# so its clusters are smaller. Below a built trunk, only the listed nets get
+# a tree, so the gated nets and the configuration clock are listed too.
+set tree_args [list -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -repair_clock_nets -apply_ndr none
+  -repair_clock_nets -apply_ndr none]
+if { $design eq "liu_top" } {
+  set clock_nets [lmap net [build_trunk] { $net getName }]
+  lappend clock_nets [[[$block findBTerm clk_cfg] getNet] getName]
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  # dummy loads drive nets that extraction leaves without parasitics, which
+  # stopped flat timing (run 5)
+  clock_tree_synthesis {*}$tree_args -clk_nets [join $clock_nets " "] -dont_use_dummy_load
+} else {
+  clock_tree_synthesis {*}$tree_args
+}
 
 # ungated leaf buffers of the tree that the net fed
 proc leaf_buffers { root } {

@@ -4,8 +4,8 @@ load_built_stage 5_2_route.odb
 
 # Repair on the extracted parasitics of the routed layout, when hold misses
 # there. The stages before repair on estimates, and run 5's routed top
-# missed hold by 44 ps at FF. The repaired cells are routed globally, and then
-# every net is routed again in detail.
+# missed hold by 44 ps at FF. Only the nets that the repair touched are
+# routed again.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -31,23 +31,56 @@ utl::report [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d capacit
   $setup $hold $slews $caps]
 
 # The margin covers the difference between this extraction and sign-off's.
-# Only a hold miss starts the repair, because its detailed route takes as
-# long as the first (80 minutes at the top). Slew is repaired before routing
-# with a margin, and repair_design here buffers on its own wire estimates.
+# Only a hold miss starts the repair. Slew is repaired before routing with a
+# margin, and repair_design here buffers on its own wire estimates.
 set hold_margin $::env(ECO_HOLD_MARGIN)
+
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets { block } {
+  set nets {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [lsearch {POWER GROUND} [$net getSigType]] < 0 } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc destroy_wires { nets } {
+  set count 0
+  foreach net $nets {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 proc repair_routed { hold_margin } {
   global build_dir
 
-  # Cells as routed: only new and resized cells may move.
+  # cells and nets as routed; only new and resized cells may move
   set block [ord::get_db_block]
-  set before [dict create]
+  set cells [dict create]
   set locked {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     if { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
+  }
+  set pins [dict create]
+  foreach net [signal_nets $block] {
+    dict set pins [$net getName] [net_pins $net]
   }
 
   global_route -start_incremental
@@ -64,36 +97,48 @@ proc repair_routed { hold_margin } {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  set changed 0
+  set changed_cells {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { ![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
-      incr changed
+    if { ![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      lappend changed_cells $inst
     }
   }
-  utl::report "cells added, resized or moved: $changed"
+  utl::report "cells added, resized or moved: [llength $changed_cells]"
+
+  # A net is routed again when its pins changed or one of its cells moved or
+  # changed size. The detailed router keeps the wires of every other net and
+  # routes only the nets without wires.
+  set touched [dict create]
+  foreach net [signal_nets $block] {
+    set name [$net getName]
+    if { ![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net] } {
+      dict set touched $name $net
+    }
+  }
+  foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [lsearch {POWER GROUND} [$net getSigType]] < 0 } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set rerouted [destroy_wires [dict values $touched]]
+  utl::report "nets touched [dict size $touched], wires removed $rerouted"
   global_route -end_incremental -allow_congestion
   global_connect
 
-  # The detailed router routes every net that has guides, and the routed
-  # database keeps every net's guides. Over the old wires that left 720,120
-  # violations a fifth of the way through the first pass on the routed top,
-  # and 579,202 on the partition with the untouched nets' guides cleared. So
-  # every signal wire goes and the router lays all nets again on the guides.
-  set destroyed 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [lsearch {POWER GROUND} [$net getSigType]] >= 0 } {
-      continue
-    }
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
+  # A pin without an access point (DRT-1231) can stop the router on a net
+  # that was not touched. The fallback then removes every signal wire and
+  # routes all nets again on their guides.
+  set report $build_dir/reports/5_3_eco_drc.rpt
+  if { [catch { detailed_route -output_drc $report -verbose 1 } message] } {
+    utl::warn FLW 22 "incremental detailed route stopped ($message), routing every net again"
+    utl::report "nets routed again [destroy_wires [signal_nets $block]]"
+    detailed_route -output_drc $report -verbose 1
   }
-  utl::report "nets routed again $destroyed"
-
-  detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
-  utl::report "routing violations [route_violations $build_dir/reports/5_3_eco_drc.rpt]"
+  utl::report "routing violations [route_violations $report]"
   if { ![design_is_routed] } {
     utl::error FLW 21 "nets left unrouted after the repair"
   }

@@ -68,18 +68,19 @@ if { $design eq "liu_lane_pair" } {
   }
   stitch_chains [scan_flops [all_registers -cells]] $sources $sinks
 } else {
-  # The top's own core chains go between pairs 2 and 3, as the eighth link of
-  # the partitions' chains; the configuration clock has a chain of its own.
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] eq "liu_lane_pair" } {
       set pairs([pair_index [$inst getName]]) $inst
     }
   }
   for { set chain 0 } { $chain < 8 } { incr chain } {
-    lappend sources [[$pairs(2) findITerm scan_out\[$chain\]] getNet]
-    lappend sinks [$pairs(3) findITerm scan_in\[$chain\]]
+    lappend sources [[$pairs(5) findITerm scan_out\[$chain\]] getNet]
+    lappend sinks [$block findBTerm scan_out\[$chain\]]
   }
-  stitch_chains [scan_flops [all_registers -clock clk_core -cells]] $sources $sinks
+  stitch_top_chains [scan_flops [all_registers -clock clk_core -cells]] $sources $sinks \
+    [[$block findBTerm clk_core] getNet]
+
+  # the configuration clock's chain
   stitch_chains [scan_flops [all_registers -clock clk_cfg -cells]] \
     [list [port_net scan_in\[8\]]] [list [$block findBTerm scan_out\[8\]]]
 }

@@ -121,3 +121,106 @@ proc stitch_chains { flops sources sinks } {
     stitch_chain $chain $part [lindex $sources $chain] [lindex $sinks $chain]
   }
 }
+
+# The top's clock branches, west to east: those of pairs 0 and 1, the row
+# engine's between pairs 2 and 3, and those of pairs 4 and 5. Each register
+# belongs to the branch whose tap lies nearest in x. Taps stand at the
+# partitions' clock pins, and the row engine's halfway between pairs 2 and 3.
+proc clock_taps { } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq "liu_lane_pair" } {
+      set pins([pair_index [$inst getName]]) [[[$inst findITerm clk_core] getBBox] xCenter]
+    }
+  }
+  return [list $pins(0) $pins(1) [expr { ($pins(2) + $pins(3)) / 2 }] $pins(4) $pins(5)]
+}
+
+proc clock_region { taps x } {
+  set region 0
+  set distance [expr { abs($x - [lindex $taps 0]) }]
+  for { set index 1 } { $index < [llength $taps] } { incr index } {
+    set d [expr { abs($x - [lindex $taps $index]) }]
+    if { $d < $distance } {
+      set region $index
+      set distance $d
+    }
+  }
+  return $region
+}
+
+proc lockup_latch { name data clock } {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect $clock
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $output
+  return $output
+}
+
+# The top's core flops follow pair 5 on each chain and end at the west edge,
+# so that every partition input stays as the RTL wires it. Each chain takes
+# a band of the strip's height with an equal share of the flops and runs
+# east to west through it, in columns 5.4 um wide. A lockup latch, open
+# while the clock is low, follows pair 5 and each change of clock branch, so
+# a link between branches holds for half a cycle.
+proc stitch_top_chains { flops sources sinks clock } {
+  set chains [llength $sources]
+  set taps [clock_taps]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend keyed [list $y $x $inst]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set count [llength $keyed]
+  set start 0
+  set latches 0
+  for { set chain 0 } { $chain < $chains } { incr chain } {
+    set size [expr { $count / $chains + ($chain < $count % $chains) }]
+    set band {}
+    foreach item [lrange $keyed $start [expr { $start + $size - 1 }]] {
+      lassign $item y x inst
+      set column [expr { $x / 5400 }]
+      lappend band [list [expr { -$column }] [expr { $column % 2 ? -$y : $y }] $inst]
+    }
+    incr start $size
+    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $band]] { lindex $item 2 }]
+
+    # a chain never ends on a synchroniser's first stage
+    set last [llength $ordered]
+    while { $last > 0 && [first_stage [lindex $ordered $last-1]] } {
+      incr last -1
+    }
+    if { $last < [llength $ordered] } {
+      set moved [lindex $ordered $last-1]
+      set ordered [lreplace $ordered $last-1 $last-1]
+      lappend ordered $moved
+    }
+
+    set previous [lockup_latch scan_lockup_${chain}_0 [lindex $sources $chain] $clock]
+    incr latches
+    set region ""
+    foreach inst $ordered {
+      set here [clock_region $taps [lindex [$inst getLocation] 0]]
+      if { $region ne "" && $here != $region } {
+        set previous [lockup_latch scan_lockup_${chain}_[incr links($chain)] $previous $clock]
+        incr latches
+      }
+      set region $here
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [output_net $inst]
+    }
+    set sink [lindex $sinks $chain]
+    set old [$sink getNet]
+    $sink disconnect
+    $sink connect $previous
+    if { $old ne "NULL" } {
+      remove_if_unloaded $old
+    }
+    utl::report "scan chain $chain: [llength $ordered] top flops after pair 5"
+  }
+  utl::report "scan lockup latches $latches"
+}

@@ -237,7 +237,7 @@ proc chain_sinks { net } {
         if { $pin eq "SI" } {
           lappend sinks [list flop $inst]
         }
-      } elseif { [regexp {^(BUF|INV|HB)} [$master getName]] } {
+      } elseif { [regexp {^(BUF|INV|HB)} [$master getName]] || [string match scan_lockup_* [$inst getName]] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
             lappend pending [$output getNet]
@@ -339,7 +339,8 @@ proc check_chains { count } {
   set unchained 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { [$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] } {
+    if { [$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] \
+      || [string match scan_lockup_* [$inst getName]] } {
       continue
     }
     if { ![is_scan_flop $inst] } {

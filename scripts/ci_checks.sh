@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/ci_checks.sh [function] [reset] [flow] [early] [floorplan] [scan] [row_loop] [cases]
 #   [flat_timing] [layout]
-# with no argument every step up to cases runs, in that order
+# with no argument every step up to cases runs; the two levels' function checks
+# run beside the rest
 set -u
 cd "$(dirname "$0")/.."
 
@@ -22,9 +23,10 @@ if [ -z "${FLOW_HOME:-}" ]; then
   exit 1
 fi
 
-passed=0
-failed=0
-failures=()
+# each step leaves its verdict in a file, since some run in the background
+verdicts=$out/verdicts
+rm -rf "$verdicts"
+mkdir -p "$verdicts"
 
 step() {
   local name=$1
@@ -32,11 +34,10 @@ step() {
   local start=$SECONDS
   echo "=== $name: $*"
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass > "$verdicts/$name"
     tail -n 3 "$out/$name.log"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo fail > "$verdicts/$name"
     tail -n 25 "$out/$name.log"
   fi
   echo "--- $name: $((SECONDS - start)) s"
@@ -65,7 +66,7 @@ expect_failure() {
 function_checks() {
   for level in liu_lane_pair liu_top; do
     step "$level.function" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
-      -j "$NUM_CORES" --out "$out/$level.function"
+      -j "$NUM_CORES" --out "$out/$level.function" &
   done
 }
 
@@ -79,7 +80,7 @@ reset_checks() {
 # top's cell table needs the routed partition's abstract, so CI stops at the
 # top's netlist.
 flow_checks() {
-  step flow make place-pair build/liu_top/1_2_yosys.v NUM_CORES="$NUM_CORES"
+  step flow make -j 2 place-pair build/liu_top/1_2_yosys.v NUM_CORES="$NUM_CORES"
 }
 
 early_checks() {
@@ -161,6 +162,7 @@ case_checks() {
        > $out/reset_x_rtl/liu_rx_align_fifo.sv && ! cmp -s rtl/liu_rx_align_fifo.sv $out/reset_x_rtl/liu_rx_align_fifo.sv \
        && bash scripts/reset_sim.sh -o $out/reset_x $out/reset_x_rtl/liu_rx_align_fifo.sv" \
     "FAIL  alignment FIFOs" "u_align_fifo.unread_count" "FAIL reset"
+
 }
 
 steps=("$@")
@@ -186,8 +188,21 @@ for name in "${steps[@]}"; do
   esac
 done
 
+wait
+passed=0
+failed=0
+failures=()
+for verdict in "$verdicts"/*; do
+  [ -e "$verdict" ] || continue
+  if [ "$(cat "$verdict")" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$(basename "$verdict")")
+  fi
+done
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi
 echo "ci: $passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ $failed -eq 0 ] && [ $passed -gt 0 ]

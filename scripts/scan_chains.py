@@ -13,6 +13,7 @@ PAIR_MODULE = "liu_lane_pair"
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+LATCH = re.compile(r"^DLLx")
 FIRST_STAGE = re.compile(r"^meta(\\?\[\d+\\?\])?\$")
 
 
@@ -130,6 +131,8 @@ def trace(module, chain, pair_chains):
             bit = module.pin(cell, "SI")
         elif BUFFER.match(kind) and pin == "Y":
             bit = module.pin(cell, "A")
+        elif LATCH.match(kind) and pin == "Q":
+            bit = module.pin(cell, "D")
         elif INVERTER.match(kind) and pin == "Y":
             invert = not invert
             bit = module.pin(cell, "A")
@@ -194,7 +197,7 @@ def main():
         for entry in chains:
             order = [pair_index(item) if item != "own" else "top" for item in entry["path"]]
             print(f"chain {entry['chain']} order: {' '.join(str(item) for item in order)}")
-            planned = [0, 1, 2, "top", 3, 4, 5] if entry["chain"] < 8 else ["top"]
+            planned = [0, 1, 2, 3, 4, 5, "top"] if entry["chain"] < 8 else ["top"]
             if order != planned:
                 fail(f"liu_top chain {entry['chain']} runs through {order}, planned {planned}")
 

@@ -52,7 +52,12 @@ model = ["macros/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones and the chains are stitched in the layout, with the top's own chains between pairs 2 and 3"
+reason = "scan flops replace the plain ones and the chains are stitched in the layout, with the top's own flops after pair 5 and ending at the scan outputs"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on the scan links that follow pair 5 or cross between clock branches of the top, open while the clock is low, so that such a link holds for half a cycle in shift"
 
 # Synthesis keeps the alignment controller's per-lane arrays as one vector each
 # (count[0][0] to count[0][83], miss[0][0] to miss[5][7]) and merges the two

@@ -110,18 +110,9 @@ for { set pair 0 } { $pair < 6 } { incr pair } {
 set centre [expr { $die_width / 2 }]
 spread_pins {clk_core rst_core_n} bottom [expr { $centre - 0.5 }] [expr { $centre + 0.5 }]
 
-# configuration, its clock and scan at the west end
+# configuration, its clock and scan at the west end, where every chain ends
 set west_pins [concat clk_cfg rst_cfg_n [bus_pins cfg_in_*] [bus_pins cfg_out_*] \
-  scan_en [bus_pins scan_in*] {scan_out[8]}]
+  scan_en [bus_pins scan_in*] [bus_pins scan_out*]]
 spread_pins $west_pins left 6.0 [expr { $die_height - 6.0 }]
-
-# The core chains run west to east through the partitions and end in pair 5,
-# so their outputs leave at the east end. From the west end the last link
-# crossed the strip and missed the operating clock by 250 ps.
-set east_pins {}
-for { set chain 0 } { $chain < 8 } { incr chain } {
-  lappend east_pins "scan_out\[$chain\]"
-}
-spread_pins $east_pins right 6.0 [expr { $die_height - 6.0 }]
 
 save_stage 2_1_floorplan.odb
