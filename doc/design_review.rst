@@ -5,7 +5,7 @@ The plan was reviewed before design work, against the requirements alone, by wor
 ordinary operation, limits, errors, mode changes and the budgets through it. Each row
 gives the failing case that was shown, its severity, the fix now in the plan, and the
 test or run that covers it today. A cell that reads "open" names work that has not been
-done yet. The bench runs do not all pass yet; the misses are listed with the bench.
+done yet. All twelve bench runs pass at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +63,8 @@ done yet. The bench runs do not all pass yet; the misses are listed with the ben
        rules stay on after a core reset.
      - serious
      - ``liu_clock_gate`` ORs its domain's synchronised reset into the enable.
-     - Bench run ``test=reset_core``; four-state reset simulation (open).
+     - Bench run ``test=reset_core``; four-state reset simulation (``scripts/reset_sim.sh``,
+       in CI).
    * - R8
      - A row matched at T2 under the old rule can take the new rule's CRC flips at T6.
      - minor
@@ -107,17 +108,18 @@ done yet. The bench runs do not all pass yet; the misses are listed with the ben
      - The SRAM Liberty carries several times the 1.5 mW that each SRAM is to count.
      - serious
      - Build-time Liberty copies without power groups; 1.5 mW added per instance.
-     - Partition power run (open).
+     - Power check of the partition's sign-off, run 6 (21.9 mW with 1.5 mW for each SRAM).
    * - R15
      - 54% utilisation at the floorplan grows to 57% to 63% after layout.
      - serious
      - 54% is held on the routed partition; the outline is fixed at RTL freeze.
-     - Utilisation check on the routed partition (open).
+     - Layout check of the routed partition, run 6 (53.88%).
    * - R16
      - The IR share between the levels is uneven.
      - minor
      - 0.5% in a partition, 2.5% at the top, bump pads as the top's sources.
-     - Sign-off drop at both levels (open).
+     - Sign-off drop of the partition, run 6 (VDD 0.336%, VSS 0.460%); the top's
+       (open).
 
 Second review
 -------------

@@ -4,8 +4,7 @@ load_built_stage 5_2_route.odb
 
 # Repair on the extracted parasitics of the routed layout, when hold misses
 # there. The stages before repair on estimates, and run 5's routed top
-# missed hold by 44 ps at FF. Only the nets that the repair touched are
-# routed again.
+# missed hold by 44 ps at FF.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -106,9 +105,11 @@ proc repair_routed { hold_margin } {
   }
   utl::report "cells added, resized or moved: [llength $changed_cells]"
 
-  # A net is routed again when its pins changed or one of its cells moved or
-  # changed size. The detailed router keeps the wires of every other net and
-  # routes only the nets without wires.
+  # Nets whose pins changed or whose cells moved or changed size. The
+  # detailed router here lays every net that has guides again over the wires
+  # that stay: with only these nets' wires removed (1,392 nets, run 6's top)
+  # its first pass ended with 2,562,713 violations and DRT-0206. So every
+  # signal wire goes and all nets are routed again on their guides.
   set touched [dict create]
   foreach net [signal_nets $block] {
     set name [$net getName]
@@ -124,20 +125,13 @@ proc repair_routed { hold_margin } {
       }
     }
   }
-  set rerouted [destroy_wires [dict values $touched]]
-  utl::report "nets touched [dict size $touched], wires removed $rerouted"
+  utl::report "nets touched [dict size $touched]"
   global_route -end_incremental -allow_congestion
   global_connect
 
-  # A pin without an access point (DRT-1231) can stop the router on a net
-  # that was not touched. The fallback then removes every signal wire and
-  # routes all nets again on their guides.
+  utl::report "nets routed again [destroy_wires [signal_nets $block]]"
   set report $build_dir/reports/5_3_eco_drc.rpt
-  if { [catch { detailed_route -output_drc $report -verbose 1 } message] } {
-    utl::warn FLW 22 "incremental detailed route stopped ($message), routing every net again"
-    utl::report "nets routed again [destroy_wires [signal_nets $block]]"
-    detailed_route -output_drc $report -verbose 1
-  }
+  detailed_route -output_drc $report -verbose 1
   utl::report "routing violations [route_violations $report]"
   if { ![design_is_routed] } {
     utl::error FLW 21 "nets left unrouted after the repair"
