@@ -148,9 +148,11 @@ proc clock_region { taps x } {
   return $region
 }
 
-proc lockup_latch { name data clock } {
+proc lockup_latch { name data clock x y } {
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
   [$latch findITerm D] connect $data
   [$latch findITerm CLK] connect $clock
   set output [odb::dbNet_create $block ${name}_q]
@@ -198,16 +200,26 @@ proc stitch_top_chains { flops sources sinks clock } {
       lappend ordered $moved
     }
 
-    set previous [lockup_latch scan_lockup_${chain}_0 [lindex $sources $chain] $clock]
+    # the first latch beside pair 5's scan output, the others at the flop
+    # that drives them
+    set source [lindex $sources $chain]
+    set box [[$source getFirstOutput] getBBox]
+    set x [expr { [$box xMin] - 2000 }]
+    set y [$box yMin]
+    set previous [lockup_latch scan_lockup_${chain}_0 $source $clock $x $y]
     incr latches
     set region ""
+    set link 0
     foreach inst $ordered {
-      set here [clock_region $taps [lindex [$inst getLocation] 0]]
+      lassign [$inst getLocation] x y
+      set here [clock_region $taps $x]
       if { $region ne "" && $here != $region } {
-        set previous [lockup_latch scan_lockup_${chain}_[incr links($chain)] $previous $clock]
+        lassign [$last getLocation] x y
+        set previous [lockup_latch scan_lockup_${chain}_[incr link] $previous $clock $x $y]
         incr latches
       }
       set region $here
+      set last $inst
       set scan_input [$inst findITerm SI]
       $scan_input disconnect
       $scan_input connect $previous
