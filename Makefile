@@ -32,12 +32,21 @@ bench-build: $(BENCH_DIR)/Vliu_tb
 bench:
 	signoff run signoff/liu_top.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff-bench/liu_top
 
-# Whole sign-off of both levels on the built layouts, the partition first, then
-# the own checks that read them. Every step runs; make fails if any failed.
-signoff: final
+# Whole sign-off of both levels on the built layouts and the own checks that
+# read them. The partition's sign-off runs beside the top's flow; every part
+# runs, and make fails if any failed.
+.PHONY: signoff-pair signoff-top signoff-checks
+signoff:
+	$(MAKE) -k -j 3 signoff-pair signoff-top signoff-checks
+
+signoff-pair: final-pair abstract-pair
+	signoff run signoff/liu_lane_pair.toml -j $(NUM_CORES) --out build/signoff/liu_lane_pair
+
+signoff-top: final-top
+	signoff run signoff/liu_top.toml -j $(NUM_CORES) --out build/signoff/liu_top
+
+signoff-checks: final
 	@failed=0; \
-	signoff run signoff/liu_lane_pair.toml -j $(NUM_CORES) --out build/signoff/liu_lane_pair || failed=1; \
-	signoff run signoff/liu_top.toml -j $(NUM_CORES) --out build/signoff/liu_top || failed=1; \
 	bash scripts/ci_checks.sh reset row_loop flat_timing layout || failed=1; \
 	bash scripts/scan_flush.sh liu_lane_pair --stage 6_final || failed=1; \
 	bash scripts/scan_flush.sh liu_top --stage 6_final || failed=1; \
