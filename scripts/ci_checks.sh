@@ -163,6 +163,13 @@ case_checks() {
        && bash scripts/reset_sim.sh -o $out/reset_x $out/reset_x_rtl/liu_rx_align_fifo.sv" \
     "FAIL  alignment FIFOs" "u_align_fifo.unread_count" "FAIL reset"
 
+  # kit update ECO: banned cells in a final netlist, and instances the ECO moved
+  step banned_cell expect_failure "$out/banned_cell.run.log" \
+    "python3 scripts/check_banned.py $cases/banned_cell/liu_lane_pair.v" \
+    "FAx1_ASAP7_75t_SL 1" "XOR2xp5_ASAP7_75t_R 1" "FAIL banned cells: 2 instances"
+  step moved_cells expect_failure "$out/moved_cells.run.log" \
+    "python3 scripts/check_moved.py --closed $cases/moved_cells/closed.def --eco $cases/moved_cells/eco.def" \
+    "u_nor0 NOR2x1_ASAP7_75t_R" "banned 1, moved 2" "FAIL moved cells: 81.82% of 11 instances unmoved"
 }
 
 steps=("$@")

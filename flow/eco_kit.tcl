@@ -1,0 +1,230 @@
+source $::env(FLOW_DIR)/eco_load.tcl
+set started [clock seconds]
+
+# the closed layout, with the parasitics that the closed stage extracted
+load_closed
+read_spef -corner slow $build_dir/eco_closed.spef
+read_spef -corner fast $build_dir/eco_closed.spef
+
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-M5 0.25
+if { [string range $top_layer 1 end] > 5 } {
+  set_global_routing_layer_adjustment M6-$top_layer 0.0
+}
+
+# Fill goes before the edits and comes back after routing; the closed
+# database's places and masters are what the edits are measured against.
+remove_fillers
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set pins_before [$net getName] [lsort $pins]
+}
+
+global_route -start_incremental
+
+# banned cells
+utl::report "banned instances replaced [replace_banned $banned]"
+
+# Repair on the extracted parasitics: slew first, then setup by sizing and
+# threshold swaps alone, then with buffers for what is left. Pin swaps are
+# left out because a swapped net loses its parasitics: on the partition one
+# swap read +12.7 ps here and -2.6 ps once routed and extracted.
+set setup_margin $::env(SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_pin_swap \
+  -skip_buffer_removal -verbose
+
+# hold, as the repair stage after routing does it
+set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -skip_gate_cloning -verbose
+set_dont_use $delay_cells
+repair_timing -hold -hold_margin 0 -verbose
+pad_holds $hold_margin 80 none
+repair_timing -setup -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+
+# Only new and resized cells may move: the rest is LOCKED while the placer
+# legalises, and PLACED again after.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+       && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed, moved or were resized lose their wires. A cell
+# that only changed its threshold flavour in place keeps them, because the
+# flavours share one layout but for the implant.
+set changed_insts 0
+set rerouted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  incr changed_insts
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] master location
+    if { $location eq [$inst getLocation]
+         && [regsub {_ASAP7_75t_\w+$} $master {}] eq [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}] } {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [signal_net $iterm]
+    if { $net ne "NULL" } {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set name [$net getName]
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins] } {
+    dict set rerouted $name $net
+  }
+}
+set destroyed 0
+dict for { name net } $rerouted {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::report "cells added, resized or moved $changed_insts, nets changed [dict size $rerouted], wires removed $destroyed"
+
+global_route -end_incremental -allow_congestion
+
+# The detailed router keeps the wires of untouched nets in its first passes.
+# A new pin that it cannot reach stops it with DRT-1231; the nets of that
+# cell and of the cells beside it then lose their wires too, and it starts
+# again, at most three times. The error carries only its number, and the log
+# file is written late, so the router's messages are read from a copy taken
+# while it runs.
+proc blocked_pins { text } {
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc free_pins { pins seen } {
+  set block [ord::get_db_block]
+  set freed 0
+  foreach pin $pins {
+    if { $pin in $seen } {
+      continue
+    }
+    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+    if { $inst eq "NULL" } {
+      utl::warn FLW 44 "no instance for pin $pin"
+      continue
+    }
+    # cells within a micron sideways and one row up or down
+    set box [$inst getBBox]
+    set x_min [expr { [$box xMin] - 1000 }]
+    set x_max [expr { [$box xMax] + 1000 }]
+    set y_min [expr { [$box yMin] - 270 }]
+    set y_max [expr { [$box yMax] + 270 }]
+    foreach neighbour [$block getInsts] {
+      set other [$neighbour getBBox]
+      if { [$other xMax] < $x_min || [$other xMin] > $x_max || [$other yMax] < $y_min || [$other yMin] > $y_max } {
+        continue
+      }
+      foreach iterm [$neighbour getITerms] {
+        set net [signal_net $iterm]
+        if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+    }
+  }
+  return $freed
+}
+
+set drc_report $build_dir/reports/eco_kit_drc.rpt
+set seen {}
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
+  set pins [blocked_pins [utl::teeStringEnd]]
+  if { !$failed } {
+    break
+  }
+  if { $attempt >= 3 || [llength $pins] == 0 } {
+    utl::error FLW 45 "detailed routing stopped: $message"
+  }
+  utl::report "DRT-1231 on [join $pins], wires removed [free_pins $pins $seen]"
+  lappend seen {*}$pins
+}
+set violations [route_violations $drc_report]
+utl::report "routing violations $violations"
+if { ![design_is_routed] } {
+  utl::error FLW 46 "nets left unrouted after the kit update"
+}
+
+# fill, as the fill stage places it
+set fillers {}
+foreach tag $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+save_stage 6_final.odb
+
+# def and netlist before extraction, which drops the router's patches
+write_def $build_dir/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach cell [$lib getMasters] {
+    if { [string match {FILLER*} [$cell getName]] || [string match {TAPCELL*} [$cell getName]] } {
+      lappend physical [$cell getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build_dir/6_final.v
+
+read_updated_extraction 6_final
+report_built_stage 6_final
+report_kit_figures 6_final
+report_clock_skew -scenes slow > $build_dir/reports/6_final_skew.rpt
+report_clock_skew -scenes fast >> $build_dir/reports/6_final_skew.rpt
+if { [report_banned final] > 0 } {
+  utl::error FLW 47 "banned instances remain"
+}
+utl::report "kit update took [expr { [clock seconds] - $started }] s"
