@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/built.tcl
-load_built_stage 5_2_route.odb
+load_built_stage 5_3_extract.odb
 
 # Repair on the extracted parasitics of the routed layout, when hold misses
 # there. The stages before repair on estimates, and run 5's routed top
@@ -23,8 +23,8 @@ proc routed_figures { } {
   return [list $setup $hold $slews $caps]
 }
 
-read_extracted 5_3_eco_routed
-report_built_stage 5_3_eco_routed
+read_spef -corner slow $build_dir/5_3_eco_routed.spef
+read_spef -corner fast $build_dir/5_3_eco_routed.spef
 lassign [routed_figures] setup hold slews caps
 utl::report [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
   $setup $hold $slews $caps]
@@ -105,11 +105,8 @@ proc repair_routed { hold_margin } {
   }
   utl::report "cells added, resized or moved: [llength $changed_cells]"
 
-  # Nets whose pins changed or whose cells moved or changed size. The
-  # detailed router here lays every net that has guides again over the wires
-  # that stay: with only these nets' wires removed (1,392 nets, run 6's top)
-  # its first pass ended with 2,562,713 violations and DRT-0206. So every
-  # signal wire goes and all nets are routed again on their guides.
+  # Nets whose pins changed or whose cells moved or changed size lose their
+  # wires, and the detailed router routes them among the wires that stay.
   set touched [dict create]
   foreach net [signal_nets $block] {
     set name [$net getName]
@@ -125,17 +122,24 @@ proc repair_routed { hold_margin } {
       }
     }
   }
-  utl::report "nets touched [dict size $touched]"
+  utl::report "nets touched [dict size $touched], wires removed [destroy_wires [dict values $touched]]"
   global_route -end_incremental -allow_congestion
   global_connect
+  save_stage 5_3_eco_repaired.odb
 
-  utl::report "nets routed again [destroy_wires [signal_nets $block]]"
+  # A router that stops (a pin without an access point, DRT-1231) or leaves
+  # violations hands over to a full route in a fresh session, since a second
+  # detailed route in this one starts from the first one's state.
   set report $build_dir/reports/5_3_eco_drc.rpt
-  detailed_route -output_drc $report -verbose 1
-  utl::report "routing violations [route_violations $report]"
-  if { ![design_is_routed] } {
-    utl::error FLW 21 "nets left unrouted after the repair"
+  set failed [catch { detailed_route -output_drc $report -verbose 1 } message]
+  if { $failed || [route_violations $report] > 0 || ![design_is_routed] } {
+    utl::warn FLW 22 "incremental detailed route failed ([expr { $failed ? $message : "violations left" }]),\
+      routing every net again"
+    exec openroad -exit -no_init -no_splash -threads [thread_count] \
+      -log $build_dir/logs/5_3_eco_reroute.log $::env(FLOW_DIR)/reroute.tcl >@ stdout 2>@ stderr
+    exit 0
   }
+  utl::report "routing violations 0"
   save_stage 5_3_eco.odb
 
   read_extracted 5_3_eco
@@ -151,7 +155,7 @@ proc repair_routed { hold_margin } {
 # database passes on as it is.
 if { $hold >= $hold_margin } {
   utl::report "no repair needed"
-  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb.tmp
+  file copy -force $build_dir/5_3_extract.odb $build_dir/5_3_eco.odb.tmp
   file rename -force $build_dir/5_3_eco.odb.tmp $build_dir/5_3_eco.odb
 } else {
   repair_routed $hold_margin

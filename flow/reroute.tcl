@@ -1,0 +1,26 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/built.tcl
+load_built_stage 5_3_eco_repaired.odb
+
+# Fallback of the repair stage, in a fresh session: every signal wire goes
+# and all nets are routed again on their guides.
+set block [ord::get_db_block]
+set count 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [lsearch {POWER GROUND} [$net getSigType]] < 0 && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+}
+utl::report "nets routed again $count"
+set report $build_dir/reports/5_3_eco_drc.rpt
+detailed_route -output_drc $report -verbose 1
+utl::report "routing violations [route_violations $report]"
+if { ![design_is_routed] } {
+  utl::error FLW 21 "nets left unrouted after the repair"
+}
+save_stage 5_3_eco.odb
+
+define_process_corner -ext_model_index 0 X
+read_extracted 5_3_eco
+report_built_stage 5_3_eco
