@@ -157,6 +157,7 @@ if { $hold >= $hold_margin } {
   utl::report "no repair needed"
   file copy -force $build_dir/5_3_extract.odb $build_dir/5_3_eco.odb.tmp
   file rename -force $build_dir/5_3_eco.odb.tmp $build_dir/5_3_eco.odb
+  file mtime $build_dir/5_3_eco.odb [clock seconds]
 } else {
   repair_routed $hold_margin
 }

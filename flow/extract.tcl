@@ -11,3 +11,5 @@ read_extracted 5_3_eco_routed
 report_built_stage 5_3_eco_routed
 file copy -force $build_dir/5_2_route.odb $build_dir/5_3_extract.odb.tmp
 file rename -force $build_dir/5_3_extract.odb.tmp $build_dir/5_3_extract.odb
+# a copy keeps its source's date, and make would take it as older than its stamp
+file mtime $build_dir/5_3_extract.odb [clock seconds]
