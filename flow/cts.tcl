@@ -126,8 +126,10 @@ proc build_trunk { } {
   utl::report "clock trunk: pins at x [lmap index {0 1 2 3 4 5} { format %.1f [expr { $pin_x($index) / double($dbu) }] }],\
     branch sinks $counts"
 
-  # the trunk's nets at double width and spacing
-  create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+  # The trunk's nets at double spacing, and at double width on M6 and M7
+  # only: wider wires on M5 ended detailed routing with 36 RectOnly
+  # violations there that 12 passes did not clear (run 7).
+  create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M6:M7 *2}
   foreach net [concat [list $port_net $root $west $east] [lmap index {0 1 2 3 4 5} { set pin_net($index) }]] {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
