@@ -132,6 +132,28 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
      - 0 after detailed route (9 passes)
      - 48,659
      - 83.7% (partitions included)
+   * - 6
+     - feaf98d, stage scripts in a scratch folder
+     - top, routed, without its repair stage
+     - GDS, whole sign-off (not recorded)
+     - -39.7 (extracted, signoff)
+     - -214.9
+     - -43.5 ps at FF, 219 endpoints (signoff)
+     - as above
+     - signoff drc and lvs clean; IR drop 1.25%
+     - 48,659
+     - 83.7% (partitions included)
+   * - 7
+     - abeed3e (``make``, 8 threads)
+     - top
+     - detailed route stopped at 36 violations after 12 passes
+     - -86.0 (global route, flow)
+     - -2,694
+     - +9.8 ps at FF (global route, flow)
+     - 1,869 gcells in the congestion report
+     - 36 RectOnly on M5 (trunk rule)
+     - 48,659
+     - 83.5% (partitions included)
 
 Run 4 is the first with clock trees and routing: hold is measured with propagated clocks at
 FF, and timing comes from signoff's own extraction. Its partition was built in a scratch
@@ -139,4 +161,5 @@ folder without the later changes named in its record.
 
 Records: :doc:`run1_first_synthesis_and_placement`, :doc:`run2_strip_and_channels`,
 :doc:`run3_bench_and_mutants`, :doc:`run4_first_routing`,
-:doc:`run5_outline_and_budgets`, :doc:`run6_repair_and_whole_signoff`.
+:doc:`run5_outline_and_budgets`, :doc:`run6_repair_and_whole_signoff`,
+:doc:`run7_top_clock_trunk`.

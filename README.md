@@ -16,28 +16,30 @@ are routed by `make` from committed files. The partition of run 6 (`make final-p
 abstract-pair NUM_CORES=8`, flow of feaf98d) is at GDS and judged by a whole `signoff run`:
 SIGNOFF FAIL with 26 checks passing, where ir measured VDD 0.336% and VSS 0.460% against
 0.5% and failed only on the pending row of run 5's drop; with the row removed, `signoff run
---only ir` passes. The top's
-whole `signoff run` was made on run 5's layout (SIGNOFF FAIL, 19 checks passing), and found the GDS fault, the clock slews and the configuration items that
-run 6 mends. Run 6's top (`make final-top NUM_CORES=10`, same flow) is routed with 0
-violations; its repair stage after routing was stopped unfinished, and `make final-top`
-runs it again. Figures
-below name their run; the records are in `runs/`.
+--only ir` passes. The top's latest whole `signoff run` judged run 6's routed top without
+its repair stage: SIGNOFF FAIL with 20 checks passing, lvs, drc and IR drop clean, and
+setup, hold, slew, the old scan stitching, levels and record open. Run 7 rebuilds the top
+with a placed clock trunk and the top's scan flops after pair 5; it has reached global
+route, and its detailed route is being repeated after a rule change. Figures below name
+their run; the records are in `runs/`.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 941 ps, WNS >= 0 | partition routed: +18.8 ps (signoff); top routed: -39.7 ps (flow's extraction, before its repair stage) | run 6 |
-| hold at FF, 8 ps | >= 0 | partition routed: +4.4 ps at FF, +9.2 ps at SS (signoff); top routed: -43.5 ps at FF (flow's extraction, before its repair stage); run 5's whole sign-off -43.9 ps | run 6 |
-| stream rate, workload bench run | >= 608.9 Gb/s | 609.07 Gb/s; all 12 bench runs pass, 16 of 16 items (top), 15 of 15 (partition) | run 6, CI |
-| coverage | 90% of lines and branches | partition 99.6% and 98.1%, top 96.6% and 95.6% | signoff coverage at 83973d9 |
-| mutants caught | 85% of 30, 70% of 20 control | partition 96.7% and 100%, top 93.3% and 95% | signoff mutants at 83973d9 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 941 ps, WNS >= 0 | partition routed: +18.8 ps (signoff); top routed: -39.7 ps (signoff of run 6 without its repair stage); run 7 at global route: -86.0 ps (flow) | runs 6, 7 |
+| hold at FF, 8 ps | >= 0 | partition routed: +4.4 ps at FF, +9.2 ps at SS (signoff); top routed: -43.5 ps at FF (signoff of run 6 without its repair stage); run 7 at global route: +9.8 ps (flow) | runs 6, 7 |
+| stream rate, workload bench run | >= 608.9 Gb/s | 609.07 Gb/s; all 12 bench runs pass, 16 of 16 items (top), 15 of 15 (partition); the runs take 22.9 s (top) and 23.5 s (partition) of the 40 s | run 6, bench of 600cd51 |
+| coverage | 90% of lines and branches | partition 99.6% and 98.1%, top 96.6% and 95.6% | signoff coverage at 600cd51 |
+| mutants caught | 85% of 30, 70% of 20 control | partition 96.7% and 100%, top 93.3% and 95% | signoff mutants at 600cd51 |
 | outline | strip 5 to 1 | top die 770.904 x 158.760 um, 4.86 to 1 | run 6 |
 | partition utilisation (routed) | 54% | 53.88% at 100.872 x 150.12 um | run 6 |
 | top channels | <= 12 um | 8.424 um | run 6 |
 | SLVT share per level | <= 28% | partition 246 of 50,206 cells (0.49%); top 148 of 63,296 (0.23%) routed | run 6 |
 | cells, whole unit | about 137,000 | 315,741 at synthesis (44,501 per partition, 48,735 top) | run 2 |
-| static IR drop | 0.5% partition, 2.5% top | partition VDD 0.336%, VSS 0.460% (signoff); top not judged | run 6 |
+| static IR drop | 0.5% partition, 2.5% top | partition VDD 0.336%, VSS 0.460%; top VDD 1.25%, VSS 1.22% (signoff) | run 6 |
+| DRC and LVS | clean | partition clean; top clean (signoff of run 6 without its repair stage) | run 6 |
+| top clock insertion at SS | balanced to the partitions | registers 499 to 557 ps after the tree stage (run 6: 819 to 887 ps) | run 7 |
 | row loop | <= 8 cycles | 7 register stages; checked in CI | CI |
 
 Figures rest on the typical-only SRAM Liberty, taken with a 10% derate. The open sign-off
@@ -45,27 +47,33 @@ items are in `signoff/pending`.
 
 ## Open
 
-* The top of run 6 is routed with 0 detailed-routing violations, but on the flow's
-  extraction it misses hold by 43.5 ps at FF and setup by 39.7 ps. Its repair stage (644
-  hold buffers, then every net routed again) was stopped unfinished, so run 6's
-  top has no final stage, GDS, views or sign-off yet.
-* The top's whole `signoff run` (run 5) judged a GDS in which the mirrored pairs 3 to 5
-  stood one width west, so its lvs and drc say nothing about the layout; `flow/gds.py` is
-  mended. Its clock slew at TT (225 pins over 60 ps), hold, setup and signal slew misses
-  led to run 6's changes, which are not judged yet. Its IR drop was not judged (the bump
-  points lay off the die).
-* equiv and rtl at the top fail on `u_pair3/scan_in[0..7]`, which the top's own scan chains
-  rewire, and `[[inserted]]` takes only ports. This is a `tool:` row; the top's scan flush
-  stands in.
-* The repair stage after routing routes every net again, because the detailed router
-  reroutes every net that has guides; it costs a whole detailed route (72 minutes at the
-  top) and runs only on a hold miss.
+* The top misses setup and hold. Run 6's routed top, judged without its repair stage, reads
+  -39.7 ps setup and -43.5 ps hold at FF inside the row engine. Run 7's clock trunk cut the
+  registers' insertion by about 300 ps, but on global-route parasitics its long nets came
+  out up to 52 ps faster than the tree stage's estimate, so the west and east branches lead
+  the row engine's and setup read -86.0 ps there. The trunk must be estimated as routed or
+  balanced again at global route.
+* Run 7's first detailed route stopped converging at 36 RectOnly violations on M5, from
+  the trunk's double-width rule; the rule now widens only M6 and M7 and the top is being
+  routed again. Run 7 has no routed database, final stage or sign-off yet.
+* equiv and rtl at the top were judged only on run 6's stitching, whose top chains rewire
+  `u_pair3/scan_in[0..7]`. Run 7 puts the top's flops after pair 5 with 40 lockup latches,
+  which leaves every partition input as the RTL wires it; it is not judged yet. The `tool:`
+  rows stay until then, with the top's scan flush standing in.
+* The repair stage after routing now extracts in a stage of its own and routes only the
+  nets that the repair touched. On run 6's top its first pass held 513 violations at 40%;
+  the full run of this route is recorded in `runs/run7_top_clock_trunk.rst`.
+* Signal slew at the top: 26 pins over 320 ps at SS (worst 0.405 ns), and clock slew: 16
+  pins over 60 ps at TT (worst 83 ps), both on run 6's routed top.
+* The partition's clock insertion is 254 ps at SS against the 150 ps planned; it was not
+  worked on.
 * Surviving mutants: partition 14 and top 19 are counter bits that need 1,024 FIFO
   overflows or 65,536 CRC32 errors, beyond the bench's 40 s. Top 15 and 108 cannot be
   observed (reasoning in `runs/run6_repair_and_whole_signoff.rst`).
-* Flat timing and `make signoff` have not been run on run 6. `make
-  build/views/liu_lane_pair/.done` wrote the partition's hand-off views of run 6 without
-  rebuilding anything; the top's wait for its final stage.
+* Flat timing and `make signoff` have not been run on runs 6 and 7.
+* The kit update's ECO (`make eco-pair`) ran on a copy of run 6's partition and passed
+  sign-off's lock, structure, slack, electrical and frozen checks there; no banned cell is
+  in either level's netlist. The top's ECO waits for a closed top.
 * No RTL assertion shows that no alignment FIFO is read while empty or that restarts stay
   16 cycles apart. The bench may not reach inside the design, so it shows both only
   through its row comparison.
@@ -81,7 +89,9 @@ failing on a bad case under `tests/cases/` in CI.
 | scan shift through every chain of a written netlist | `scripts/scan_flush.sh` | CI (placed partition), `make signoff` (both levels) |
 | row loop within 8 cycles | `scripts/check_row_loop.py` | CI |
 | floorplan and scan plan of the placed partition | `scripts/check_floorplan.tcl` | CI |
-| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff`; on run 5's final data it fails (hold -57.5 ps at FF, setup -2.0 ps); not run on run 6 |
+| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff`; on run 5's final data it fails (hold -57.5 ps at FF, setup -2.0 ps); not run on runs 6 and 7 |
+| no cell banned by the kit update in a final netlist | `scripts/check_banned.py` | CI (bad case) |
+| share of instances the kit update's ECO left in place, at least 90% | `scripts/check_moved.py` | CI (bad case) |
 | routed utilisation, channels, aspect, SLVT share | `scripts/check_layout.tcl` | `make signoff` |
 
 ## Tools
@@ -95,9 +105,10 @@ Python 3. `make model` needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels, the reset simulation, the flow through placement of the partition and synthesis of the top, the early constraint checks, the floorplan, scan flush and row-loop checks, and the bad cases of every own check |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels (beside the rest), the reset simulation, the flow through placement of the partition and synthesis of the top, the early constraint checks, the floorplan, scan flush and row-loop checks, and the bad cases of every own check |
 | `make` or `make final` | both levels to GDS, the partition first and its views from its routed layout |
-| `make signoff` | `make final`, then the whole `signoff run` of the partition and the top and the own checks on the final data |
+| `make signoff` | `make final`, then the whole `signoff run` of the partition (beside the top's flow) and of the top, and the own checks on the final data |
+| `make kit-update`, `make eco-pair`, `make eco-top` | the kit update's banned-cell list, Liberty and extraction rules from the installed kit; its ECO on the closed partition and top, into `build/*_eco` and `build/views_eco` |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make place` | synthesis and placement of both levels |
 | `make lint` | Verilator lint of the whole RTL |
