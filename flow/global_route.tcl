@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/built.tcl
+source $::env(FLOW_DIR)/balance.tcl
 load_built_stage 4_cts.odb
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -43,6 +44,23 @@ proc route_globally { } {
 route_globally
 estimate_parasitics -global_routing
 report_built_stage 5_1_grt_initial
+
+# The top's clock trunk is balanced again on the routed parasitics. The tree
+# stage estimates every clock wire at M5's resistance, and on the global
+# router's layers the trunk's long nets came out up to 52 ps faster, by
+# different amounts for each partition pin (run 7). The buffers go in on
+# placement parasitics, since each one rerouted the congested top on routed
+# ones, and only their nets are routed again.
+if { $::env(BALANCE_LEAVES) } {
+  balance_clocks {
+    global_route -start_incremental
+    estimate_parasitics -placement
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  report_built_stage 5_1_grt_balanced
+}
 
 # Repair on the routed parasitics, then legalise and route again only the
 # nets that moved; each incremental route of a partition takes minutes. At the
