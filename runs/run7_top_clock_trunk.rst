@@ -143,6 +143,12 @@ is what equiv and rtl compare. The first placement stopped on the 40 latches, wh
 stitching had left unplaced (DPL-0033); they are now placed beside pair 5's scan output or
 at the flop that launches into them (abeed3e).
 
+``scripts/scan_flush.sh liu_top --stage 3_place`` on run 7's placed top traced all nine
+chains in the planned order (pairs 0 to 5, then the top) and passed: 6,915 to 6,922 flops
+on the core chains and 358 on the ``clk_cfg`` chain, in 377 s. The core chains differ by
+7 flops, because the top's longer segments went to the chains that the partitions already
+make longer; the old stitching gave them to the others.
+
 Detailed route
 --------------
 
@@ -192,3 +198,99 @@ That is 48 ps less at SS, with some 200 SLVT buffers against the 28% limit, and 
 SS ratio of the partition's tree (0.62) comes nearer the top's branches (0.61), which
 would shrink the 30 ps by which the top's registers lead the partitions' at FF. It needs a
 partition rebuild and new views before the top, and was not taken into run 7.
+
+The repair stage after routing
+------------------------------
+
+On run 6's top the repair stage's first detailed route, over the kept wires, ended its
+first pass with 2,562,713 violations and DRT-0206, and the full route that followed in the
+same session started from that state (2,591,679 after its first pass). Extraction drops
+the router's patches from the database in memory, so the stage now extracts in a stage of
+its own (``5_3_extract``), and the repair stage reads that SPEF, repairs, removes the wires
+of the nets that the repair touched and routes them among the kept wires; a full route in
+a fresh session is the fallback (909db10). The same repair of run 6's routed top, in a
+scratch folder at 4 threads beside other runs:
+
+.. code-block:: text
+
+   routed: setup -39.7 ps, hold -43.5 ps, 26 slew and 0 capacitance violations
+   cells added, resized or moved: 698
+   nets touched 1392, wires removed 729
+   [INFO DRT-0199]   Number of violations = 1311.   (then 53, 36, 9, 9, 0)
+   [INFO DRT-0267] cpu time = 05:50:46, elapsed time = 01:36:11
+   routing violations 0
+   repaired: setup -68.3 ps, hold -9.9 ps, 12 slew and 0 capacitance violations
+
+The route of the touched nets converges, but its first two passes still visit the whole
+die (48 and 45 minutes here), so it saves passes rather than time at this thread count.
+The repair took hold from -43.5 to -9.9 ps and setup from -39.7 to -68.3 ps: the hold
+buffers went in on the estimated parasitics of the nets they touch, and the setup repair
+after them did not win the loss back. That repair belongs to a top whose clock matches
+its estimate; run 6's did not.
+
+Balancing again at global route
+-------------------------------
+
+Run 7's second attempt (flow of b75a94c) gave the trunk's rule double width only on M6 and
+M7 and reached global route at -97.9 ps (TNS -13,345 ps), with the partition pins spread
+from 233 to 280 ps at SS. Since the tree stage's estimate cannot give the trunk its routed
+layers, the clock balancing is a shared procedure now (``flow/balance.tcl``) and the top's
+global-route stage runs it once more on the routed parasitics, before its slew and hold
+repairs: the needs are taken on the global router's parasitics, the buffers go in on
+placement parasitics, and only their nets are routed again (0a19860). The third attempt,
+from the tree stage on:
+
+.. list-table:: Top at global route, flow's figures
+   :header-rows: 1
+
+   * - Attempt
+     - Setup WNS / TNS at SS (ps)
+     - Hold at FF (ps)
+     - Partition pins at SS (ps)
+     - Note
+   * - run 6
+     - -70.4 / -544.7
+     - -35.0
+     - 583.9 to 649.3
+     - stock tree
+   * - run 7, first
+     - -86.0 / -2,694
+     - +9.8
+     - 219.0 to 270.4
+     - trunk at double width on M4 to M7
+   * - run 7, second
+     - -97.9 / -13,345
+     - +9.8
+     - 233.1 to 280.2
+     - double width on M6 and M7 only
+   * - run 7, third
+     - -4.1 / -7.6
+     - +5.5 (+22.4 at SS)
+     - 304.3 to 322.0
+     - trunk balanced again at global route: 194 buffers
+
+.. code-block:: text
+
+   clk_core: 718 clock nets and pins to be padded up to 558.9 ps
+   clock padding buffers 194 in 182 chains
+   5_1_grt_balanced: slow setup wns -75.7 tns -1819.1, hold wns 7.5
+   hold padding round 0: 546 endpoints, 449 delay cells
+   5_1_grt: slow setup wns -4.1 tns -7.6, hold wns 22.4; fast hold wns 5.5
+   clock clk_core slow registers 10244, arrival min 537.9 mean 559.0 max 589.0
+
+The worst setup path left starts at a lockup latch (``scan_lockup_3_2`` to the scan input
+of ``u_row_engine/t6_inverted_words[487]``), half a cycle in the flow's own timing, which
+leaves ``scan_enable`` free; sign-off holds it at 0 in the operating mode, where that path
+is not timed, and shifts at 100 MHz. The next is ``u_top_regs`` read data at -3.4 ps. The
+congestion report lists 1,999 gcells (run 6: 2,345). This is the first top whose timing is
+nearly met at global route, so its detailed route was started; it had not ended when this
+record was written, and the top has no routed database, final stage or sign-off from run 7.
+
+Not done
+--------
+
+* No detailed route, repair stage, final stage or sign-off of run 7's top yet; equiv and
+  rtl on the new stitching are judged only by the scan flush of the placed top.
+* Flat timing was not run.
+* The partition was not rebuilt; its SLVT tree trial is not in the flow.
+* The top's own chain segments add to the partitions' longer chains (7 flops of spread).

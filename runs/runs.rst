@@ -154,6 +154,17 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
      - 36 RectOnly on M5 (trunk rule)
      - 48,659
      - 83.5% (partitions included)
+   * - 7
+     - 0a19860 (``make``, 10 threads)
+     - top, third attempt
+     - global route; detailed route not finished
+     - -4.1 (global route, flow)
+     - -7.6
+     - +5.5 ps at FF (global route, flow)
+     - 1,999 gcells in the congestion report
+     - not routed
+     - 48,659
+     - 83.5% (partitions included)
 
 Run 4 is the first with clock trees and routing: hold is measured with propagated clocks at
 FF, and timing comes from signoff's own extraction. Its partition was built in a scratch

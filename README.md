@@ -19,16 +19,17 @@ SIGNOFF FAIL with 26 checks passing, where ir measured VDD 0.336% and VSS 0.460%
 --only ir` passes. The top's latest whole `signoff run` judged run 6's routed top without
 its repair stage: SIGNOFF FAIL with 20 checks passing, lvs, drc and IR drop clean, and
 setup, hold, slew, the old scan stitching, levels and record open. Run 7 rebuilds the top
-with a placed clock trunk and the top's scan flops after pair 5; it has reached global
-route, and its detailed route is being repeated after a rule change. Figures below name
+with a placed clock trunk, balanced again at global route, and the top's scan flops after
+pair 5; it reached global route at -4.1 ps setup and +5.5 ps hold at FF, and its detailed
+route had not ended when this was written. Figures below name
 their run; the records are in `runs/`.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 941 ps, WNS >= 0 | partition routed: +18.8 ps (signoff); top routed: -39.7 ps (signoff of run 6 without its repair stage); run 7 at global route: -86.0 ps (flow) | runs 6, 7 |
-| hold at FF, 8 ps | >= 0 | partition routed: +4.4 ps at FF, +9.2 ps at SS (signoff); top routed: -43.5 ps at FF (signoff of run 6 without its repair stage); run 7 at global route: +9.8 ps (flow) | runs 6, 7 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 941 ps, WNS >= 0 | partition routed: +18.8 ps (signoff); top routed: -39.7 ps (signoff of run 6 without its repair stage); run 7 at global route: -4.1 ps (flow) | runs 6, 7 |
+| hold at FF, 8 ps | >= 0 | partition routed: +4.4 ps at FF, +9.2 ps at SS (signoff); top routed: -43.5 ps at FF (signoff of run 6 without its repair stage); run 7 at global route: +5.5 ps (flow) | runs 6, 7 |
 | stream rate, workload bench run | >= 608.9 Gb/s | 609.07 Gb/s; all 12 bench runs pass, 16 of 16 items (top), 15 of 15 (partition); the runs take 22.9 s (top) and 23.5 s (partition) of the 40 s | run 6, bench of 600cd51 |
 | coverage | 90% of lines and branches | partition 99.6% and 98.1%, top 96.6% and 95.6% | signoff coverage at 600cd51 |
 | mutants caught | 85% of 30, 70% of 20 control | partition 96.7% and 100%, top 93.3% and 95% | signoff mutants at 600cd51 |
@@ -49,20 +50,20 @@ items are in `signoff/pending`.
 
 * The top misses setup and hold. Run 6's routed top, judged without its repair stage, reads
   -39.7 ps setup and -43.5 ps hold at FF inside the row engine. Run 7's clock trunk cut the
-  registers' insertion by about 300 ps, but on global-route parasitics its long nets came
-  out up to 52 ps faster than the tree stage's estimate, so the west and east branches lead
-  the row engine's and setup read -86.0 ps there. The trunk must be estimated as routed or
-  balanced again at global route.
-* Run 7's first detailed route stopped converging at 36 RectOnly violations on M5, from
-  the trunk's double-width rule; the rule now widens only M6 and M7 and the top is being
-  routed again. Run 7 has no routed database, final stage or sign-off yet.
+  registers' insertion by about 300 ps. On global-route parasitics its long nets came out
+  up to 52 ps faster than the tree stage's estimate, so the top balances its clock again
+  there, and run 7 then read -4.1 ps setup and +5.5 ps hold at FF at global route. Whether
+  the routed clock keeps that is not known yet: run 7's first detailed route stopped at 36
+  RectOnly violations from the trunk's double-width rule on M5 (now M6 and M7 only), and the
+  latest one had not ended. Run 7 has no routed database, final stage or sign-off yet.
 * equiv and rtl at the top were judged only on run 6's stitching, whose top chains rewire
   `u_pair3/scan_in[0..7]`. Run 7 puts the top's flops after pair 5 with 40 lockup latches,
   which leaves every partition input as the RTL wires it; it is not judged yet. The `tool:`
   rows stay until then, with the top's scan flush standing in.
 * The repair stage after routing now extracts in a stage of its own and routes only the
-  nets that the repair touched. On run 6's top its first pass held 513 violations at 40%;
-  the full run of this route is recorded in `runs/run7_top_clock_trunk.rst`.
+  nets that the repair touched. On run 6's top it routed clean in six passes (96 minutes at
+  4 threads), took hold from -43.5 to -9.9 ps and setup from -39.7 to -68.3 ps; its first
+  two passes still cover the whole die.
 * Signal slew at the top: 26 pins over 320 ps at SS (worst 0.405 ns), and clock slew: 16
   pins over 60 ps at TT (worst 83 ps), both on run 6's routed top.
 * The partition's clock insertion is 254 ps at SS against the 150 ps planned; it was not
