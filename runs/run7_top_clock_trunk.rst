@@ -6,6 +6,12 @@ abeed3e (``make final-top NUM_CORES=8`` in a second checkout of that commit, wit
 the partition's build and of the top's netlist). Before it, run 6's routed top was streamed
 without its repair stage and judged by a whole ``signoff run``.
 
+.. image:: liu_top_grt_run7.png
+   :width: 100%
+
+Run 7's top at global route (third attempt): pairs 0 to 2 and 3 to 5, mirrored, with the
+row engine between pairs 2 and 3 and the channels' registers beside the partitions.
+
 Run 6's top without its repair stage
 ------------------------------------
 
