@@ -131,6 +131,8 @@ proc repair_routed { hold_margin } {
   # violations hands over to a full route in a fresh session, since a second
   # detailed route in this one starts from the first one's state.
   set report $build_dir/reports/5_3_eco_drc.rpt
+  # the router writes its report only when there are violations
+  file delete -force $report
   set failed [catch { detailed_route -output_drc $report -verbose 1 } message]
   if { $failed || [route_violations $report] > 0 || ![design_is_routed] } {
     utl::warn FLW 22 "incremental detailed route failed ([expr { $failed ? $message : "violations left" }]),\

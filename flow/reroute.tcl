@@ -14,6 +14,8 @@ foreach net [$block getNets] {
 }
 utl::report "nets routed again $count"
 set report $build_dir/reports/5_3_eco_drc.rpt
+# the router writes its report only when there are violations
+file delete -force $report
 detailed_route -output_drc $report -verbose 1
 utl::report "routing violations [route_violations $report]"
 if { ![design_is_routed] } {
