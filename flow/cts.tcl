@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 # all lie on that row, and to one tap for each branch of the top's own
 # registers. The tree builder with its stock root left the strip's ends
 # about 100 ps behind its middle, and padding then clocked the registers
-# 819 to 887 ps after the pin at SS (run 5). Pins 0 to 2 hang from a buffer
+# 819 to 887 ps after the pin at SS (run 6). Pins 0 to 2 hang from a buffer
 # in the channel east of pair 1, pins 3 to 5 from one west of pair 4, so
 # every pin is three buffers from the clock pin, and the row engine's tap
 # stands at the root. A branch's registers are fed beside its partition's
