@@ -289,8 +289,8 @@ of ``u_row_engine/t6_inverted_words[487]``), half a cycle in the flow's own timi
 leaves ``scan_enable`` free; sign-off holds it at 0 in the operating mode, where that path
 is not timed, and shifts at 100 MHz. The next is ``u_top_regs`` read data at -3.4 ps. The
 congestion report lists 1,999 gcells (run 6: 2,345). This is the first top whose timing is
-nearly met at global route, so its detailed route was started; it had not ended when this
-record was written, and the top has no routed database, final stage or sign-off from run 7.
+nearly met at global route, so its detailed route was started; it was stopped unfinished
+for the landing, and the top has no routed database, final stage or sign-off from run 7.
 
 Not done
 --------

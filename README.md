@@ -21,8 +21,8 @@ its repair stage: SIGNOFF FAIL with 20 checks passing, lvs, drc and IR drop clea
 setup, hold, slew, the old scan stitching, levels and record open. Run 7 rebuilds the top
 with a placed clock trunk, balanced again at global route, and the top's scan flops after
 pair 5; it reached global route at -4.1 ps setup and +5.5 ps hold at FF, and its detailed
-route had not ended when this was written. Figures below name
-their run; the records are in `runs/`.
+route was stopped unfinished for this landing, so `make final-top` continues there. Figures
+below name their run; the records are in `runs/`.
 
 ## Targets and results
 
@@ -55,7 +55,8 @@ items are in `signoff/pending`.
   there, and run 7 then read -4.1 ps setup and +5.5 ps hold at FF at global route. Whether
   the routed clock keeps that is not known yet: run 7's first detailed route stopped at 36
   RectOnly violations from the trunk's double-width rule on M5 (now M6 and M7 only), and the
-  latest one had not ended. Run 7 has no routed database, final stage or sign-off yet.
+  latest one was stopped unfinished. Run 7 has no routed database, final stage or sign-off
+  yet.
 * equiv and rtl at the top were judged only on run 6's stitching, whose top chains rewire
   `u_pair3/scan_in[0..7]`. Run 7 puts the top's flops after pair 5 with 40 lockup latches,
   which leaves every partition input as the RTL wires it; it is not judged yet. The `tool:`
@@ -66,8 +67,9 @@ items are in `signoff/pending`.
   two passes still cover the whole die.
 * Signal slew at the top: 26 pins over 320 ps at SS (worst 0.405 ns), and clock slew: 16
   pins over 60 ps at TT (worst 83 ps), both on run 6's routed top.
-* The partition's clock insertion is 254 ps at SS against the 150 ps planned; it was not
-  worked on.
+* The partition's clock insertion is 254 ps at SS against the 150 ps planned. A trial of
+  its tree stage with SLVT clock buffers gave 229.5 ps (mean at SS, against 277.9 ps from
+  the clock port); the partition was not rebuilt with it.
 * Surviving mutants: partition 14 and top 19 are counter bits that need 1,024 FIFO
   overflows or 65,536 CRC32 errors, beyond the bench's 40 s. Top 15 and 108 cannot be
   observed (reasoning in `runs/run6_repair_and_whole_signoff.rst`).
