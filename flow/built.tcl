@@ -128,11 +128,15 @@ proc route_violations { report } {
   return $count
 }
 
-# Extracted parasitics, written and read for both corners from the kit's one
-# set of rules. The caller defines the process corner once.
-proc read_extracted { name } {
+# Extracted parasitics, written and read for both corners from one set of
+# rules, the kit's unless others are given. The caller defines the process
+# corner once.
+proc read_extracted { name { rules "" } } {
   global build_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  if { $rules eq "" } {
+    set rules $platform_dir/rcx_patterns.rules
+  }
+  extract_parasitics -ext_model_file $rules
   write_spef $build_dir/$name.spef
   read_spef -corner slow $build_dir/$name.spef
   read_spef -corner fast $build_dir/$name.spef
@@ -254,4 +258,54 @@ proc view_latency { corner } {
     return 0.0
   }
   return $latency
+}
+
+# a net's pins, as instance/pin names in order
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+# Hold on a routed layout's parasitics: delay cells first, then plain buffers
+# where a delay cell is too long, then delay cells at the register pins that
+# stay under the margin. The caller repairs setup after it.
+proc repair_routed_hold { margin } {
+  set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -skip_gate_cloning -verbose
+  set_dont_use $delay_cells
+  repair_timing -hold -hold_margin 0 -verbose
+  pad_holds $margin 80 none
+}
+
+# Fill of every threshold flavour, because the filler follows its
+# neighbours' implant. Decap is left out, because decap cells after routing
+# can break spacing to the wires above them.
+proc place_fillers { } {
+  set fillers {}
+  foreach tag $::vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+}
+
+# DEF and netlist without fill and tap cells, written before extraction,
+# which drops the router's patches
+proc write_final_views { } {
+  global build_dir
+  write_def $build_dir/6_final.def
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach cell [$lib getMasters] {
+      if { [string match {FILLER*} [$cell getName]] || [string match {TAPCELL*} [$cell getName]] } {
+        lappend physical [$cell getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $build_dir/6_final.v
 }

@@ -34,14 +34,6 @@ utl::report [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d capacit
 # margin, and repair_design here buffers on its own wire estimates.
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
-proc net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-
 proc signal_nets { block } {
   set nets {}
   foreach net [$block getNets] {
@@ -84,12 +76,7 @@ proc repair_routed { hold_margin } {
 
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $hold_margin -skip_gate_cloning -verbose
-  set_dont_use $delay_cells
-  repair_timing -hold -hold_margin 0 -verbose
-  pad_holds $hold_margin 80 none
+  repair_routed_hold $hold_margin
   repair_timing -setup -skip_buffer_removal -skip_gate_cloning -verbose
   detailed_placement
 

@@ -26,11 +26,7 @@ foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
     continue
   }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  dict set pins_before [$net getName] [lsort $pins]
+  dict set pins_before [$net getName] [net_pins $net]
 }
 
 global_route -start_incremental
@@ -51,12 +47,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_clon
   -skip_buffer_removal -verbose
 
 # hold, as the repair stage after routing does it
-set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin -skip_gate_cloning -verbose
-set_dont_use $delay_cells
-repair_timing -hold -hold_margin 0 -verbose
-pad_holds $hold_margin 80 none
+repair_routed_hold $hold_margin
 repair_timing -setup -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 
 # Only new and resized cells may move: the rest is LOCKED while the placer
@@ -105,12 +96,8 @@ foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
     continue
   }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
   set name [$net getName]
-  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins] } {
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] } {
     dict set rerouted $name $net
   }
 }
@@ -197,29 +184,11 @@ if { ![design_is_routed] } {
   utl::error FLW 46 "nets left unrouted after the kit update"
 }
 
-# fill, as the fill stage places it
-set fillers {}
-foreach tag $vt_tags {
-  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
+place_fillers
 save_stage 6_final.odb
+write_final_views
 
-# def and netlist before extraction, which drops the router's patches
-write_def $build_dir/6_final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach cell [$lib getMasters] {
-    if { [string match {FILLER*} [$cell getName]] || [string match {TAPCELL*} [$cell getName]] } {
-      lappend physical [$cell getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build_dir/6_final.v
-
-read_updated_extraction 6_final
+read_extracted 6_final $kit_update/rcx_patterns.rules
 report_built_stage 6_final
 report_kit_figures 6_final
 report_clock_skew -scenes slow > $build_dir/reports/6_final_skew.rpt

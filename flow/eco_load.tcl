@@ -26,17 +26,6 @@ proc load_closed { } {
   define_process_corner -ext_model_index 0 X
 }
 
-# Extraction changes the database's wires (the detailed router's patches go),
-# so a session that routes afterwards reads its parasitics from a SPEF
-# written by another. Routed in the session that had extracted, the
-# partition's first pass ended with 1,522,598 violations, against 68.
-proc read_updated_extraction { name } {
-  global build_dir kit_update
-  extract_parasitics -ext_model_file $kit_update/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  read_spef -corner slow $build_dir/$name.spef
-  read_spef -corner fast $build_dir/$name.spef
-}
 
 # Slack at both corners and the slew and capacitance misses at each, into the
 # stage's report and the log. The fanout count is left out: OpenSTA's
