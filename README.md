@@ -17,10 +17,12 @@ abstract-pair NUM_CORES=8`, flow of feaf98d) is at GDS and judged by a whole `si
 SIGNOFF FAIL with 26 checks passing, where ir measured VDD 0.336% and VSS 0.460% against
 0.5% and failed only on the pending row of run 5's drop; with the row removed, `signoff run
 --only ir` passes. The top's latest whole `signoff run` judged run 6's routed top without
-its repair stage: SIGNOFF FAIL with 20 checks passing, lvs, drc and IR drop clean, and
+its repair stage (flow of feaf98d, stage scripts of b34dcea): SIGNOFF FAIL with 20 checks
+passing, lvs, drc and IR drop clean, and
 setup, hold, slew, the old scan stitching, levels and record open. Run 7 rebuilds the top
 with a placed clock trunk, balanced again at global route, and the top's scan flops after
-pair 5; it reached global route at -4.1 ps setup and +5.5 ps hold at FF, and its detailed
+pair 5; with the flow of 0a19860 (`make final-top NUM_CORES=10`) it reached global route at
+-4.1 ps setup and +5.5 ps hold at FF, and its detailed
 route was stopped unfinished for this landing, so `make final-top` continues there. Figures
 below name their run; the records are in `runs/`.
 
@@ -45,6 +47,10 @@ below name their run; the records are in `runs/`.
 
 Figures rest on the typical-only SRAM Liberty, taken with a 10% derate. The open sign-off
 items are in `signoff/pending`.
+
+Closed in this round: the top's GDS (lvs and drc clean), its static drop (1.25% against
+2.5%), the bench's time (under 24 s of the 40 s), CI's time (1,352 s for a clean clone of
+b34dcea), and the repair stage's route of only the touched nets (909db10).
 
 ## Open
 
