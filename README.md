@@ -17,8 +17,8 @@ abstract-pair NUM_CORES=8`, flow of feaf98d) is at GDS and judged by a whole `si
 SIGNOFF FAIL with 26 checks passing, where ir measured VDD 0.336% and VSS 0.460% against
 0.5% and failed only on the pending row of run 5's drop; with the row removed, `signoff run
 --only ir` passes. The top's latest whole `signoff run` judged run 6's routed top without
-its repair stage (flow of feaf98d, stage scripts of b34dcea): SIGNOFF FAIL with 20 checks
-passing, lvs, drc and IR drop clean, and
+its repair stage (flow of feaf98d, its fill and final stages run by hand in a scratch
+folder): SIGNOFF FAIL with 20 checks passing, lvs, drc and IR drop clean, and
 setup, hold, slew, the old scan stitching, levels and record open. Run 7 rebuilds the top
 with a placed clock trunk, balanced again at global route, and the top's scan flops after
 pair 5; with the flow of 0a19860 (`make final-top NUM_CORES=10`) it reached global route at
