@@ -15,7 +15,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # extra flow variables for a trial synthesis, such as ASAP7_USE_VT="LVT RVT"
 SYNTH_TRIAL ?=
 
-.PHONY: synth-pair synth-top floorplan-pair place-pair abstract-pair floorplan-top place-top place views \
+.PHONY: synth-pair synth-top floorplan-pair place-pair abstract-pair floorplan-top place-top place views views-before views-after \
   cts-pair route-pair final-pair cts-top route-top final-top final FORCE
 
 synth-pair: $(PAIR_DIR)/reports/synth_cells.txt
@@ -207,23 +207,26 @@ $(eval $(call top_view,typical,TT))
 $(eval $(call top_view,fast,FF))
 $(TOP_DIR)/liu_top.lef: $(TOP_DIR)/liu_top_slow.lib ;
 
-# hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+# hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC,
+# before the kit update from the closed build and after it from the ECO's
+# level, build folder, before or after
 define level_views
-views: build/views/$(1)/.done
-build/views/$(1)/.done: build/$(1)/6_final.gds build/$(1)/$(1).lef \
-  $(foreach view,slow typical fast,build/$(1)/$(1)_$(view).lib) \
-  build/$(1)/6_final.v build/$(1)/6_final.spef constraints/$(1).func.sdc constraints/$(1).shift.sdc
-	mkdir -p build/views/$(1)
-	cp build/$(1)/6_final.gds build/views/$(1)/$(1).gds
-	cp build/$(1)/$(1).lef $(foreach view,slow typical fast,build/$(1)/$(1)_$(view).lib) build/views/$(1)/
-	cp build/$(1)/6_final.v build/views/$(1)/$(1).v
-	cp build/$(1)/6_final.spef build/views/$(1)/$(1).spef
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc build/views/$(1)/
+build/views/$(1)/$(3)/.done: $(2)/6_final.gds $(2)/$(1).lef \
+  $(foreach view,slow typical fast,$(2)/$(1)_$(view).lib) \
+  $(2)/6_final.v $(2)/6_final.spef constraints/$(1).func.sdc constraints/$(1).shift.sdc
+	mkdir -p build/views/$(1)/$(3)
+	cp $(2)/6_final.gds build/views/$(1)/$(3)/$(1).gds
+	cp $(2)/$(1).lef $(foreach view,slow typical fast,$(2)/$(1)_$(view).lib) build/views/$(1)/$(3)/
+	cp $(2)/6_final.v build/views/$(1)/$(3)/$(1).v
+	cp $(2)/6_final.spef build/views/$(1)/$(3)/$(1).spef
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc build/views/$(1)/$(3)/
 	touch $$@
 endef
 
-$(eval $(call level_views,liu_lane_pair))
-$(eval $(call level_views,liu_top))
+$(eval $(call level_views,liu_lane_pair,$(PAIR_DIR),before))
+$(eval $(call level_views,liu_top,$(TOP_DIR),before))
+views-before: build/views/liu_lane_pair/before/.done build/views/liu_top/before/.done
+views: views-before views-after
 
 # Kit update, taken as an ECO on the closed databases of both levels: the
 # banned cells are replaced, the layout is timed and repaired with the raised
@@ -235,14 +238,13 @@ ECO_PAIR_START ?= $(PAIR_DIR)
 ECO_TOP_START ?= $(TOP_DIR)
 ECO_PAIR_DIR ?= build/liu_lane_pair_eco
 ECO_TOP_DIR ?= build/liu_top_eco
-ECO_VIEWS_DIR ?= build/views_eco
 KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt setRC.tcl rcx_patterns.rules)
 
 .PHONY: kit-update eco-pair eco-top eco
 
 kit-update: $(KIT_UPDATE_FILES)
-eco-pair: $(ECO_VIEWS_DIR)/liu_lane_pair/.done
-eco-top: $(ECO_VIEWS_DIR)/liu_top/.done
+eco-pair: build/views/liu_lane_pair/after/.done
+eco-top: build/views/liu_top/after/.done
 eco: eco-pair eco-top
 
 # banned cells, Liberty without them, and the scaled RC, from the installed kit
@@ -322,17 +324,6 @@ $(eval $(call eco_top_view,fast,FF))
 $(ECO_TOP_DIR)/liu_top.lef: $(ECO_TOP_DIR)/liu_top_slow.lib ;
 
 # hand-off views after the update
-define eco_views
-$(ECO_VIEWS_DIR)/$(1)/.done: $(2)/6_final.gds $(2)/$(1).lef $(foreach view,slow typical fast,$(2)/$(1)_$(view).lib) \
-  $(2)/6_final.v $(2)/6_final.spef constraints/$(1).func.sdc constraints/$(1).shift.sdc
-	mkdir -p $(ECO_VIEWS_DIR)/$(1)
-	cp $(2)/6_final.gds $(ECO_VIEWS_DIR)/$(1)/$(1).gds
-	cp $(2)/$(1).lef $(foreach view,slow typical fast,$(2)/$(1)_$(view).lib) $(ECO_VIEWS_DIR)/$(1)/
-	cp $(2)/6_final.v $(ECO_VIEWS_DIR)/$(1)/$(1).v
-	cp $(2)/6_final.spef $(ECO_VIEWS_DIR)/$(1)/$(1).spef
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(ECO_VIEWS_DIR)/$(1)/
-	touch $$@
-endef
-
-$(eval $(call eco_views,liu_lane_pair,$(ECO_PAIR_DIR)))
-$(eval $(call eco_views,liu_top,$(ECO_TOP_DIR)))
+$(eval $(call level_views,liu_lane_pair,$(ECO_PAIR_DIR),after))
+$(eval $(call level_views,liu_top,$(ECO_TOP_DIR),after))
+views-after: build/views/liu_lane_pair/after/.done build/views/liu_top/after/.done
