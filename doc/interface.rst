@@ -132,7 +132,7 @@ it keeps the value for as many cycles after the reset input rises.
      - in
      - 8
      - ``clk_core``
-     - scan chains 0 to 7, through pair 0, 1, 2, top, 3, 4, 5
+     - scan chains 0 to 7, through pairs 0 to 5 and then the top's own flops
      -
    * - ``scan_in[8]``
      - in

@@ -1215,7 +1215,7 @@ and synchronisers are reached only through their wrappers.
 Floorplan
 ---------
 
-The unit is a strip of 807.2 x 158.8 um, five times as long as it is high, between the
+The unit is a strip of 770.904 x 158.76 um, about five times as long as it is high, between the
 receive PHY on the south and the transmit PHY on the north. Lane ports follow each PHY's
 lane order, and configuration and scan enter and leave at the west end.
 
@@ -1230,13 +1230,13 @@ lane order, and configuration and scan enter and leave at the west end.
      - stream logic, crossing, register master, ``clk_cfg``, ``scan_en``, ``scan_in`` and
        ``scan_out[8]``
    * - pairs 0, 1, 2 (R0)
-     - 106.9 each
+     - 100.872 each
      - lanes 0 to 5
    * - row engine
      - 110.4
      - row engine, alignment controller, top registers
    * - pairs 3, 4, 5 (MY)
-     - 106.9 each
+     - 100.872 each
      - lanes 6 to 11
    * - channels between neighbours
      - 8.4
@@ -1250,7 +1250,7 @@ directly south and north of its slot.
 Partition
 ~~~~~~~~~
 
-A partition is 106.92 x 150.12 um. Its floorplan follows each lane from south to north. The
+A partition is 100.872 x 150.12 um (derived under Power, threshold voltage and area). Its floorplan follows each lane from south to north. The
 receive logic lies along the south edge above the lane's pins, the FIFO SRAM stands in the
 lane's south-west corner and the delay SRAM in its north-west corner. Both SRAMs are placed
 against the core edge in orientation MY, so that their pins (on the left edge in R0) face

@@ -1,0 +1,858 @@
+Pediment-LIU integration notes
+==============================
+
+Pediment-LIU is the 12-lane Interlaken lane impairment unit that the chip places in one
+direction of its Interlaken link, with the receive PHY on its south side and the transmit
+PHY on its north side. The chip instantiates the top ``liu_top`` alone. The top holds six
+copies of the hardened partition ``liu_lane_pair`` (``u_pair0`` to ``u_pair5``), and the
+partition is handed off with it because the top's views and GDS are built on the
+partition's. The behaviour at the ports is specified in the Interface specification, and
+the port budgets are derived in Timing budgets.
+
+The design is not signed off. The figures below come from the runs in the table, and each
+one names its run. The top of run 7 has no routed database yet, so all figures of the top
+is from global route or an earlier stage.
+
+.. list-table:: Runs named in these notes
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+   * - 5
+     - partition
+     - GDS and whole sign-off, superseded by run 6
+   * - 6
+     - partition
+     - GDS, views and whole sign-off (``make final-pair abstract-pair``)
+   * - 6
+     - top
+     - detailed route, judged by a whole sign-off without its repair stage
+   * - 7
+     - top
+     - global route (third attempt). The detailed route was stopped unfinished.
+   * - kit-update ECO
+     - partition
+     - ``make eco-pair`` on a copy of run 6's partition
+
+Outline
+-------
+
+Both outlines are those of run 6, and run 7 rebuilt the top on the same floorplan. The
+core lies 1.08 um inside the die on all sides at both levels.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Width to height
+     - Signal layers
+     - Clock layers
+     - Utilisation
+   * - ``liu_lane_pair``
+     - 100.872 x 150.12
+     - 98.712 x 147.96
+     - 0.67 to 1
+     - M2 to M5
+     - M4 to M5
+     - 53.88% routed (run 6)
+   * - ``liu_top``
+     - 770.904 x 158.76
+     - 768.744 x 156.6
+     - 4.86 to 1
+     - M2 to M7
+     - M4 to M7
+     - 83.5% placed, partitions included (run 7)
+
+M8 and M9 carry only power. The partition's LEF blocks M1 to M5 over its outline, so the
+top's signals cross the partitions on M6 and M7 only. The row bus runs on M6 over the
+inner pairs.
+
+The partitions stand in one row 4.32 um above the south edge and 4.32 um below the north
+edge. These two bands hold the top's port buffers. Pairs 0 to 2 are placed R0 and pairs 3
+to 5 mirrored (MY), so the centre-facing edge of each partition, which carries its row
+bus, alignment, register bus, clock and reset pins, faces the row engine.
+
+.. list-table:: Regions of the top, west to east (run 7)
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - Width (um)
+     - Orientation
+     - Lanes (slot A, slot B)
+   * - configuration region
+     - 0 to 10.8
+     - 10.8
+     -
+     -
+   * - ``u_pair0``
+     - 10.8 to 111.672
+     - 100.872
+     - R0
+     - 0, 1
+   * - channel
+     - 111.672 to 120.096
+     - 8.424
+     -
+     -
+   * - ``u_pair1``
+     - 120.096 to 220.968
+     - 100.872
+     - R0
+     - 2, 3
+   * - channel
+     - 220.968 to 229.392
+     - 8.424
+     -
+     -
+   * - ``u_pair2``
+     - 229.392 to 330.264
+     - 100.872
+     - R0
+     - 4, 5
+   * - row-engine region
+     - 330.264 to 440.64
+     - 110.376
+     -
+     -
+   * - ``u_pair3``
+     - 440.64 to 541.512
+     - 100.872
+     - MY
+     - 7, 6
+   * - channel
+     - 541.512 to 549.936
+     - 8.424
+     -
+     -
+   * - ``u_pair4``
+     - 549.936 to 650.808
+     - 100.872
+     - MY
+     - 9, 8
+   * - channel
+     - 650.808 to 659.232
+     - 8.424
+     -
+     -
+   * - ``u_pair5``
+     - 659.232 to 760.104
+     - 100.872
+     - MY
+     - 11, 10
+   * - end band
+     - 760.104 to 770.904
+     - 10.8
+     -
+     -
+
+All partitions span y = 4.32 to 154.44 um. The channels hold the row-bus, register-bus
+and reset pipeline flops, the scan links and port buffers, as the specification describes
+in its section *Floorplan*.
+
+Pins
+----
+
+Top
+~~~
+
+The top's pins lie on the south, north and west edges, and the east edge has none. The
+positions below are those of run 7's floorplan. Lane pins are 0.024 x 0.192 um on M5, and
+each stands straight south (``rx``) or north (``tx``) of the partition pin that it feeds,
+bit for bit. The order of the bits within a lane therefore follows the orientation of its
+partition, and it reverses in the mirrored pairs 3 to 5. ``tx_lane<N>_*`` stand on the
+north edge at the same x as ``rx_lane<N>_*`` on the south edge.
+
+.. list-table:: South and north edges, west to east (x in um)
+   :header-rows: 1
+
+   * - Ports
+     - Partition slot
+     - West end
+     - East end
+     - Order, west to east
+   * - lane 0
+     - ``u_pair0`` A
+     - 22.524
+     - 59.964
+     - ``data[0]`` to ``data[66]``, ``valid``
+   * - lane 1
+     - ``u_pair0`` B
+     - 71.868
+     - 109.308
+     - ``data[0]`` to ``data[66]``, ``valid``
+   * - lane 2
+     - ``u_pair1`` A
+     - 131.820
+     - 169.260
+     - ``data[0]`` to ``data[66]``, ``valid``
+   * - lane 3
+     - ``u_pair1`` B
+     - 181.164
+     - 218.604
+     - ``data[0]`` to ``data[66]``, ``valid``
+   * - lane 4
+     - ``u_pair2`` A
+     - 241.116
+     - 278.556
+     - ``data[0]`` to ``data[66]``, ``valid``
+   * - lane 5
+     - ``u_pair2`` B
+     - 290.460
+     - 327.900
+     - ``data[0]`` to ``data[66]``, ``valid``
+   * - ``clk_core``, ``rst_core_n`` (south edge only)
+     -
+     - 385.212
+     - 385.692
+     - ``clk_core``, ``rst_core_n``
+   * - lane 6
+     - ``u_pair3`` B
+     - 443.004
+     - 480.444
+     - ``valid``, ``data[66]`` to ``data[0]``
+   * - lane 7
+     - ``u_pair3`` A
+     - 492.348
+     - 529.788
+     - ``valid``, ``data[66]`` to ``data[0]``
+   * - lane 8
+     - ``u_pair4`` B
+     - 552.300
+     - 589.740
+     - ``valid``, ``data[66]`` to ``data[0]``
+   * - lane 9
+     - ``u_pair4`` A
+     - 601.644
+     - 639.084
+     - ``valid``, ``data[66]`` to ``data[0]``
+   * - lane 10
+     - ``u_pair5`` B
+     - 661.596
+     - 699.036
+     - ``valid``, ``data[66]`` to ``data[0]``
+   * - lane 11
+     - ``u_pair5`` A
+     - 710.940
+     - 748.380
+     - ``valid``, ``data[66]`` to ``data[0]``
+
+The west edge carries the configuration stream, its clock and reset and the scan ports,
+spread evenly between y = 6 and 152.76 um as 0.192 x 0.024 um pins on M4.
+
+.. list-table:: West edge, south to north (y in um)
+   :header-rows: 1
+
+   * - Ports, in order
+     - From
+     - To
+   * - ``clk_cfg``, ``rst_cfg_n``
+     - 6.492
+     - 7.404
+   * - ``cfg_in_tdata[0]`` to ``cfg_in_tdata[63]``, ``cfg_in_tlast``, ``cfg_in_tready``,
+       ``cfg_in_tvalid``
+     - 8.364
+     - 70.860
+   * - ``cfg_out_tdata[0]`` to ``cfg_out_tdata[63]``, ``cfg_out_tlast``,
+       ``cfg_out_tready``, ``cfg_out_tvalid``
+     - 71.820
+     - 134.316
+   * - ``scan_en``
+     - 135.228
+     - 135.228
+   * - ``scan_in[0]`` to ``scan_in[8]``
+     - 136.188
+     - 143.772
+   * - ``scan_out[0]`` to ``scan_out[8]``
+     - 144.732
+     - 152.268
+
+Partition as the top sees it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The positions below are those of run 6's partition LEF, in the partition's R0
+coordinates. The receive pins are on the south edge and the transmit pins on the north
+edge, both on M5. In R0 the centre-facing edge is the east edge. In the mirrored pairs it
+is the west edge, and the x order along the south and north edges reverses, while the y
+positions stay as listed. In the top, y is 4.32 um larger.
+
+.. list-table:: Partition pins, south and north edges, west to east in R0 (x in um)
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - From
+     - To
+   * - south
+     - ``rx_a_data[0]`` to ``rx_a_data[66]``, ``rx_a_valid``
+     - 11.724
+     - 49.164
+   * - south
+     - ``rx_b_data[0]`` to ``rx_b_data[66]``, ``rx_b_valid``
+     - 61.068
+     - 98.508
+   * - north
+     - ``tx_a_data[0]`` to ``tx_a_data[66]``, ``tx_a_valid``
+     - 11.724
+     - 49.164
+   * - north
+     - ``tx_b_data[0]`` to ``tx_b_data[66]``, ``tx_b_valid``
+     - 61.068
+     - 98.508
+
+.. list-table:: Partition pins, centre-facing edge on M4, south to north (y in um)
+   :header-rows: 1
+
+   * - Ports, in order
+     - From
+     - To
+   * - ``aln_epoch``, ``aln_lock[0:1]``, ``aln_overflow[0:1]``, ``aln_push[0:1]``,
+       ``aln_read``, ``aln_restart``
+     - 2.508
+     - 10.524
+   * - ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+     - 11.532
+     - 27.612
+   * - ``row_out_a[0]`` to ``row_out_a[66]``, ``row_out_b[0]`` to ``row_out_b[66]``,
+       ``row_out_valid``
+     - 29.292
+     - 73.884
+   * - ``clk_core``
+     - 74.796
+     - 74.796
+   * - ``rst_n``
+     - 75.324
+     - 75.324
+   * - ``row_in_valid``, ``row_in_a[0]`` to ``row_in_a[66]``, ``row_in_b[0]`` to
+       ``row_in_b[66]``
+     - 76.188
+     - 115.308
+   * - ``reg_sel``, ``reg_write``, ``reg_read``, ``reg_addr[0]`` to ``reg_addr[11]``,
+       ``reg_wdata[0]`` to ``reg_wdata[63]``, ``reg_rdata[0]`` to ``reg_rdata[63]``,
+       ``reg_rvalid``
+     - 116.556
+     - 147.996
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clock and reset entry at the top
+   :header-rows: 1
+
+   * - Port
+     - Edge and position (um)
+     - Taken by
+   * - ``clk_core``
+     - south, x = 385.212
+     - the clock trunk below
+   * - ``rst_core_n``
+     - south, x = 385.692
+     - a two-flop synchroniser (``liu_reset_sync``), then the reset pipeline of one
+       common stage and one stage per destination. The last stage of each partition's
+       ``rst_n`` stands in the channel beside it.
+   * - ``clk_cfg``
+     - west, y = 6.492
+     - a separate tree for the 358 ``clk_cfg`` registers
+   * - ``rst_cfg_n``
+     - west, y = 7.404
+     - a two-flop synchroniser in ``clk_cfg``
+
+Both resets are asynchronous to both clocks. The SDC bounds each to 941 ps from its port
+to its synchroniser, ignoring clock latency, with no hold check. The reset length and what
+the ports show during a reset are given in the Interface specification, section *Reset*.
+
+Clock trunk
+~~~~~~~~~~~
+
+The partitions' ``clk_core`` pins lie on the strip's middle row (y = 79.1 um in the top),
+and the top's ``clk_core`` is built by hand along that row as a trunk of placed
+``BUFx16f_ASAP7_75t_L`` buffers. The clock pin feeds a root buffer midway between pairs 2
+and 3 (x = 385.5 um). The root feeds one buffer in the channel east of pair 1 for pins 0 to
+2 and one in the channel west of pair 4 for pins 3 to 5, and these feed one buffer 4.2 um
+beside each partition pin, on the side away from its partition. Each partition pin is
+therefore three buffers from the clock pin. The top's registers form five branches, tapped
+by ``BUFx12_ASAP7_75t_L`` buffers beside the pins of pairs 0, 1, 4 and 5 and at the root for
+the row engine. Each register and clock gate hangs from the tap nearest in x, and a lockup
+latch takes the clock of the register that drives it. The trunk's nets are routed at double
+spacing on M4 to M7 and at double width on M6 and M7. Padding buffers balance the top's
+registers to the partitions' pin latency plus their internal insertion, first at the tree
+stage and again on global-route parasitics (194 buffers in run 7).
+
+Latencies
+~~~~~~~~~
+
+The partition's Liberty views of run 6 carry its clock insertion on the ``clk_core`` pin
+as clock tree path arcs. The views were written with the source latency set to 0, so the
+figures count from the pin.
+
+.. list-table:: Partition ``clk_core`` pin in the views of run 6
+   :header-rows: 1
+
+   * - View
+     - Pin capacitance (fF)
+     - Min clock tree path, rise / fall (ps)
+     - Max clock tree path, rise / fall (ps)
+   * - slow (SS, 0.63 V, 100 C)
+     - 12.59
+     - 198.7 / 219.2
+     - 254.3 / 273.3
+   * - typical (TT, 0.70 V, 25 C)
+     - 12.77
+     - 150.8 / 159.8
+     - 198.1 / 209.2
+   * - fast (FF, 0.77 V, 0 C)
+     - 13.05
+     - 122.9 / 126.7
+     - 166.5 / 173.8
+
+The planned insertion was about 150 ps at SS, and the partition's tree of run 6 gives
+254.3 ps.
+
+The top's Liberty views are not written yet, because run 7 has no final stage. The
+latencies at the top's boundary come with those views. The figures that exist are the
+flow's figures from run 7, measured from the ``clk_core`` and ``clk_cfg`` pins.
+
+.. list-table:: Top clock arrivals of run 7, flow's figures (ps)
+   :header-rows: 1
+
+   * - Sinks
+     - Corner
+     - After the tree stage
+     - At global route
+   * - top ``clk_core`` registers, min / mean / max
+     - SS
+     - 498.8 / 539.2 / 557.3
+     - 537.9 / 559.0 / 589.0
+   * - top ``clk_core`` registers, min / mean / max
+     - FF
+     - 311.3 / 328.6 / 360.2
+     - 321.1 / 335.7 / 364.9
+   * - partition ``clk_core`` pins
+     - SS
+     - 271.5 to 295.9
+     - 304.3 to 322.0
+   * - partition ``clk_core`` pins
+     - FF
+     - 183.5 to 195.9
+     - 182.8 to 201.2
+   * - ``clk_cfg`` registers, min / mean / max
+     - SS
+     - 216.6 / 238.0 / 263.3
+     - 254.2 / 265.8 / 284.7
+   * - ``clk_cfg`` registers, min / mean / max
+     - FF
+     - 134.2 / 142.6 / 154.2
+     - 149.0 / 159.8 / 173.3
+
+Whether the routed clock keeps these arrivals is not known yet.
+
+Power
+-----
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Level
+     - Nets
+     - Pins
+   * - ``liu_lane_pair``
+     - ``VDD``, ``VSS``
+     - M5 straps over the core height, 0.12 um wide, 19 of each net on a 5.4 um pitch,
+       each ``VSS`` strap 0.072 um west of its ``VDD`` strap (run 6 LEF)
+   * - ``liu_top``
+     - ``VDD``, ``VSS``
+     - M9 straps, 1.6 um wide and 1.4 um apart, each net on a 6.0 um pitch
+
+The partition takes its supply over its M5 straps, where the top's M6 straps join them.
+Inside, the partition has only M1 and M2 rails below the straps, and its SRAMs connect
+from their M4 supply bars to M5.
+
+.. list-table:: Grid layers (um)
+   :header-rows: 1
+
+   * - Layer
+     - Level
+     - Width
+     - Spacing
+     - Pitch of one net
+     - Offset
+   * - M1, M2
+     - both
+     - 0.018
+     - rails on the cell rows
+     - 0.54
+     - 0
+   * - M5
+     - both
+     - 0.12
+     - 0.072
+     - 5.4
+     - 1.2
+   * - M6
+     - top
+     - 0.288
+     - 0.096
+     - 5.4
+     - 1.5
+   * - M7
+     - top
+     - 0.544
+     - 0.096
+     - 5.4
+     - 2.0
+   * - M8
+     - top
+     - 1.6
+     - 1.4
+     - 6.0
+     - 2.0
+   * - M9
+     - top
+     - 1.6
+     - 1.4
+     - 6.0
+     - 2.0
+
+M6 keeps the 5.4 um pitch because the row bus runs on it.
+
+Bump assumption
+~~~~~~~~~~~~~~~
+
+The chip feeds the unit from flip-chip bumps, and the top's static drop is computed on the
+array below. The chip's array is not tied to the unit, so it is taken as centred on the
+die. A chip whose array is offset, of another pitch or of another net pattern needs new
+source points and a new drop analysis.
+
+.. list-table:: Bumps taken for the top's drop
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - pitch
+     - 40 um in both axes
+   * - nets
+     - ``VDD`` and ``VSS`` alternating along both axes
+   * - array
+     - 19 columns by 4 rows, 38 bumps of each net, the first (``VDD``) at x = 25.452,
+       y = 19.38 um
+   * - pad
+     - 16 um, standing on the M9 straps of its net
+   * - sources
+     - points every 4 um along the centre line of each M9 strap under a pad, 510 for each
+       net, written by ``scripts/bump_sources.tcl`` from run 6's grid
+   * - SRAMs
+     - 1.5 mW per instance, counted in the partition
+
+Static drop
+~~~~~~~~~~~
+
+The 3% per rail is shared as 0.5% in the partition and 2.5% in the top, because the drops
+of the two levels add.
+
+.. list-table:: Static IR drop, sign-off figures of run 6
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+     - Power
+   * - ``liu_lane_pair``
+     - 0.5%
+     - 0.336% (2.35 mV)
+     - 0.460% (3.22 mV)
+     - 21.9 mW, pair 0 in the top bench's workload run
+   * - ``liu_top``, routed, judged without its repair stage
+     - 2.5%
+     - 1.25% (8.72 mV)
+     - 1.22%
+     - 26.9 mW
+   * - sum of the levels
+     - 3%
+     - 1.58%
+     - 1.68%
+     -
+
+Sign-off adds to each hardened partition the power that the partition's own sign-off run
+measured on the same GDS. Run 6's top was judged when no such run existed (its levels check
+failed on that), and it read 26.9 mW against run 5's 154.8 mW, about six partitions of 21.9
+mW less. Whether that top drop of run 6 therefore left the partitions' current out is not
+known. Run 7's drop has not been measured.
+
+Port budgets
+------------
+
+The top's SDC (``constraints/liu_top.func.sdc`` and ``constraints/liu_top.shift.sdc``)
+states what the top assumes outside its ports. Port delays count from the mean clock
+arrival at the top's registers, not from the clock pin, so a chip that budgets from the
+``clk_core`` pin must add that mean arrival. The top's figure will come with its views. At
+run 7's global route it was 559.0 ps at SS and 335.7 ps at FF. The SDC obtains the mean
+arrival from ``at_mean_arrival``, a procedure that it sources from the sign-off
+installation's ``sdc.tcl``.
+
+.. list-table:: Top port budgets, functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, max / min (ps)
+     - Inside (ps)
+   * - ``rx_lane*`` (inputs)
+     - ``clk_core``
+     - 330 / 0
+     - 581
+   * - ``tx_lane*`` (outputs)
+     - ``clk_core``
+     - 330 / 0
+     - 581
+   * - ``cfg_in_tdata``, ``cfg_in_tvalid``, ``cfg_in_tlast``, ``cfg_out_tready``
+     - ``clk_cfg``
+     - 1600 / 0
+     - 1500
+   * - ``cfg_in_tready``, ``cfg_out_tdata``, ``cfg_out_tvalid``, ``cfg_out_tlast``
+     - ``clk_cfg``
+     - 1600 / 0
+     - 1500
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk_core``
+     - 100 / 0
+     - 811
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_cfg``
+     - 100 / 0
+     -
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - ``clk_core``, ``clk_cfg``
+     - 0, bounded to 941 ps to the synchroniser, no hold check
+     -
+
+All inputs are driven by a ``BUFx4_ASAP7_75t_R``. The outputs drive 4 fF, except
+``cfg_in_tready``, ``cfg_out_tdata``, ``cfg_out_tvalid`` and ``cfg_out_tlast``, which drive
+8 fF. ``clk_core`` has a period of 941 ps with 30 ps of setup and 8 ps of hold
+uncertainty, and ``clk_cfg`` 3.2 ns with 100 ps. Cells and nets are derated by 5% early and
+late. In operation ``scan_en`` is held low. The scan ports carry no data then, but they are
+timed because the kit's scan flop checks its scan input while ``scan_en`` is low. The
+derivation of each figure is in Timing budgets.
+
+In the shift mode both clocks run at 10 ns, ``scan_en`` is held high and every port but the
+resets has 3,000 ps outside (minimum 0) with the same drivers and loads. The resets and the
+crossings between the clocks keep their 941 ps bounds.
+
+Scan
+----
+
+The top has full scan with nine chains, all entering and leaving on the west edge. The
+core chains pass the partitions in the order pair 0 to pair 5 and then the top's core
+flops, which run east to west back to the west edge, so the partitions' ``scan_in`` pins are
+wired as in the RTL.
+
+.. list-table:: Chains of the top (run 7, scan flush of the placed top)
+   :header-rows: 1
+
+   * - Chains
+     - In
+     - Path
+     - Out
+     - Clock
+     - Flops
+   * - 0 to 7
+     - ``scan_in[0]`` to ``scan_in[7]``
+     - pairs 0 to 5, then the top's flops
+     - ``scan_out[0]`` to ``scan_out[7]``
+     - ``clk_core``
+     - 6,915 to 6,922 per chain
+   * - 8
+     - ``scan_in[8]``
+     - the ``clk_cfg`` flops
+     - ``scan_out[8]``
+     - ``clk_cfg``
+     - 358
+
+A partition has 8 chains, of 941 flops (chains 0 to 5) and 940 flops (chains 6 and 7) in
+run 5's final netlist. The run 6 record gives no chain lengths. In run 7 each core chain
+takes 1,275 or 1,276 of the top's flops, an eighth of them by height. A lockup latch
+(``DLLx1_ASAP7_75t_R``, open while its clock is low, named ``scan_lockup_*``) follows pair
+5 on each chain and each change of the top's clock branch, 40 in all, so that such a link
+holds for half a cycle in shift. The scan flops and the clock gates (``ICGx1``) take
+``scan_en`` on their SE pins.
+
+The chains of run 7 were traced only on its placed top (``scripts/scan_flush.sh``, which
+reads them with ``scripts/scan_chains.py``). They have not been traced on a routed or final
+netlist, and sign-off's equivalence checks have not judged this stitching yet.
+
+Kit update
+----------
+
+The kit team's late update is taken as an ECO on the closed databases of both levels, with
+the targets, floorplan, pins and macros unchanged.
+
+.. list-table:: What the update changes
+   :header-rows: 1
+
+   * - Change
+     - Extent
+     - Carried by
+   * - banned cells
+     - ``XOR2xp5``, ``XNOR2xp5``, ``FAx1``, ``HAxp5`` and ``MAJIxp5`` in the L, R and SL
+       flavours (15 cells)
+     - Liberty copies without them at all corners and flavours, and the ECO's do-not-use
+       list
+   * - wire capacitance
+     - +10% on M1 to M3, +6% on M4 to M7, coupling and fringe alike, resistance unchanged
+     - scaled extraction rules, and scaled ``set_layer_rc`` capacitances for estimates
+
+``make kit-update`` runs ``scripts/kit_update.py`` on the installed kit and writes the
+banned-cell list, the Liberty copies, the extraction rules and ``setRC.tcl`` into
+``build/kit_update``. It stops if the kit's LEFs do not hold all 15 banned cells.
+
+``make eco-pair`` extracts the closed partition under the new rules in a session of its
+own (``flow/eco_closed.tcl``). ``flow/eco_kit.tcl`` then replaces every banned instance in
+place. ``XOR2xp5`` and ``XNOR2xp5`` are swapped to their x1 or x2 sizes, in the same
+flavour first, and ``FAx1``, ``HAxp5`` and ``MAJIxp5`` are rebuilt from allowed gates of
+their flavour. The script repairs slew, setup and hold on the raised capacitance and
+legalises with the unchanged cells locked. It removes the wires of the nets that changed,
+routes them among the kept wires, fills the layout, writes the final views and stops if
+any banned instance remains. ``make eco-top`` does the same on the closed top, built on
+the partition's ECO views, and stops if the partition's LEF changed in its ECO, because
+the top's database keeps the abstract that it was closed with. The ECO sign-off
+configurations hold the outline, ports, pins and pin order of the closed database under
+the same limits. Two project scripts check the result: no banned cell in a final netlist
+(``scripts/check_banned.py``), and at least 90% of the other instances where they were
+(``scripts/check_moved.py``).
+
+.. list-table:: Partition ECO on a copy of run 6's partition (``make eco-pair``, 4 threads)
+   :header-rows: 1
+
+   * - Figure
+     - Closed, raised capacitance
+     - After the ECO
+   * - banned instances
+     - 0
+     - 0
+   * - setup WNS at SS
+     - -0.4 ps
+     - +15.7 ps
+   * - hold WNS at FF
+     - not recorded
+     - +9.2 ps
+   * - cells changed
+     -
+     - 12 of 50,210, none moved
+   * - detailed route
+     -
+     - 0 violations, in 15 minutes
+
+Synthesis had already kept the banned cells out, so the partition's ECO had none to
+replace. On the ECO configuration the partition passed sign-off's lock, structure, slack,
+electrical and frozen checks. The rest of sign-off, among it ir, drc and lvs, has not
+judged it. No banned instance is in run 6's final partition netlist or in the top's
+synthesized netlist.
+
+The top's ECO has not been run. It needs a closed top, and run 7 has none yet.
+
+Figures on the typical SRAM model
+---------------------------------
+
+The SRAMs (``fakeregfile_64x64`` and ``fakeregfile_128x64``, four in each partition) have
+only a typical Liberty view, with about 218 ps from clock to output and 50 ps of setup and
+hold. The flow and sign-off read it at every corner, derated by 10% on delays (0.90 early,
+1.10 late) and on checks (1.10). They read a copy with its power groups removed, and each
+instance is counted at a fixed 1.5 mW instead. Every figure that involves an SRAM is
+therefore an estimate.
+
+.. list-table:: Figures that rest on the SRAM model
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - partition setup at SS
+     - +18.8 ps
+     - run 6, sign-off
+   * - partition hold at FF and at SS
+     - +4.4 ps and +9.2 ps
+     - run 6, sign-off
+   * - partition setup and hold after the kit update
+     - -0.4 ps before repair, +15.7 ps after, hold +9.2 ps at FF
+     - ECO on a copy of run 6's partition
+   * - partition power and static drop
+     - 21.9 mW, VDD 0.336%, VSS 0.460%, with the four SRAMs at the fixed 1.5 mW each,
+       not from their view
+     - run 6, sign-off
+
+The partition's views of run 6 were written with the SRAMs on their typical view at every
+corner. Their port arcs begin or end at registers, so none passes through an SRAM, and
+whether their clock tree path arcs count the SRAMs' clock pins is not recorded. The top's
+timing figures read the partitions through these views and contain no SRAM arc. Flat timing
+across the hierarchy would include the partitions' SRAM paths, and it has not been run
+on runs 6 and 7.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels into ``build/views/<level>/before`` from the
+closed builds (``build/liu_lane_pair``, ``build/liu_top``) and into
+``build/views/<level>/after`` from the ECO builds (``build/liu_lane_pair_eco``,
+``build/liu_top_eco``). ``make views-before`` and ``make views-after`` write one set, and
+``make eco-pair`` and ``make eco-top`` end with their level's ``after`` set.
+
+.. list-table:: Files of each level (``<level>`` is ``liu_lane_pair`` or ``liu_top``)
+   :header-rows: 1
+
+   * - View
+     - File
+     - Source
+   * - GDS
+     - ``<level>.gds``
+     - the final DEF streamed by ``flow/gds.py`` with the kit's cell layouts, and in the
+       top the partition's GDS. The kit's SRAMs have no layout, so the GDS holds none.
+   * - LEF
+     - ``<level>.lef``
+     - ``flow/abstract.tcl`` in the SS session, an abstract whose occupied layers are
+       blocked over the outline
+   * - Liberty
+     - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+     - ``flow/abstract.tcl``, each corner (SS, TT, FF) in a separate session, the top
+       with the partition's view of the same corner
+   * - netlist
+     - ``<level>.v``
+     - the final stage
+   * - SPEF
+     - ``<level>.spef``
+     - the final stage
+   * - SDC
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - copies of the level's constraints
+
+The Liberty views are written from the built clock tree with the port delays counted from
+the mean register arrival. ``set_driving_cell`` is left out of the SDC while they are
+written, because the timing model would otherwise count the input ports' driving cell into
+every arc. The integrating tool therefore applies its own drivers. The views carry no power
+data. The SDC files in the set keep ``set_driving_cell`` and the level's port budgets.
+
+.. list-table:: State of the views
+   :header-rows: 1
+
+   * - Level
+     - Before the update
+     - After the update
+   * - ``liu_lane_pair``
+     - run 6's partition, from its routed layout
+     - not written into ``build/views`` yet. The ECO ran on a copy.
+   * - ``liu_top``
+     - not written, because run 7 has no final stage
+     - not written, because the top's ECO has not been run
+
+Not yet measured
+----------------
+
+* The top's routed clock arrivals, and the boundary latencies of its views.
+* The top's setup and hold after detailed routing in run 7.
+* The top's static drop in run 7, and whether the top's drop includes the partitions'
+  current.
+* The chain lengths of a routed or final top netlist, and of run 6's partition.
+* Flat timing across the hierarchy in runs 6 and 7.
+* The top's ECO, and the whole sign-off of either level after the update.
