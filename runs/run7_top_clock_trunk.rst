@@ -285,9 +285,10 @@ from the tree stage on:
    clock clk_core slow registers 10244, arrival min 537.9 mean 559.0 max 589.0
 
 The worst setup path left starts at a lockup latch (``scan_lockup_3_2`` to the scan input
-of ``u_row_engine/t6_inverted_words[487]``), half a cycle in the flow's own timing, which
-leaves ``scan_enable`` free; sign-off holds it at 0 in the operating mode, where that path
-is not timed, and shifts at 100 MHz. The next is ``u_top_regs`` read data at -3.4 ps. The
+of ``u_row_engine/t6_inverted_words[487]``), half a cycle, since the latch is open while
+its clock is low. Sign-off's operating mode times it too: with ``scan_en`` held at 0 the
+kit's scan flop still checks its SI pin (a session on the partition's run-6 rebuild at
+global route reported setup and hold on SI pins under the sign-off constraints). The next is ``u_top_regs`` read data at -3.4 ps. The
 congestion report lists 1,999 gcells (run 6: 2,345). This is the first top whose timing is
 nearly met at global route, so its detailed route was started; it was stopped unfinished
 for the landing, and the top has no routed database, final stage or sign-off from run 7.
