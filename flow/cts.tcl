@@ -145,10 +145,12 @@ repair_clock_inverters
 # through congestion, such leaves reached 60 to 90 ps of slew at TT (run 5),
 # so its clusters are smaller. Below a built trunk, only the listed nets get
 # a tree, so the gated nets and the configuration clock are listed too.
-set tree_args [list -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+# Dummy loads drive nets that extraction leaves without parasitics, which
+# stopped flat timing (run 5), so the tree builder makes none.
+set tree_args [list -buf_list $::env(CTS_BUFFER) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -repair_clock_nets -apply_ndr none]
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load]
 if { $design eq "liu_top" } {
   set clock_nets [lmap net [build_trunk] { $net getName }]
   lappend clock_nets [[[$block findBTerm clk_cfg] getNet] getName]
@@ -157,9 +159,7 @@ if { $design eq "liu_top" } {
       lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
     }
   }
-  # dummy loads drive nets that extraction leaves without parasitics, which
-  # stopped flat timing (run 5)
-  clock_tree_synthesis {*}$tree_args -clk_nets [join $clock_nets " "] -dont_use_dummy_load
+  clock_tree_synthesis {*}$tree_args -clk_nets [join $clock_nets " "]
 } else {
   clock_tree_synthesis {*}$tree_args
 }
@@ -217,7 +217,7 @@ foreach sram $srams {
   }
   set leaf [nearest [lindex $pins 0] $leaves($net)]
   set name clkbuf_sram_$index
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
   $buffer setLocation {*}[$leaf getLocation]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]

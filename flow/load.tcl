@@ -161,3 +161,56 @@ proc pair_index { name } {
   }
   utl::error FLW 3 "no pair number in partition name $name"
 }
+
+# Cells whose outputs reach nothing, such as a tie cell whose loads went in
+# scan stitching or an inverter on an unused register bit. Extraction leaves
+# their nets without parasitics, which flat timing reports. Registers,
+# latches, clock gates and macros stay, and a removal can leave its driver
+# unloaded in turn, so the sweep repeats until it finds none.
+proc remove_unloaded_cells { } {
+  set block [ord::get_db_block]
+  set removed {}
+  while { 1 } {
+    set found {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if { [$master isBlock] || [$master isSequential] || [$inst isDoNotTouch] } {
+        continue
+      }
+      set outputs {}
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          continue
+        }
+        set net [$iterm getNet]
+        lappend outputs $net
+        if { $net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1) } {
+          set loaded 1
+        }
+      }
+      if { [llength $outputs] > 0 && !$loaded } {
+        lappend found [list $inst $outputs]
+      }
+    }
+    if { [llength $found] == 0 } {
+      break
+    }
+    foreach item $found {
+      lassign $item inst outputs
+      lappend removed [[$inst getMaster] getName]
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        if { $net ne "NULL" } {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+  }
+  set counts {}
+  foreach name [lsort -unique $removed] {
+    lappend counts "[llength [lsearch -all $removed $name]] $name"
+  }
+  utl::report "unloaded cells removed: [llength $removed][expr { [llength $counts] > 0 ? " ([join $counts {, }])" : "" }]"
+  return [llength $removed]
+}

@@ -42,26 +42,6 @@ proc output_net { inst } {
   return $net
 }
 
-# drop a driver that is left without loads, such as the tie cell on a scan output
-proc remove_if_unloaded { net } {
-  if { [llength [$net getBTerms]] > 0 } {
-    return
-  }
-  set loads 0
-  set driver {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if { $loads == 0 && $driver ne {} } {
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-  }
-}
-
 # first stage of a two-flop synchroniser (register meta)
 proc first_stage { inst } {
   set leaf [lindex [split [$inst getName] /] end]
@@ -92,12 +72,8 @@ proc stitch_chain { name flops source_net sink } {
     $scan_input connect $previous
     set previous [output_net $inst]
   }
-  set old [$sink getNet]
   $sink disconnect
   $sink connect $previous
-  if { $old ne "NULL" } {
-    remove_if_unloaded $old
-  }
   utl::report "scan chain $name: [llength $flops] flops"
 }
 
@@ -120,6 +96,9 @@ proc stitch_chains { flops sources sinks } {
     incr start $size
     stitch_chain $chain $part [lindex $sources $chain] [lindex $sinks $chain]
   }
+
+  # the tie cells and buffers that drove the scan outputs
+  remove_unloaded_cells
 }
 
 # The top's clock branches, west to east: those of pairs 0 and 1, the row
@@ -226,13 +205,12 @@ proc stitch_top_chains { flops sources sinks clock } {
       set previous [output_net $inst]
     }
     set sink [lindex $sinks $chain]
-    set old [$sink getNet]
     $sink disconnect
     $sink connect $previous
-    if { $old ne "NULL" } {
-      remove_if_unloaded $old
-    }
     utl::report "scan chain $chain: [llength $ordered] top flops after pair 5"
   }
   utl::report "scan lockup latches $latches"
+
+  # the cells that drove the scan outputs
+  remove_unloaded_cells
 }

@@ -123,4 +123,7 @@ spread_pins [concat reg_sel reg_write reg_read [bus_pins reg_addr*] [bus_pins re
     [bus_pins reg_rdata*] reg_rvalid] \
   right [expr { $macro_bottom + 1.0 }] [expr { $die_height - 2.0 }]
 
+# cells that drive nothing
+remove_unloaded_cells
+
 save_stage 2_1_floorplan.odb

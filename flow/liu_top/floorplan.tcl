@@ -115,4 +115,7 @@ set west_pins [concat clk_cfg rst_cfg_n [bus_pins cfg_in_*] [bus_pins cfg_out_*]
   scan_en [bus_pins scan_in*] [bus_pins scan_out*]]
 spread_pins $west_pins left 6.0 [expr { $die_height - 6.0 }]
 
+# cells that drive nothing
+remove_unloaded_cells
+
 save_stage 2_1_floorplan.odb
