@@ -293,11 +293,41 @@ congestion report lists 1,999 gcells (run 6: 2,345). This is the first top whose
 nearly met at global route, so its detailed route was started; it was stopped unfinished
 for the landing, and the top has no routed database, final stage or sign-off from run 7.
 
+Detailed route, repair and final stage
+--------------------------------------
+
+In a later session ``make final-top NUM_CORES=10`` (flow of 46d504d, the partition of run 6)
+continued from global route. The detailed route ended with no violations after 54 minutes
+(22,251 violations after the first pass, 4,443 after the second). On the flow's
+extraction the routed top read +1.3 ps setup at SS, -0.6 ps hold at FF and 29 slew
+violations, so the repair stage ran:
+
+.. code-block:: text
+
+   routed: setup 1.3 ps, hold -0.6 ps, 29 slew and 0 capacitance violations
+   cells added, resized or moved: 48
+   nets touched 95, wires removed 68
+   repaired: setup 1.3 ps, hold 5.2 ps, 8 slew and 0 capacitance violations
+
+The incremental route went from 1,125 violations to none. Fill, final stage and GDS
+followed. A sign-off run of that top with ``--only
+lock,structure,slack,electrical,clocks,equiv,levels`` (not recorded) passed lock,
+structure (40 listed latches) and equiv, met setup and hold in both modes (it failed
+only on the pending rows that described run 6), and failed electrical on 8 pins over the
+320 ps slew limit at SS (worst 0.464 ns on ``u_row_engine/t5_words[550]$_DFF_P_/D``,
+then 0.411 ns on ``u_row_engine/_18814_/B``; 2 pins at TT and FF). Clocks and levels had
+not finished when the session ended. The machine was replaced before the next session,
+so that build and its reports were lost; run 8 rebuilds both levels from a clean
+checkout.
+
+The 8 pins kept their slew through ``repair_design``, which works on its own wire
+estimates. The repair stage now sizes the drivers of slew misses on the extracted
+parasitics first, and hands over to a fresh round when misses remain (ece2c9b).
+
 Not done
 --------
 
-* No detailed route, repair stage, final stage or sign-off of run 7's top yet; equiv and
-  rtl on the new stitching are judged only by the scan flush of the placed top.
-* Flat timing was not run.
+* Clocks and levels were not judged, and no whole sign-off of run 7's top was made.
+* Flat timing and the scan flush of the final top were started and cut off.
 * The partition was not rebuilt; its SLVT tree trial is not in the flow.
 * The top's own chain segments add to the partitions' longer chains (7 flops of spread).

@@ -1,17 +1,17 @@
 name,figure,value
 liu_lane_pair,bench_stream_gbps,609.07
-liu_lane_pair,cell_area_um2,6773.68
+liu_lane_pair,cell_area_um2,6777.98
 liu_lane_pair,core_area_um2,14605.4
 liu_lane_pair,die_area_um2,15142.9
 liu_lane_pair,excepted_endpoints,0
 liu_lane_pair,exceptions,2
-liu_lane_pair,hold_slack_ns,0.004368
+liu_lane_pair,hold_slack_ns,0.009144
 liu_lane_pair,period_ns,0.941
-liu_lane_pair,power_mw,21.8926
-liu_lane_pair,setup_slack_ns,0.018761
+liu_lane_pair,power_mw,22.302
+liu_lane_pair,setup_slack_ns,0.014487
 liu_lane_pair,synth_cells,44743
 liu_lane_pair,timed_endpoints,31474
-liu_lane_pair,wire_length_um,273494
+liu_lane_pair,wire_length_um,270429
 liu_top,bench_stream_gbps,609.07
 liu_top,cell_area_um2,9336.99
 liu_top,core_area_um2,119168
