@@ -9,9 +9,12 @@ partition is handed off with it because the top's views and GDS are built on the
 partition's. The behaviour at the ports is specified in the Interface specification, and
 the port budgets are derived in Timing budgets.
 
-The design is not signed off. The figures below come from the runs in the table, and each
-one names its run. The top of run 7 has no routed database yet, so all figures of the top
-is from global route or an earlier stage.
+The design is not signed off yet. Run 8 rebuilt both levels from a clean checkout, and its
+partition has passed the whole sign-off. Its top has been judged by a quick sign-off of
+lock, slack, electrical, clocks, levels and equivalence, which was not recorded, and met
+its timing, slew and skew limits. The top's whole sign-off of run 8 is reported in the
+README. The figures below come from the runs in the table, and each one names its run.
+Figures of earlier runs are given as history where no run 8 figure exists.
 
 .. list-table:: Runs named in these notes
    :header-rows: 1
@@ -24,21 +27,59 @@ is from global route or an earlier stage.
      - GDS and whole sign-off, superseded by run 6
    * - 6
      - partition
-     - GDS, views and whole sign-off (``make final-pair abstract-pair``)
+     - GDS, views and whole sign-off (``make final-pair abstract-pair``), superseded by
+       run 8
    * - 6
      - top
      - detailed route, judged by a whole sign-off without its repair stage
    * - 7
      - top
-     - global route (third attempt). The detailed route was stopped unfinished.
+     - global route (third attempt), the stage that these notes cite. No build of run 7
+       survived the replacement of the machine.
+   * - 8
+     - partition
+     - GDS, views and whole sign-off, passed (``make final-pair abstract-pair``)
+   * - 8
+     - top
+     - GDS and views (``make final-top``), quick sign-off
    * - kit-update ECO
      - partition
-     - ``make eco-pair`` on a copy of run 6's partition
+     - ``make eco-pair`` on run 8's partition, whole sign-off passed
+
+.. list-table:: Sign-off figures of run 8
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Partition after the ECO
+     - Top, quick sign-off
+   * - setup at SS
+     - +14.5 ps
+     - +13.4 ps
+     - +4.5 ps
+   * - hold at FF
+     - +9.1 ps
+     - +9.3 ps
+     - +0.96 ps
+   * - power
+     - 22.302 mW
+     - 22.438 mW
+     - not in the quick sign-off
+   * - verdict
+     - pass, 28 checks
+     - pass, 29 checks
+     - whole sign-off reported in the README
+
+The top's worst setup path runs from ``u_reg_master/reg_wdata[28]`` to
+``g_channel[5].u_data/q[28]``, and its worst hold path from ``u_cfg_stream/address[2]`` to
+``u_cfg_cdc/held_address[4]``. Its hold is +12.9 ps at SS. No signal pin exceeds the
+320 ps slew limit, and the worst reads 319.6 ps at SS. The equivalence check passes with
+``scan_en`` at 0. In its sign-off bench the partition streams 609.07 Gb/s.
 
 Outline
 -------
 
-Both outlines are those of run 6, and run 7 rebuilt the top on the same floorplan. The
+Both outlines are those of run 6, and runs 7 and 8 were built on the same floorplans. The
 core lies 1.08 um inside the die on all sides at both levels.
 
 .. list-table:: Levels
@@ -75,7 +116,7 @@ edge. These two bands hold the top's port buffers. Pairs 0 to 2 are placed R0 an
 to 5 mirrored (MY), so the centre-facing edge of each partition, which carries its row
 bus, alignment, register bus, clock and reset pins, faces the row engine.
 
-.. list-table:: Regions of the top, west to east (run 7)
+.. list-table:: Regions of the top, west to east (runs 7 and 8)
    :header-rows: 1
 
    * - Region
@@ -160,11 +201,12 @@ Top
 ~~~
 
 The top's pins lie on the south, north and west edges, and the east edge has none. The
-positions below are those of run 7's floorplan. Lane pins are 0.024 x 0.192 um on M5, and
-each stands straight south (``rx``) or north (``tx``) of the partition pin that it feeds,
-bit for bit. The order of the bits within a lane therefore follows the orientation of its
-partition, and it reverses in the mirrored pairs 3 to 5. ``tx_lane<N>_*`` stand on the
-north edge at the same x as ``rx_lane<N>_*`` on the south edge.
+positions below are those of the floorplan of runs 7 and 8. Lane pins are 0.024 x 0.192 um
+on M5, and each stands straight south (``rx``) or north (``tx``) of the partition pin that
+it feeds, bit for bit. The order of the bits within a lane therefore follows the
+orientation of its partition, and it reverses in the mirrored pairs 3 to 5.
+``tx_lane<N>_*`` stand on the north edge at the same x as ``rx_lane<N>_*`` on the south
+edge.
 
 .. list-table:: South and north edges, west to east (x in um)
    :header-rows: 1
@@ -379,16 +421,19 @@ the row engine. Each register and clock gate hangs from the tap nearest in x, an
 latch takes the clock of the register that drives it. The trunk's nets are routed at double
 spacing on M4 to M7 and at double width on M6 and M7. Padding buffers balance the top's
 registers to the partitions' pin latency plus their internal insertion, first at the tree
-stage and again on global-route parasitics (194 buffers in run 7).
+stage and again on global-route parasitics (233 buffers in 217 chains at run 8's global
+route). Since run 8 the partition's own tree uses SLVT buffers (``BUFx12_ASAP7_75t_SL``
+with a ``BUFx16f_ASAP7_75t_SL`` root), while the top's trunk and taps keep their LVT
+buffers.
 
 Latencies
 ~~~~~~~~~
 
-The partition's Liberty views of run 6 carry its clock insertion on the ``clk_core`` pin
+The partition's Liberty views of run 8 carry its clock insertion on the ``clk_core`` pin
 as clock tree path arcs. The views were written with the source latency set to 0, so the
 figures count from the pin.
 
-.. list-table:: Partition ``clk_core`` pin in the views of run 6
+.. list-table:: Partition ``clk_core`` pin in the views of run 8
    :header-rows: 1
 
    * - View
@@ -396,58 +441,139 @@ figures count from the pin.
      - Min clock tree path, rise / fall (ps)
      - Max clock tree path, rise / fall (ps)
    * - slow (SS, 0.63 V, 100 C)
-     - 12.59
-     - 198.7 / 219.2
-     - 254.3 / 273.3
+     - 15.07
+     - 156.7 / 169.7
+     - 200.5 / 210.8
    * - typical (TT, 0.70 V, 25 C)
-     - 12.77
-     - 150.8 / 159.8
-     - 198.1 / 209.2
+     - 15.46
+     - 126.0 / 132.8
+     - 158.7 / 166.5
    * - fast (FF, 0.77 V, 0 C)
-     - 13.05
-     - 122.9 / 126.7
-     - 166.5 / 173.8
+     - 16.06
+     - 109.6 / 113.6
+     - 139.8 / 145.4
 
-The planned insertion was about 150 ps at SS, and the partition's tree of run 6 gives
-254.3 ps.
+The planned insertion was about 150 ps at SS. Run 8's tree gives 200.5 ps, against
+254.3 ps in the views of run 6. The flow's arrivals inside the partition, measured on its
+extracted final layout, reach 240.8 ps at SS and so lie partly beyond the max arc.
 
-The top's Liberty views are not written yet, because run 7 has no final stage. The
-latencies at the top's boundary come with those views. The figures that exist are the
-flow's figures from run 7, measured from the ``clk_core`` and ``clk_cfg`` pins.
-
-.. list-table:: Top clock arrivals of run 7, flow's figures (ps)
+.. list-table:: Partition clock arrivals of run 8 from its pin, flow's figures (ps)
    :header-rows: 1
 
    * - Sinks
-     - Corner
-     - After the tree stage
-     - At global route
-   * - top ``clk_core`` registers, min / mean / max
      - SS
-     - 498.8 / 539.2 / 557.3
-     - 537.9 / 559.0 / 589.0
-   * - top ``clk_core`` registers, min / mean / max
      - FF
-     - 311.3 / 328.6 / 360.2
-     - 321.1 / 335.7 / 364.9
-   * - partition ``clk_core`` pins
-     - SS
-     - 271.5 to 295.9
-     - 304.3 to 322.0
-   * - partition ``clk_core`` pins
-     - FF
-     - 183.5 to 195.9
-     - 182.8 to 201.2
-   * - ``clk_cfg`` registers, min / mean / max
-     - SS
-     - 216.6 / 238.0 / 263.3
-     - 254.2 / 265.8 / 284.7
-   * - ``clk_cfg`` registers, min / mean / max
-     - FF
-     - 134.2 / 142.6 / 154.2
-     - 149.0 / 159.8 / 173.3
+   * - registers, min / mean / max
+     - 203.6 / 214.9 / 240.8
+     - 130.8 / 138.5 / 152.3
+   * - SRAM clock pins
+     - 227.0 to 235.4
+     - 146.7 to 157.3
 
-Whether the routed clock keeps these arrivals is not known yet.
+The top's Liberty views of run 8 are written, and their clock pins have the capacitances
+below.
+
+.. list-table:: Top clock pins in the views of run 8, capacitance (fF)
+   :header-rows: 1
+
+   * - Pin
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``
+     - 11.53
+     - 11.71
+     - 11.98
+   * - ``clk_cfg``
+     - 8.43
+     - 8.52
+     - 8.66
+
+.. list-table:: Top clock tree path arcs in the views of run 8, rise / fall (ps)
+   :header-rows: 1
+
+   * - Pin
+     - View
+     - Min
+     - Max
+   * - ``clk_cfg``
+     - slow
+     - 152.3 / 169.5
+     - 170.9 / 187.1
+   * - ``clk_cfg``
+     - typical
+     - 114.1 / 121.8
+     - 136.1 / 146.6
+   * - ``clk_cfg``
+     - fast
+     - 93.2 / 96.6
+     - 116.0 / 123.3
+   * - ``clk_core``
+     - slow
+     - 416.1 / 284.8
+     - 283.0 / 544.3
+   * - ``clk_core``
+     - typical
+     - 325.3 / 348.8
+     - 227.7 / 244.6
+   * - ``clk_core``
+     - fast
+     - 263.7 / 272.3
+     - 196.4 / 208.4
+
+The ``clk_core`` arcs of the top's views are faulty. Their min rise exceeds their max rise
+at every corner, and the min fall exceeds the max fall at TT and FF, so they give no
+consistent insertion range. The top's ``clk_core`` feeds its own registers and the six
+partition pins, whose internal insertion lies in the partition's view. This is a known
+fault of the top's views, to be fixed, and its cause has not been found. Until then the
+integrating tool should take the top's ``clk_core`` insertion from the arrivals below and
+not from these arcs. The ``clk_cfg`` arcs are consistent.
+
+The flow's arrivals below are measured from the ``clk_core`` and ``clk_cfg`` pins on the
+top's extracted final layout. Inside each partition the flow adds the max arc of the
+partition's view (200.5 ps at SS, 139.8 ps at FF) to the arrival at its pin.
+
+.. list-table:: Top clock arrivals of run 8, flow's figures on the final layout (ps)
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - FF
+   * - top ``clk_core`` registers, min / mean / max
+     - 481.4 / 515.5 / 537.0
+     - 295.3 / 310.1 / 332.4
+   * - partition ``clk_core`` pins
+     - 310.6 to 326.8
+     - 192.1 to 216.4
+   * - partition registers, pin and view
+     - 511.1 to 527.3
+     - 331.9 to 356.2
+   * - ``clk_cfg`` registers, min / mean / max
+     - 189.9 / 196.6 / 204.4
+     - 109.2 / 117.0 / 130.3
+
+Sign-off computes its own mean arrival at the top's registers, and the port budgets count
+from it (see Port budgets below).
+
+.. list-table:: Mean clock arrival at the top's registers, sign-off of run 8 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 484.1
+     - 360.3
+     - 291.7
+   * - ``clk_cfg``
+     - 183.9
+     - 136.0
+     - 109.7
+
+In the quick sign-off of run 8 the top's clock slew was 29.3 ps at TT against a limit of
+60 ps. The port skew check read 29.0 ps for ``clk_core`` at SS against 47.05 ps, and 5.5 ps
+for ``clk_cfg`` against 160 ps.
 
 Power
 -----
@@ -550,9 +676,11 @@ Static drop
 ~~~~~~~~~~~
 
 The 3% per rail is shared as 0.5% in the partition and 2.5% in the top, because the drops
-of the two levels add.
+of the two levels add. Run 8's partition passed the static drop check of its whole
+sign-off. The top's drop of run 8 comes from its whole sign-off, which is reported in the
+README. The figures of run 6 below are kept as history.
 
-.. list-table:: Static IR drop, sign-off figures of run 6
+.. list-table:: Static IR drop, sign-off figures of run 6 (history)
    :header-rows: 1
 
    * - Level
@@ -580,7 +708,8 @@ Sign-off adds to each hardened partition the power that the partition's own sign
 measured on the same GDS. Run 6's top was judged when no such run existed (its levels check
 failed on that), and it read 26.9 mW against run 5's 154.8 mW, about six partitions of 21.9
 mW less. Whether that top drop of run 6 therefore left the partitions' current out is not
-known. Run 7's drop has not been measured.
+known. Run 7's drop was never measured. In run 8 the partition's sign-off was recorded
+before the top was judged.
 
 Port budgets
 ------------
@@ -588,10 +717,11 @@ Port budgets
 The top's SDC (``constraints/liu_top.func.sdc`` and ``constraints/liu_top.shift.sdc``)
 states what the top assumes outside its ports. Port delays count from the mean clock
 arrival at the top's registers, not from the clock pin, so a chip that budgets from the
-``clk_core`` pin must add that mean arrival. The top's figure will come with its views. At
-run 7's global route it was 559.0 ps at SS and 335.7 ps at FF. The SDC obtains the mean
-arrival from ``at_mean_arrival``, a procedure that it sources from the sign-off
-installation's ``sdc.tcl``.
+``clk_core`` pin must add that mean arrival. In run 8 sign-off's mean arrival for
+``clk_core`` is 484.1 ps at SS, 360.3 ps at TT and 291.7 ps at FF, and the figures of
+``clk_cfg`` are in Latencies above. The SDC obtains the mean arrival from
+``at_mean_arrival``, a procedure that it sources from the sign-off installation's
+``sdc.tcl``.
 
 .. list-table:: Top port budgets, functional mode
    :header-rows: 1
@@ -649,7 +779,7 @@ core chains pass the partitions in the order pair 0 to pair 5 and then the top's
 flops, which run east to west back to the west edge, so the partitions' ``scan_in`` pins are
 wired as in the RTL.
 
-.. list-table:: Chains of the top (run 7, scan flush of the placed top)
+.. list-table:: Chains of the top (run 8, scan flush of the final netlist)
    :header-rows: 1
 
    * - Chains
@@ -657,31 +787,49 @@ wired as in the RTL.
      - Path
      - Out
      - Clock
-     - Flops
-   * - 0 to 7
-     - ``scan_in[0]`` to ``scan_in[7]``
+     - Flops per chain
+     - Inverting
+   * - 0 to 3
+     - ``scan_in[0]`` to ``scan_in[3]``
      - pairs 0 to 5, then the top's flops
-     - ``scan_out[0]`` to ``scan_out[7]``
+     - ``scan_out[0]`` to ``scan_out[3]``
      - ``clk_core``
-     - 6,915 to 6,922 per chain
+     - 6,922
+     - no
+   * - 4 and 5
+     - ``scan_in[4]``, ``scan_in[5]``
+     - pairs 0 to 5, then the top's flops
+     - ``scan_out[4]``, ``scan_out[5]``
+     - ``clk_core``
+     - 6,921
+     - yes
+   * - 6 and 7
+     - ``scan_in[6]``, ``scan_in[7]``
+     - pairs 0 to 5, then the top's flops
+     - ``scan_out[6]``, ``scan_out[7]``
+     - ``clk_core``
+     - 6,915
+     - yes
    * - 8
      - ``scan_in[8]``
-     - the ``clk_cfg`` flops
+     - the ``clk_cfg`` flops, top only
      - ``scan_out[8]``
      - ``clk_cfg``
      - 358
+     - not recorded
 
-A partition has 8 chains, of 941 flops (chains 0 to 5) and 940 flops (chains 6 and 7) in
-run 5's final netlist. The run 6 record gives no chain lengths. In run 7 each core chain
-takes 1,275 or 1,276 of the top's flops, an eighth of them by height. A lockup latch
-(``DLLx1_ASAP7_75t_R``, open while its clock is low, named ``scan_lockup_*``) follows pair
-5 on each chain and each change of the top's clock branch, 40 in all, so that such a link
-holds for half a cycle in shift. The scan flops and the clock gates (``ICGx1``) take
-``scan_en`` on their SE pins.
+A partition has 8 chains. In run 5's final netlist they held 941 flops (chains 0 to 5)
+and 940 flops (chains 6 and 7), and the records of runs 6 and 8 give no partition chain
+lengths. In run 7 each core chain took 1,275 or 1,276 of the top's flops, an eighth of
+them by height. A lockup latch (``DLLx1_ASAP7_75t_R``, open while its clock is low, named
+``scan_lockup_*``) follows pair 5 on each chain and each change of the top's clock branch,
+40 in all, so that such a link holds for half a cycle in shift. The scan flops and the
+clock gates (``ICGx1``) take ``scan_en`` on their SE pins.
 
-The chains of run 7 were traced only on its placed top (``scripts/scan_flush.sh``, which
-reads them with ``scripts/scan_chains.py``). They have not been traced on a routed or final
-netlist, and sign-off's equivalence checks have not judged this stitching yet.
+The chains of run 8 were traced and flushed on the final netlists of both levels
+(``scripts/scan_flush.sh``, which reads them with ``scripts/scan_chains.py``). The flush
+passed on the top (9 chains, in 402 s) and on the partition (8 chains, in 109 s).
+Sign-off's equivalence check compares the top with ``scan_en`` at 0.
 
 Kit update
 ----------
@@ -723,7 +871,7 @@ the same limits. Two project scripts check the result: no banned cell in a final
 (``scripts/check_banned.py``), and at least 90% of the other instances where they were
 (``scripts/check_moved.py``).
 
-.. list-table:: Partition ECO on a copy of run 6's partition (``make eco-pair``, 4 threads)
+.. list-table:: Partition ECO on run 8's partition (``make eco-pair``, 4 threads, 645 s)
    :header-rows: 1
 
    * - Figure
@@ -733,25 +881,33 @@ the same limits. Two project scripts check the result: no banned cell in a final
      - 0
      - 0
    * - setup WNS at SS
-     - -0.4 ps
-     - +15.7 ps
+     - +13.7 ps
+     - +13.4 ps
    * - hold WNS at FF
-     - not recorded
-     - +9.2 ps
+     - +7.8 ps
+     - +9.3 ps
+   * - slew and capacitance misses
+     - none
+     -
    * - cells changed
      -
-     - 12 of 50,210, none moved
-   * - detailed route
+     - 2
+   * - nets routed again
      -
-     - 0 violations, in 15 minutes
+     - 3, with 0 violations
+   * - power
+     -
+     - 22.438 mW
+   * - verdict
+     -
+     - pass, 29 checks
 
-Synthesis had already kept the banned cells out, so the partition's ECO had none to
-replace. On the ECO configuration the partition passed sign-off's lock, structure, slack,
-electrical and frozen checks. The rest of sign-off, among it ir, drc and lvs, has not
-judged it. No banned instance is in run 6's final partition netlist or in the top's
-synthesized netlist.
+Setup, hold and power after the ECO are the figures of its whole sign-off. Synthesis had
+already kept the banned cells out, so the ECO found none in run 8's closed partition and
+replaced none.
 
-The top's ECO has not been run. It needs a closed top, and run 7 has none yet.
+The top's ECO (``make eco-top``) on run 8's top is pending, and its views are not yet
+written.
 
 Figures on the typical SRAM model
 ---------------------------------
@@ -770,25 +926,50 @@ therefore an estimate.
      - Value
      - Run
    * - partition setup at SS
-     - +18.8 ps
-     - run 6, sign-off
-   * - partition hold at FF and at SS
-     - +4.4 ps and +9.2 ps
-     - run 6, sign-off
+     - +14.5 ps
+     - run 8, sign-off
+   * - partition hold at FF
+     - +9.1 ps
+     - run 8, sign-off
    * - partition setup and hold after the kit update
-     - -0.4 ps before repair, +15.7 ps after, hold +9.2 ps at FF
-     - ECO on a copy of run 6's partition
+     - +13.7 ps and +7.8 ps on the closed layout, +13.4 ps and +9.3 ps after the ECO
+     - ECO on run 8's partition, sign-off after it
    * - partition power and static drop
-     - 21.9 mW, VDD 0.336%, VSS 0.460%, with the four SRAMs at the fixed 1.5 mW each,
-       not from their view
-     - run 6, sign-off
+     - 22.302 mW, static drop passed, with the four SRAMs at the fixed 1.5 mW each, not
+       from their view
+     - run 8, sign-off
 
-The partition's views of run 6 were written with the SRAMs on their typical view at every
+The partition's views of run 8 were written with the SRAMs on their typical view at every
 corner. Their port arcs begin or end at registers, so none passes through an SRAM, and
 whether their clock tree path arcs count the SRAMs' clock pins is not recorded. The top's
-timing figures read the partitions through these views and contain no SRAM arc. Flat timing
-across the hierarchy would include the partitions' SRAM paths, and it has not been run
-on runs 6 and 7.
+timing figures read the partitions through these views and contain no SRAM arc.
+
+Flat timing across the hierarchy (``scripts/flat_timing.sh``) includes the partitions'
+SRAM paths, and it has been run in the functional mode on run 8's final data of both
+levels. Every driver was annotated with parasitics, against 891 drivers without them in
+run 5 and 129 in run 6's partition.
+
+.. list-table:: Flat timing of run 8, functional mode
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Hold WNS
+     - Hold TNS
+   * - SS
+     - +4.5 ps
+     - -12.2 ps
+     - -662.3 ps
+   * - FF
+     - +200.7 ps
+     - -3.0 ps
+     - -8.1 ps
+
+The hold misses lie on the partitions' row outputs into ``u_row_engine/t1_fields``, for
+example from ``row_word[58]`` inside ``u_pair2`` to ``u_row_engine/t1_fields[234]``. The
+same path has +12.9 ps of hold slack at SS in the hierarchical sign-off, which reads the
+partition through its Liberty view. The cause of this gap is under investigation, and flat
+timing in the shift mode has not been run yet.
 
 Hand-off views
 --------------
@@ -840,19 +1021,19 @@ data. The SDC files in the set keep ``set_driving_cell`` and the level's port bu
      - Before the update
      - After the update
    * - ``liu_lane_pair``
-     - run 6's partition, from its routed layout
-     - not written into ``build/views`` yet. The ECO ran on a copy.
+     - run 8's partition, from its final layout
+     - the ECO of run 8's partition
    * - ``liu_top``
-     - not written, because run 7 has no final stage
-     - not written, because the top's ECO has not been run
+     - run 8's top, from its final layout
+     - not written, because the top's ECO is pending
 
 Not yet measured
 ----------------
 
-* The top's routed clock arrivals, and the boundary latencies of its views.
-* The top's setup and hold after detailed routing in run 7.
-* The top's static drop in run 7, and whether the top's drop includes the partitions'
-  current.
-* The chain lengths of a routed or final top netlist, and of run 6's partition.
-* Flat timing across the hierarchy in runs 6 and 7.
-* The top's ECO, and the whole sign-off of either level after the update.
+* The verdict of the top's whole sign-off of run 8, with its static drop, DRC, LVS and
+  power, which the README reports.
+* The top's ECO, its views after the update and its sign-off.
+* The cause of the hold gap at the partitions' row outputs between flat timing (-12.2 ps
+  at SS) and the hierarchical sign-off (+12.9 ps), and flat timing in the shift mode.
+* A consistent ``clk_core`` insertion in the top's views, whose min arcs exceed their max
+  arcs.

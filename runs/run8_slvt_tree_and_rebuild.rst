@@ -90,3 +90,98 @@ banned cell was in the closed partition, so none was replaced. With the raised w
 capacitance the closed layout read +13.7 ps setup at SS and +7.8 ps hold at FF, with no
 slew or capacitance miss, and the ECO changed 2 cells, removed the wires of 3 nets and
 routed them again with no violations.
+
+Top
+---
+
+.. image:: liu_top_route.png
+   :width: 100%
+
+The top was built from its floorplan on this partition, from 14:31 to 16:21 at 10 threads.
+The floorplan's sweep removed one ``TIEHIx1``. With the partition's shorter tree the top's
+registers were balanced to earlier arrivals than in run 7:
+
+.. code-block:: text
+
+   4_cts:    clock clk_core slow registers 10244, arrival min 443.0 mean 499.1 max 576.3
+   5_1_grt:  clock clk_core slow registers 10244, arrival min 527.0 mean 547.6 max 563.9
+   6_final:  clock clk_core slow registers 10244, arrival min 481.4 mean 515.5 max 537.0
+   6_final:  clock u_pair0/clk_core slow pin 319.4 internal 200.5 registers 519.9
+   6_final:  clock u_pair5/clk_core slow pin 326.8 internal 200.5 registers 527.3
+
+At global route the top read -36.5 ps setup at SS (TNS -155.0) and +7.0 ps hold at FF. The
+worst path ran from ``top_rst_n`` through the synchronous reset's buffer tree (fanouts of
+62, 37 and 26 with 134 to 149 ps of slew) into ``u_reg_master``. The top's global-route
+stage repairs slew and pads hold but leaves setup to the repair stage after routing. The
+detailed route ended with no violations after 10 passes (21,854 after the first), in
+33 minutes.
+
+The repair stage (ece2c9b) now starts on slew misses as well as hold misses, sizes the
+drivers of the misses on the extracted parasitics first, and hands over to a new round in
+a fresh session while misses remain:
+
+.. code-block:: text
+
+   round 1, routed: setup -43.7 ps, hold -4.8 ps, 31 slew and 0 capacitance violations
+   slew sizing: 31 drivers, 31 resized, 0 buffered
+   slew after sizing: 0 pins over the limit
+   cells added, resized or moved: 58
+   nets touched 116, wires removed 96
+   round 1, repaired: setup -22.4 ps, hold 6.1 ps, 11 slew and 0 capacitance violations
+   round 2, routed: setup -22.4 ps, hold 6.1 ps, 11 slew and 0 capacitance violations
+   slew sizing: 11 drivers, 10 resized, 1 buffered
+   nets touched 22, wires removed 21
+   round 2, repaired: setup 4.5 ps, hold 6.1 ps, 0 slew and 0 capacitance violations
+
+Round 1's ``repair_design``, which works on its own wire estimates, inserted 19 ``BUFx2``
+buffers (``wire23235`` to ``wire23249``). Once routed, their nets were over the slew limit,
+and one of them (511 ps at ``u_row_engine/_17841_/A``) carried the -22.4 ps path. Round 2
+sized them on the extracted parasitics (``BUFx2`` to ``BUFx3`` up to ``BUFx10``), and its
+setup repair then found no violation. Each incremental route took under 10 minutes. Round
+1's ``repair_design`` is left in place for now. Skipping it when sizing has already
+cleared every pin is the next change to try.
+
+``signoff run --only lock,slack,electrical,clocks,levels,equiv -j 10`` on the final top
+(not recorded) passed every item but the stale pending rows of run 6:
+
+.. code-block:: text
+
+   setup/func/SS: 0.004543 ns, u_reg_master/reg_wdata[28] to g_channel[5].u_data/q[28] D
+   hold/func/FF: 0.000956 ns, u_cfg_stream/address[2] to u_cfg_cdc/held_address[4] D
+   slew/func/SS: 0 pins over; worst u_row_engine/t5_words[625] D 0.3196 ns (at most 0.32)
+   slew/func/TT (clocks): 29.327 ps (at most 60); 0 of 10602 pins over
+   port_skew/func/SS/clk_core: 0.028958 ns (at most 0.04705)
+   equiv: 6 of 6 items passed (compared with scan_en = 0)
+
+The scan flush of the final top passed (9 chains, 402 s), as did that of the final
+partition (8 chains, 109 s).
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` (2 sessions at a time) on run 8's final data found every driver
+annotated (run 5: 891 without parasitics, from dummy loads and tie cells) and setup met,
+but hold missed in both modes:
+
+.. code-block:: text
+
+   func.SS: setup: worst slack 4.5 ps; hold: worst slack -12.2 ps, total negative -662.3 ps
+   func.FF: setup: worst slack 200.7 ps; hold: worst slack -3.0 ps, total negative -8.1 ps
+   Startpoint: u_pair2/g_lane[1].u_rx/u_align_fifo/row_word[58]$_SDFFE_PN0P_
+   Endpoint: u_row_engine/t1_fields[234]$_DFF_P_
+                                -12.2   slack (VIOLATED)
+
+The misses sit on the partitions' row outputs into the row engine's first stage. Sign-off,
+which times each partition by its Liberty view, reads +12.9 ps at SS on the same path, so
+the view is about 25 ps more optimistic than the flat netlist there. The flat check stays
+in ``signoff/pending``.
+
+Not done
+--------
+
+* The cause of the 25 ps between the partition's view and the flat netlist on the row
+  outputs is not yet found, and the top's hold at those inputs is not padded for it.
+* In the top's own views the ``clk_core`` min clock tree path exceeds its max at every
+  corner (for example 416.1 against 283.0 ps at SS, rise). The cause is not found.
+* The top's whole sign-off and the top's kit-update ECO were run after this record's
+  figures; their results are in the README.

@@ -12,6 +12,19 @@ liu_lane_pair,setup_slack_ns,0.014487
 liu_lane_pair,synth_cells,44743
 liu_lane_pair,timed_endpoints,31474
 liu_lane_pair,wire_length_um,270429
+liu_lane_pair_eco,bench_stream_gbps,609.07
+liu_lane_pair_eco,cell_area_um2,6778.27
+liu_lane_pair_eco,core_area_um2,14605.4
+liu_lane_pair_eco,die_area_um2,15142.9
+liu_lane_pair_eco,excepted_endpoints,0
+liu_lane_pair_eco,exceptions,2
+liu_lane_pair_eco,hold_slack_ns,0.009321
+liu_lane_pair_eco,period_ns,0.941
+liu_lane_pair_eco,power_mw,22.4376
+liu_lane_pair_eco,setup_slack_ns,0.013399
+liu_lane_pair_eco,synth_cells,44743
+liu_lane_pair_eco,timed_endpoints,31474
+liu_lane_pair_eco,wire_length_um,270426
 liu_top,bench_stream_gbps,609.07
 liu_top,cell_area_um2,9336.99
 liu_top,core_area_um2,119168
