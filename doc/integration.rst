@@ -968,8 +968,11 @@ run 5 and 129 in run 6's partition.
 The hold misses lie on the partitions' row outputs into ``u_row_engine/t1_fields``, for
 example from ``row_word[58]`` inside ``u_pair2`` to ``u_row_engine/t1_fields[234]``. The
 same path has +12.9 ps of hold slack at SS in the hierarchical sign-off, which reads the
-partition through its Liberty view. The cause of this gap is under investigation, and flat
-timing in the shift mode has not been run yet.
+partition through its Liberty view. The view holds one arc from ``clk_core`` to each
+output, written from the latest arrival without derate and with the partition constraints'
+4 fF output load, so it is 20 to 32 ps optimistic for hold at SS on the partition outputs.
+A chip that times the top through these views must allow that much hold margin at the
+partition outputs, or time the boundary flat. The shift mode gives the same hold figures.
 
 Hand-off views
 --------------
@@ -1033,7 +1036,7 @@ Not yet measured
 * The verdict of the top's whole sign-off of run 8, with its static drop, DRC, LVS and
   power, which the README reports.
 * The top's ECO, its views after the update and its sign-off.
-* The cause of the hold gap at the partitions' row outputs between flat timing (-12.2 ps
-  at SS) and the hierarchical sign-off (+12.9 ps), and flat timing in the shift mode.
+* Views without the output load in their arcs, and the top's hold repaired for the view's
+  optimism at the partition pins (flat timing -12.2 ps at SS, sign-off +12.9 ps).
 * A consistent ``clk_core`` insertion in the top's views, whose min arcs exceed their max
   arcs.

@@ -172,15 +172,53 @@ but hold missed in both modes:
                                 -12.2   slack (VIOLATED)
 
 The misses sit on the partitions' row outputs into the row engine's first stage. Sign-off,
-which times each partition by its Liberty view, reads +12.9 ps at SS on the same path, so
-the view is about 25 ps more optimistic than the flat netlist there. The flat check stays
-in ``signoff/pending``.
+which times each partition by its Liberty view, reads +12.9 ps at SS on the same path.
+Sessions of the same path in both forms put all 25.1 ps on the launch side, inside the
+view's arc from ``clk_core`` to ``row_out_b[58]``; the capture clock, CRPR and uncertainty
+agree to 0.02 ps:
+
+.. list-table:: Hold at SS, u_pair2 row_word[58] to u_row_engine/t1_fields[234] (ps)
+   :header-rows: 1
+
+   * - Element
+     - Flat
+     - Through the view
+   * - top clock to the partition's clock pin driver
+     - 245.9
+     - 245.9
+   * - that driver and its wire
+     - 36.9
+     - 29.9
+   * - partition tree, CLK to QN, inverter, buffer
+     - 241.1
+     - 273.2 (one arc, early derated)
+   * - data arrival at D
+     - 523.9
+     - 549.0
+   * - slack
+     - -12.2
+     - +12.9
+
+The view holds one arc per output, written from the latest arrival and without derate, so
+the early derate at the top is applied to a late figure (15.1 ps of the gap). The arc also
+carries the partition constraints' 4 fF output load, which ``flow/abstract.tcl`` lets in
+(9.3 ps); a stubbed ``set_load`` took 10.0 ps off the arc. Over all partition outputs the
+view's optimism for hold at SS is 20 to 32 ps. The FF miss (-3.0 ps,
+``g_channel[5].u_data/q[6]`` into ``u_pair5/reg_wdata_q[6]``) is the input side of the same
+fault: the view's hold arc carries no derate, and the clock pin no slew (9.4 ps). The
+top's hold margins (10 ps at global route, 5 ps after routing) were set against the view,
+so its repair saw nothing to fix. The flat check stays in ``signoff/pending``.
+
+The fix, for the next run: write the views without the output load (as ``set_driving_cell``
+already is), and give the top's flow an early derate on the partitions' view arcs, or a hold
+margin at the partition pins, sized from these figures, so that the top's hold repair
+covers what the single arc cannot carry.
 
 Not done
 --------
 
-* The cause of the 25 ps between the partition's view and the flat netlist on the row
-  outputs is not yet found, and the top's hold at those inputs is not padded for it.
+* The top's hold at the partition pins is not padded for the view's optimism, and the views
+  still carry the output load.
 * In the top's own views the ``clk_core`` min clock tree path exceeds its max at every
   corner (for example 416.1 against 283.0 ps at SS, rise). The cause is not found.
 * The top's whole sign-off and the top's kit-update ECO were run after this record's

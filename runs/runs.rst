@@ -165,6 +165,39 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
      - not routed
      - 48,659
      - 83.5% (partitions included)
+   * - 7
+     - 46d504d (``make``, 10 threads)
+     - top, continued
+     - GDS; build lost with the machine
+     - +1.3 (flow, after repair)
+     - 0.0
+     - +5.2 ps at FF (flow); 8 slew misses in sign-off
+     - none in the detailed route
+     - 0
+     - 48,659
+     - 83.5% (partitions included)
+   * - 8
+     - d5886e8 and ece2c9b (``make``, 6 threads)
+     - partition, SLVT tree
+     - GDS, views, whole sign-off passed
+     - +14.5 (signoff)
+     - 0.0
+     - +9.1 ps at FF (signoff)
+     - none in the detailed route
+     - 0 (signoff drc and lvs pass)
+     - 44,743
+     - 53.9%
+   * - 8
+     - ece2c9b and e910061 (``make``, 10 threads)
+     - top
+     - GDS and views
+     - +4.5 (signoff)
+     - 0.0
+     - +0.96 ps at FF (signoff)
+     - none in the detailed route
+     - 0 in the flow's route; sign-off in the README
+     - 48,659
+     - 83.7% (partitions included)
 
 Run 4 is the first with clock trees and routing: hold is measured with propagated clocks at
 FF, and timing comes from signoff's own extraction. Its partition was built in a scratch
@@ -173,4 +206,4 @@ folder without the later changes named in its record.
 Records: :doc:`run1_first_synthesis_and_placement`, :doc:`run2_strip_and_channels`,
 :doc:`run3_bench_and_mutants`, :doc:`run4_first_routing`,
 :doc:`run5_outline_and_budgets`, :doc:`run6_repair_and_whole_signoff`,
-:doc:`run7_top_clock_trunk`.
+:doc:`run7_top_clock_trunk`, :doc:`run8_slvt_tree_and_rebuild`.
