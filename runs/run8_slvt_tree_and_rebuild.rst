@@ -156,6 +156,38 @@ cleared every pin is the next change to try.
 The scan flush of the final top passed (9 chains, 402 s), as did that of the final
 partition (8 chains, 109 s).
 
+Kit update on the top
+---------------------
+
+``make eco-top NUM_CORES=8`` ran the kit update's ECO on run 8's top, with the partition's
+ECO views, in 1,725 s. No banned cell was in the closed top. The raised wire capacitance
+alone took the closed top to -24.5 ps setup at SS with 18 slew and capacitance misses. The
+ECO's repair, which works on its own wire estimates before routing, inserted 42 buffers
+and resized 15 cells, and once routed and extracted the top read worse:
+
+.. code-block:: text
+
+   eco_closed: slow setup -24.5 ps, hold 15.3 ps, 18 slew and capacitance misses
+   [INFO RSZ-0038] Inserted 42 buffers in 112 nets.
+   cells added, resized or moved 58, nets changed 99, wires removed 55
+   routing violations 0
+   6_final: slow setup -59.0 ps, hold 15.4 ps, 19 slew and capacitance misses
+   6_final: fast setup 194.3 ps, hold 6.3 ps, 6 slew and capacitance misses
+   final: banned instances 0
+
+``signoff run signoff/liu_top_eco.toml --only lock,frozen,structure,slack,electrical``
+(not recorded) passed lock, structure and the frozen table (pins, pin order, outline), and
+failed slack (-59.0 ps setup at SS on 3 endpoints, ``u_reg_master/reg_wdata[36]`` to
+``g_channel[5].u_data/q[36]``; hold +2.1 ps) and electrical (19 pins over the slew limit
+at SS, worst 0.473 ns on ``u_row_engine/_13960_/B``).
+
+This is the failure that round 1 of the frozen repair stage showed: buffers placed on
+estimated wires come out over the limit once routed. The kit update's ECO needs the same
+sizing on extracted parasitics and the same rounds in fresh sessions. The own checks pass
+on it: no banned instance in either level's final netlist (``scripts/check_banned.py``),
+and every closed instance left in place at both levels (``scripts/check_moved.py``: top
+72,023 instances, 14 resized in place, 44 added; partition 50,161, 1 resized, 1 added).
+
 Flat timing
 -----------
 
@@ -221,5 +253,6 @@ Not done
   still carry the output load.
 * In the top's own views the ``clk_core`` min clock tree path exceeds its max at every
   corner (for example 416.1 against 283.0 ps at SS, rise). The cause is not found.
-* The top's whole sign-off and the top's kit-update ECO were run after this record's
-  figures; their results are in the README.
+* The top's kit-update ECO misses setup (-59.0 ps) and slew, and has no whole sign-off.
+* The top's whole sign-off was run after this record's figures; its verdict is in the
+  README.
