@@ -9,11 +9,11 @@ partition is handed off with it because the top's views and GDS are built on the
 partition's. The behaviour at the ports is specified in the Interface specification, and
 the port budgets are derived in Timing budgets.
 
-The design is not signed off yet. Run 8 rebuilt both levels from a clean checkout, and its
-partition has passed the whole sign-off. Its top has been judged by a quick sign-off of
-lock, slack, electrical, clocks, levels and equivalence, which was not recorded, and met
-its timing, slew and skew limits. The top's whole sign-off of run 8 is reported in the
-README. The figures below come from the runs in the table, and each one names its run.
+The design is not signed off yet, because flat timing across the partition boundary
+misses hold (see Figures on the typical SRAM model). Run 8 rebuilt both levels from a
+clean checkout, and both passed their whole sign-off, the partition with 28 checks and
+the top with 29. The figures below come from the runs in the table, and each one names
+its run.
 Figures of earlier runs are given as history where no run 8 figure exists.
 
 .. list-table:: Runs named in these notes
@@ -41,7 +41,7 @@ Figures of earlier runs are given as history where no run 8 figure exists.
      - GDS, views and whole sign-off, passed (``make final-pair abstract-pair``)
    * - 8
      - top
-     - GDS and views (``make final-top``), quick sign-off
+     - GDS, views and whole sign-off, passed (``make final-top``)
    * - kit-update ECO
      - partition
      - ``make eco-pair`` on run 8's partition, whole sign-off passed
@@ -52,7 +52,7 @@ Figures of earlier runs are given as history where no run 8 figure exists.
    * - Figure
      - Partition
      - Partition after the ECO
-     - Top, quick sign-off
+     - Top
    * - setup at SS
      - +14.5 ps
      - +13.4 ps
@@ -61,14 +61,14 @@ Figures of earlier runs are given as history where no run 8 figure exists.
      - +9.1 ps
      - +9.3 ps
      - +0.96 ps
-   * - power
+   * - power, workload at TT
      - 22.302 mW
      - 22.438 mW
-     - not in the quick sign-off
+     - 159.86 mW, partitions included
    * - verdict
      - pass, 28 checks
      - pass, 29 checks
-     - whole sign-off reported in the README
+     - pass, 29 checks
 
 The top's worst setup path runs from ``u_reg_master/reg_wdata[28]`` to
 ``g_channel[5].u_data/q[28]``, and its worst hold path from ``u_cfg_stream/address[2]`` to
@@ -677,8 +677,9 @@ Static drop
 
 The 3% per rail is shared as 0.5% in the partition and 2.5% in the top, because the drops
 of the two levels add. Run 8's partition passed the static drop check of its whole
-sign-off. The top's drop of run 8 comes from its whole sign-off, which is reported in the
-README. The figures of run 6 below are kept as history.
+sign-off, with 0.470% on VDD and 0.355% on VSS. Run 8's top, with the partitions' current
+included, reads 1.43% on VDD and 1.72% on VSS, both worst at ``u_pair4``. The figures of
+run 6 below are kept as history.
 
 .. list-table:: Static IR drop, sign-off figures of run 6 (history)
    :header-rows: 1
@@ -906,8 +907,13 @@ Setup, hold and power after the ECO are the figures of its whole sign-off. Synth
 already kept the banned cells out, so the ECO found none in run 8's closed partition and
 replaced none.
 
-The top's ECO (``make eco-top``) on run 8's top is pending, and its views are not yet
-written.
+The top's ECO (``make eco-top``, 8 threads, 1,725 s) on run 8's top, with the partition's
+ECO views, found no banned cell and left every closed instance in place, with 14 resized
+in place and 44 added. The raised capacitance alone took the closed top to -24.5 ps of
+setup at SS with 18 slew misses, and after the ECO's repair and route it read -59.0 ps on
+3 endpoints and 19 pins over the slew limit, because its repair buffers on estimated wires
+before routing. Its views after the update are written but do not meet timing, so they
+are not for integration.
 
 Figures on the typical SRAM model
 ---------------------------------
@@ -1028,14 +1034,13 @@ data. The SDC files in the set keep ``set_driving_cell`` and the level's port bu
      - the ECO of run 8's partition
    * - ``liu_top``
      - run 8's top, from its final layout
-     - not written, because the top's ECO is pending
+     - written from the top's ECO, which misses setup and slew
 
 Not yet measured
 ----------------
 
-* The verdict of the top's whole sign-off of run 8, with its static drop, DRC, LVS and
-  power, which the README reports.
-* The top's ECO, its views after the update and its sign-off.
+* A top ECO that meets timing and slew. Run 8's misses setup by 59.0 ps and slew on 19
+  pins at SS, and has no whole sign-off.
 * Views without the output load in their arcs, and the top's hold repaired for the view's
   optimism at the partition pins (flat timing -12.2 ps at SS, sign-off +12.9 ps).
 * A consistent ``clk_core`` insertion in the top's views, whose min arcs exceed their max

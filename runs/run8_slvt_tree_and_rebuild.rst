@@ -153,8 +153,25 @@ cleared every pin is the next change to try.
    port_skew/func/SS/clk_core: 0.028958 ns (at most 0.04705)
    equiv: 6 of 6 items passed (compared with scan_en = 0)
 
-The scan flush of the final top passed (9 chains, 402 s), as did that of the final
-partition (8 chains, 109 s).
+With the rows of run 6 removed from ``signoff/pending``, the whole run on the same files
+(``signoff run signoff/liu_top.toml -j 7 --record``, 60 minutes) passed:
+
+.. code-block:: text
+
+   ir      drop/VDD: 1.4343 % (at most 2.5), 10 mV at u_pair4 (599.736, 79.38)
+           drop/VSS: 1.7183 % (at most 2.5), 12 mV at u_pair4 (599.928, 79.38)
+   lvs     0 shorts; 0 of 65662 nets open
+   drc     ran 258 rules, 3 of 3 items passed
+   levels  build/signoff/liu_lane_pair/report.json says PASS
+   figures: bench_stream_gbps=609.07 synth_cells=48659 die_area_um2=1.2239e+05
+            cell_area_um2=9579.3 wire_length_um=7.9861e+05 power_mw=159.86 period_ns=0.941
+            setup_slack_ns=0.004543 hold_slack_ns=0.000956 timed_endpoints=48412
+   SIGNOFF PASS liu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's power now counts the six partitions of the same run (159.9 mW at TT on the
+workload; run 6's top, with no partition run of its GDS, read 26.9 mW). The scan flush of
+the final top passed (9 chains, 402 s), as did that of the final partition (8 chains,
+109 s), and the layout check passed at both levels.
 
 Kit update on the top
 ---------------------
@@ -254,5 +271,4 @@ Not done
 * In the top's own views the ``clk_core`` min clock tree path exceeds its max at every
   corner (for example 416.1 against 283.0 ps at SS, rise). The cause is not found.
 * The top's kit-update ECO misses setup (-59.0 ps) and slew, and has no whole sign-off.
-* The top's whole sign-off was run after this record's figures; its verdict is in the
-  README.
+* ``make signoff`` was not run end to end; its parts were run one by one on this build.
