@@ -190,12 +190,12 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
    * - 8
      - ece2c9b and e910061 (``make``, 10 threads)
      - top
-     - GDS and views
+     - GDS, views, whole sign-off passed
      - +4.5 (signoff)
      - 0.0
      - +0.96 ps at FF (signoff)
      - none in the detailed route
-     - 0 in the flow's route; sign-off in the README
+     - 0 (signoff drc and lvs pass)
      - 48,659
      - 83.7% (partitions included)
 
