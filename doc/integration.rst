@@ -524,10 +524,14 @@ below.
 The ``clk_core`` arcs of the top's views are faulty. Their min rise exceeds their max rise
 at every corner, and the min fall exceeds the max fall at TT and FF, so they give no
 consistent insertion range. The top's ``clk_core`` feeds its own registers and the six
-partition pins, whose internal insertion lies in the partition's view. This is a known
-fault of the top's views, to be fixed, and its cause has not been found. Until then the
-integrating tool should take the top's ``clk_core`` insertion from the arrivals below and
-not from these arcs. The ``clk_cfg`` arcs are consistent.
+partition pins, whose internal insertion lies in the partition's view. The timing model
+writer chooses the extreme sink counting that internal insertion, but writes only the
+arrival at the partition's pin, so wherever a partition is the extreme sink its tree is
+left out. At SS the max rise should read 483.5 ps (``u_pair5``, 283.0 + 200.5) and the min
+fall 454.5 ps (``u_pair2``, 284.8 + 169.7). The values are also written without the 5%
+derates, as in the partition's views. Until the views are corrected, the integrating tool
+should take the top's ``clk_core`` insertion from the arrivals below and not from these
+arcs. The ``clk_cfg`` arcs reach no partition and are correct.
 
 The flow's arrivals below are measured from the ``clk_core`` and ``clk_cfg`` pins on the
 top's extracted final layout. Inside each partition the flow adds the max arc of the

@@ -269,6 +269,13 @@ Not done
 * The top's hold at the partition pins is not padded for the view's optimism, and the views
   still carry the output load.
 * In the top's own views the ``clk_core`` min clock tree path exceeds its max at every
-  corner (for example 416.1 against 283.0 ps at SS, rise). The cause is not found.
+  corner (for example 416.1 against 283.0 ps at SS, rise). The timing model writer picks
+  the extreme sink counting a partition's internal tree (its view's arc) but writes only
+  the arrival at that partition's ``clk_core`` pin, so where a partition is the extreme
+  sink its 169.7 to 200.5 ps of internal tree are left out: at SS the max rise should be
+  483.5 ps (u_pair5, 283.0 + 200.5) and the min fall 454.5 ps (u_pair2, 284.8 + 169.7).
+  The writer also runs without the SDC's derates. Rewriting the four values from
+  ``report_clock_latency -include_internal_latency`` after the model is written gave
+  exactly those two corrections at SS in a trial session; it is not in the flow yet.
 * The top's kit-update ECO misses setup (-59.0 ps) and slew, and has no whole sign-off.
 * ``make signoff`` was not run end to end; its parts were run one by one on this build.

@@ -64,7 +64,9 @@ items are in `signoff/pending`.
   buffers on estimated wires before routing, as the frozen repair stage's first round did.
   It has no whole sign-off, and release 1.0 is not made.
 * In the top's own Liberty views the `clk_core` min clock tree path exceeds its max at
-  every corner; chip integration should use the arrivals in `doc/integration.rst`.
+  every corner: the timing model writer picks the extreme sink counting a partition's
+  internal tree but writes only the arrival at the partition's pin. Chip integration
+  should use the arrivals in `doc/integration.rst` until the flow rewrites those values.
 * The top's hold margin is thin: +0.96 ps at FF in sign-off, on a configuration-clock
   path (`u_cfg_stream/address[2]` to `u_cfg_cdc/held_address[4]`).
 * The repair stage's first round buffers slew on estimated wires (`repair_design`), and in
@@ -100,8 +102,9 @@ Chip integration notes are in `doc/integration.rst`.
 | `liu_lane_pair` | run 8's partition, written | run 8's partition ECO, written, whole sign-off passed |
 | `liu_top` | run 8's top, written | run 8's top ECO, written; it misses setup and slew (see Open) |
 
-The top's own `clk_core` clock tree path arcs are inconsistent (min above max at every
-corner); `doc/integration.rst` gives the arrivals to use instead.
+The top's own `clk_core` clock tree path arcs leave out the partitions' internal tree where
+a partition is the extreme sink (min above max at every corner); `doc/integration.rst`
+gives the arrivals to use instead.
 
 ## Own checks
 
