@@ -67,8 +67,8 @@ items are in `signoff/pending`.
   every corner: the timing model writer picks the extreme sink counting a partition's
   internal tree but writes only the arrival at the partition's pin. Chip integration
   should use the arrivals in `doc/integration.rst` until the flow rewrites those values.
-* The top's hold margin is thin: +0.96 ps at FF in sign-off, on a configuration-clock
-  path (`u_cfg_stream/address[2]` to `u_cfg_cdc/held_address[4]`).
+* The top's hold margin is thin: +0.96 ps at FF in sign-off, on the path from
+  `u_cfg_stream/address[2]` to `u_cfg_cdc/held_address[4]`.
 * The repair stage's first round buffers slew on estimated wires (`repair_design`), and in
   run 8 those buffers caused the misses that a second round had to size; skipping it when
   sizing on the extracted parasitics has cleared every pin is not tried yet.
