@@ -2,11 +2,18 @@ Run 8: an SLVT partition tree without dummy loads, and both levels rebuilt
 =========================================================================
 
 The machine was replaced before this run, and no build survived it, so both levels were
-built again from a clean checkout. The partition was built in a second checkout at
-d5886e8 (``make final-pair abstract-pair NUM_CORES=6``), whose scripts are those of
-e910061 but for the repair stage. Its stages up to extraction were taken into the main
-build, and make ran the stages after it again with the repair stage of ece2c9b. The top was built on that partition with ``make final-top
-NUM_CORES=10``.
+built again from a clean checkout. The partition was built in a second checkout with the
+scripts of e910061 except the repair stage, which was still that of aa19596 (``make
+final-pair abstract-pair NUM_CORES=6``). Its stages up to extraction were taken into the
+main build, where make found their stamps current and ran the stages after them again
+with the repair stage of ece2c9b. The top was built on that partition with ``make
+final-top NUM_CORES=10`` at e910061. The flow files have not changed since, so every
+figure below is of the flow at e910061.
+
+.. image:: liu_lane_pair_route.png
+   :width: 40%
+
+Run 8's partition after routing.
 
 Partition clock tree
 --------------------

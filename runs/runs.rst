@@ -177,7 +177,7 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
      - 48,659
      - 83.5% (partitions included)
    * - 8
-     - d5886e8 and ece2c9b (``make``, 6 threads)
+     - e910061 (``make``, 6 threads, 10 from the repair stage on)
      - partition, SLVT tree
      - GDS, views, whole sign-off passed
      - +14.5 (signoff)
@@ -188,7 +188,7 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
      - 44,743
      - 53.9%
    * - 8
-     - ece2c9b and e910061 (``make``, 10 threads)
+     - e910061 (``make``, 10 threads)
      - top
      - GDS, views, whole sign-off passed
      - +4.5 (signoff)

@@ -20,8 +20,9 @@ loads and a sweep of cells that drive nothing (flow of e910061), the top on it w
 repair stage of ece2c9b, which sizes the drivers of slew misses on the extracted
 parasitics and repairs in rounds until none is left. The partition's whole `signoff run
 --record` gave SIGNOFF PASS (28 checks), as did that of its kit-update ECO (29 checks). The
-top's kit-update ECO misses setup and slew. All figures are from run 8 at this commit's
-flow; `make signoff` has not been run end to end at one commit.
+top's kit-update ECO misses setup and slew. All figures are from run 8, built with the
+flow of e910061 (the flow files are unchanged since); `make signoff` has not been run end to
+end at one commit.
 Figures below name their run; the records are in `runs/`.
 
 ## Targets and results
@@ -73,7 +74,7 @@ items are in `signoff/pending`.
   run 8 those buffers caused the misses that a second round had to size; skipping it when
   sizing on the extracted parasitics has cleared every pin is not tried yet.
 * `make signoff` has not been run end to end at one commit; the figures above come from
-  its parts run at this commit's flow.
+  its parts, run one by one on run 8's build (flow of e910061).
 * Surviving mutants: partition 14 and top 19 are counter bits that need 1,024 FIFO
   overflows or 65,536 CRC32 errors, beyond the bench's 40 s. Top 15 and 108 cannot be
   observed (reasoning in `runs/run6_repair_and_whole_signoff.rst`).
