@@ -1,5 +1,5 @@
 Run 8: an SLVT partition tree without dummy loads, and both levels rebuilt
-=========================================================================
+==========================================================================
 
 The machine was replaced before this run, and no build survived it, so both levels were
 built again from a clean checkout. The partition was built in a second checkout with the
