@@ -89,3 +89,21 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # no hold check across the asynchronous boundary, where either value may be taken
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+
+# The partitions' timing views are optimistic for hold here: each output has
+# one clock-to-output arc, written from its latest path and without derates,
+# and the input hold checks leave out the derates and the clock's slew
+# inside. Against the partition's own extracted timing at SS and FF (run 8's
+# layout, with the top's clock slew at its pin), an output's earliest
+# arrival was at least 0.898 of its arc, and an input's hold requirement
+# exceeded the view's check by up to 21.1 ps at SS and 12.0 ps at FF beyond
+# the clock's 8 ps of uncertainty. The layout flow, not sign-off, takes that
+# back once the tree is built, with about 5 ps to spare at SS: an early
+# derate on the partitions' arcs, and hold uncertainty at their clock pins
+# in place of the clock's. The views of this level are written without it.
+if { [info exists ::env(FLOW_DIR)] && [info exists ::clock_tree_built] && $::clock_tree_built
+     && ![info exists ::writing_views] } {
+  set partitions [get_cells -filter "ref_name == liu_lane_pair" *]
+  set_timing_derate -early -cell_delay 0.86 $partitions
+  set_clock_uncertainty -hold 34 [get_pins -of_objects $partitions -filter "name == clk_core"]
+}
