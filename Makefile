@@ -32,17 +32,52 @@ bench-build: $(BENCH_DIR)/Vliu_tb
 bench:
 	signoff run signoff/liu_top.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff-bench/liu_top
 
-# Whole sign-off of both levels on the built layouts and the own checks that
-# read them. The partition's sign-off runs beside the top's flow; every part
-# runs, and make fails if any failed.
-.PHONY: signoff-pair signoff-top signoff-checks
+# Sign-off of the design after the kit update (each level's ECO on its closed
+# layout) and the own checks that read it. The partition's sign-off runs
+# beside the top's flow, and the top's waits for it, since its levels check
+# reads the partition's report (a partition that fails leaves the top's
+# unjudged). make fails if any part failed. signoff-frozen judges the closed
+# layouts again.
+.PHONY: signoff-frozen signoff-pair signoff-top signoff-checks signoff-pair-eco signoff-top-eco signoff-checks-eco
 signoff:
+	$(MAKE) -k -j 3 signoff-pair-eco signoff-top-eco signoff-checks-eco
+
+signoff-pair-eco: eco-pair
+	signoff run signoff/liu_lane_pair_eco.toml -j $(NUM_CORES) --out build/signoff/liu_lane_pair_eco
+
+signoff-top-eco: eco-top signoff-pair-eco
+	signoff run signoff/liu_top_eco.toml -j $(NUM_CORES) --out build/signoff/liu_top_eco
+
+# the scan flush finds each level's database under one folder
+ECO_LEVELS := build/eco_levels
+signoff-checks-eco: eco
+	@mkdir -p $(ECO_LEVELS); \
+	ln -sfn ../liu_lane_pair_eco $(ECO_LEVELS)/liu_lane_pair; \
+	ln -sfn ../liu_top_eco $(ECO_LEVELS)/liu_top; \
+	failed=0; \
+	bash scripts/ci_checks.sh reset row_loop || failed=1; \
+	python3 scripts/check_banned.py build/liu_lane_pair_eco/6_final.v build/liu_top_eco/6_final.v || failed=1; \
+	python3 scripts/check_moved.py --closed $(PAIR_DIR)/6_final.def --eco build/liu_lane_pair_eco/6_final.def || failed=1; \
+	python3 scripts/check_moved.py --closed $(TOP_DIR)/6_final.def --eco build/liu_top_eco/6_final.def || failed=1; \
+	env OUT_ROOT=build/checks/flat_timing_eco JOBS=2 \
+	  TOP_NETLIST=build/liu_top_eco/6_final.v TOP_SPEF=build/liu_top_eco/6_final.spef \
+	  PAIR_NETLIST=build/liu_lane_pair_eco/6_final.v PAIR_SPEF=build/liu_lane_pair_eco/6_final.spef \
+	  bash scripts/flat_timing.sh || failed=1; \
+	for level in liu_lane_pair liu_top; do \
+	  DESIGN_NAME=$$level DATABASE=build/$${level}_eco/6_final.odb \
+	    openroad -exit -no_init -no_splash scripts/check_layout.tcl || failed=1; \
+	done; \
+	bash scripts/scan_flush.sh liu_lane_pair --build $(ECO_LEVELS) --out build/scan_flush_eco/liu_lane_pair || failed=1; \
+	bash scripts/scan_flush.sh liu_top --build $(ECO_LEVELS) --out build/scan_flush_eco/liu_top || failed=1; \
+	exit $$failed
+
+signoff-frozen:
 	$(MAKE) -k -j 3 signoff-pair signoff-top signoff-checks
 
 signoff-pair: final-pair abstract-pair
 	signoff run signoff/liu_lane_pair.toml -j $(NUM_CORES) --out build/signoff/liu_lane_pair
 
-signoff-top: final-top
+signoff-top: final-top signoff-pair
 	signoff run signoff/liu_top.toml -j $(NUM_CORES) --out build/signoff/liu_top
 
 signoff-checks: final

@@ -136,7 +136,8 @@ Python 3. `make model` needs Debian's `rumur`.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels (beside the rest), the reset simulation, the flow through placement of the partition and synthesis of the top, the early constraint checks, the floorplan, scan flush and row-loop checks, and the bad cases of every own check |
 | `make` or `make final` | both levels to GDS, the partition first and its views from its routed layout |
-| `make signoff` | `make final`, then the whole `signoff run` of the partition (beside the top's flow) and of the top, and the own checks on the final data |
+| `make signoff` | both levels to GDS, their kit-update ECOs, the whole `signoff run` of each ECO level (the partition's beside the top's flow, the top's after it), and the own checks on the updated design: reset simulation, row loop, banned cells, unmoved share, flat timing, layout checks and the scan flush of both levels |
+| `make signoff-frozen` | the same sign-off and own checks on the closed design before the update |
 | `make kit-update`, `make eco-pair`, `make eco-top` | the kit update's banned-cell list, Liberty and extraction rules from the installed kit; its ECO on the closed partition and top, into `build/liu_lane_pair_eco` and `build/liu_top_eco`, with their views in `build/views/<level>/after` |
 | `make views`, `make views-before`, `make views-after` | hand-off views of both levels in `build/views/<level>/before` and `after`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make place` | synthesis and placement of both levels |
