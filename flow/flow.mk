@@ -134,7 +134,7 @@ $(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,4_cts,flow/cts.tcl,$(PAIR_DI
 $(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,5_1_grt,flow/global_route.tcl,$(PAIR_DIR)/4_cts.odb flow/balance.tcl,$(PAIR_SDC)))
 $(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,5_2_route,flow/detail_route.tcl,$(PAIR_DIR)/5_1_grt.odb,$(PAIR_SDC)))
 $(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,5_3_extract,flow/extract.tcl,$(PAIR_DIR)/5_2_route.odb,$(PAIR_SDC)))
-$(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,5_3_eco,flow/eco.tcl,$(PAIR_DIR)/5_3_extract.odb flow/reroute.tcl,$(PAIR_SDC)))
+$(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,5_3_eco,flow/eco.tcl,$(PAIR_DIR)/5_3_extract.odb flow/reroute.tcl flow/routed_repair.tcl,$(PAIR_SDC)))
 $(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,5_3_fill,flow/fill.tcl,$(PAIR_DIR)/5_3_eco.odb,$(PAIR_SDC)))
 $(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,6_final,flow/final.tcl,$(PAIR_DIR)/5_3_fill.odb,$(PAIR_SDC)))
 
@@ -148,7 +148,7 @@ $(eval $(call built_stage,$(TOP_DIR),liu_top,4_cts,flow/cts.tcl,$(TOP_DIR)/3_pla
 $(eval $(call built_stage,$(TOP_DIR),liu_top,5_1_grt,flow/global_route.tcl,$(TOP_DIR)/4_cts.odb flow/balance.tcl,$(TOP_SDC)))
 $(eval $(call built_stage,$(TOP_DIR),liu_top,5_2_route,flow/detail_route.tcl,$(TOP_DIR)/5_1_grt.odb,$(TOP_SDC)))
 $(eval $(call built_stage,$(TOP_DIR),liu_top,5_3_extract,flow/extract.tcl,$(TOP_DIR)/5_2_route.odb,$(TOP_SDC)))
-$(eval $(call built_stage,$(TOP_DIR),liu_top,5_3_eco,flow/eco.tcl,$(TOP_DIR)/5_3_extract.odb flow/reroute.tcl,$(TOP_SDC)))
+$(eval $(call built_stage,$(TOP_DIR),liu_top,5_3_eco,flow/eco.tcl,$(TOP_DIR)/5_3_extract.odb flow/reroute.tcl flow/routed_repair.tcl,$(TOP_SDC)))
 $(eval $(call built_stage,$(TOP_DIR),liu_top,5_3_fill,flow/fill.tcl,$(TOP_DIR)/5_3_eco.odb,$(TOP_SDC)))
 $(eval $(call built_stage,$(TOP_DIR),liu_top,6_final,flow/final.tcl,$(TOP_DIR)/5_3_fill.odb,$(TOP_SDC)))
 
