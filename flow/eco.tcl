@@ -2,11 +2,8 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/built.tcl
 source $::env(FLOW_DIR)/routed_repair.tcl
 
-# A round that leaves slew or hold misses on its extracted parasitics hands
-# over to the next one in a fresh session, since extraction drops the
-# router's patches from the database in memory.
+# rounds, each in a session of its own (next_round)
 set round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
-set last_round 3
 if { $round == 1 } {
   load_built_stage 5_3_extract.odb
   set routed_spef $build_dir/5_3_eco_routed.spef
@@ -38,7 +35,7 @@ utl::report [format "round %d, routed: setup %.1f ps, hold %.1f ps, %d slew and 
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
 proc repair_routed { hold_margin } {
-  global build_dir round last_round setup hold slews routed_spef
+  global build_dir round setup hold slews routed_spef
 
   # cells and nets as routed; only new and resized cells may move
   set block [ord::get_db_block]
@@ -130,18 +127,14 @@ proc repair_routed { hold_margin } {
   lassign [routed_figures] setup hold slews caps
   utl::report [format "round %d, repaired: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
     $round $setup $hold $slews $caps]
-  if { ($slews > 0 || $hold < $hold_margin) && $round < $last_round } {
-    set ::env(ECO_ROUND) [expr { $round + 1 }]
-    exec openroad -exit -no_init -no_splash -threads [thread_count] \
-      -log $build_dir/logs/5_3_eco_round$::env(ECO_ROUND).log $::env(FLOW_DIR)/eco.tcl >@ stdout 2>@ stderr
-  }
+  next_round $round $setup $hold $slews $hold_margin
 }
 
 # Extraction drops the detailed router's patches, so this stage never saves
 # the database after it: run 6's first partition, saved so, read 14,613 M2
 # area misses in sign-off's routing check. Without a repair the routed
 # database passes on as it is.
-if { $hold >= $hold_margin && $slews == 0 } {
+if { $hold >= $hold_margin && $slews == 0 && $setup >= 0 } {
   utl::report "no repair needed"
   if { $round > 1 } {
     exit 0

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/built.tcl
+source $::env(FLOW_DIR)/routed_repair.tcl
 load_built_stage 5_3_eco_repaired.odb
 
 # Fallback of the repair stage, in a fresh session: every signal wire goes
@@ -26,3 +27,11 @@ save_stage 5_3_eco.odb
 define_process_corner -ext_model_index 0 X
 read_extracted 5_3_eco
 report_built_stage 5_3_eco
+
+# the round goes on from here as after an incremental route: run 9's top
+# left the full route of round 1 at -14.1 ps of setup, and stopped
+set round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
+lassign [routed_figures] setup hold slews caps
+utl::report [format "round %d, repaired and routed again: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+  $round $setup $hold $slews $caps]
+next_round $round $setup $hold $slews $::env(ECO_HOLD_MARGIN)

@@ -179,3 +179,16 @@ proc destroy_wires { nets } {
   }
   return $count
 }
+
+# A round that leaves a miss hands over to the next one in a fresh session,
+# since extraction drops the router's patches from the database in memory.
+proc next_round { round setup hold slews hold_margin } {
+  global build_dir
+  set last_round 3
+  if { ($slews == 0 && $hold >= $hold_margin && $setup >= 0) || $round >= $last_round } {
+    return
+  }
+  set ::env(ECO_ROUND) [expr { $round + 1 }]
+  exec openroad -exit -no_init -no_splash -threads [thread_count] \
+    -log $build_dir/logs/5_3_eco_round$::env(ECO_ROUND).log $::env(FLOW_DIR)/eco.tcl >@ stdout 2>@ stderr
+}
