@@ -26,16 +26,16 @@ liu_lane_pair_eco,synth_cells,44743
 liu_lane_pair_eco,timed_endpoints,31474
 liu_lane_pair_eco,wire_length_um,270426
 liu_top,bench_stream_gbps,609.07
-liu_top,cell_area_um2,9579.28
+liu_top,cell_area_um2,9621.05
 liu_top,core_area_um2,120385
 liu_top,die_area_um2,122389
 liu_top,excepted_endpoints,628
 liu_top,exceptions,18
-liu_top,hold_slack_ns,0.000956
+liu_top,hold_slack_ns,0.006812
 liu_top,max_delays_ns,0.941
 liu_top,period_ns,0.941
-liu_top,power_mw,159.86
-liu_top,setup_slack_ns,0.004543
+liu_top,power_mw,158.647
+liu_top,setup_slack_ns,0.007639
 liu_top,synth_cells,48659
-liu_top,timed_endpoints,48412
-liu_top,wire_length_um,798612
+liu_top,timed_endpoints,48410
+liu_top,wire_length_um,797950
