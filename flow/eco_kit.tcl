@@ -1,10 +1,39 @@
 source $::env(FLOW_DIR)/eco_load.tcl
+source $::env(FLOW_DIR)/routed_repair.tcl
 set started [clock seconds]
 
-# the closed layout, with the parasitics that the closed stage extracted
-load_closed
-read_spef -corner slow $build_dir/eco_closed.spef
-read_spef -corner fast $build_dir/eco_closed.spef
+# The first round starts from the closed layout, with the parasitics that
+# the closed stage extracted. A round that leaves slew, setup or hold misses
+# on its own extraction hands over to the next one in a fresh session, as
+# the repair stage after routing does, since extraction drops the router's
+# patches from the database in memory.
+set round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
+set last_round 3
+if { $round == 1 } {
+  load_closed
+  set spef $build_dir/eco_closed.spef
+} else {
+  load_closed $build_dir/6_final.odb
+  set spef $build_dir/6_final.spef
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+proc report_round { step } {
+  global round
+  set figures [routed_figures]
+  utl::report [format "round %d, %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $round $step {*}$figures]
+  return $figures
+}
+
+set setup_margin $::env(SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+lassign [report_round extracted] setup hold slews caps
+if { $round > 1 && $setup >= 0 && $hold >= $hold_margin && $slews == 0 && $caps == 0 } {
+  utl::report "no repair needed"
+  exit 0
+}
 
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -13,8 +42,8 @@ if { [string range $top_layer 1 end] > 5 } {
   set_global_routing_layer_adjustment M6-$top_layer 0.0
 }
 
-# Fill goes before the edits and comes back after routing; the closed
-# database's places and masters are what the edits are measured against.
+# Fill goes before the edits and comes back after routing. The round's
+# starting places and masters are what the edits are measured against.
 remove_fillers
 set block [ord::get_db_block]
 set before [dict create]
@@ -31,24 +60,51 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# banned cells
-utl::report "banned instances replaced [replace_banned $banned]"
+if { $round == 1 } {
+  utl::report "banned instances replaced [replace_banned $banned]"
+  lassign [report_round "banned cells replaced"] setup hold slews caps
+}
 
-# Repair on the extracted parasitics: slew first, then setup by sizing and
-# threshold swaps alone, then with buffers for what is left. Pin swaps are
-# left out because a swapped net loses its parasitics: on the partition one
-# swap read +12.7 ps here and -2.6 ps once routed and extracted.
-set setup_margin $::env(SETUP_MARGIN)
-set hold_margin $::env(ECO_HOLD_MARGIN)
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
-  -skip_pin_swap -skip_buffer_removal -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_pin_swap \
-  -skip_buffer_removal -verbose
+# Repair on the extracted parasitics: slew by sizing the drivers, then
+# setup by sizing and threshold swaps alone, and with buffers only for what
+# is left. Swapped masters keep their nets' parasitics, while a new cell's
+# nets have none until the next extraction. repair_design buffers on its
+# own wire estimates, so it takes only what the sizing leaves: run 8's top
+# read -24.5 ps before it and -59.0 ps once routed and extracted, behind a
+# BUFx2 that it had put on a 35 fF wire. Pin swaps are left out because a
+# swapped net loses its parasitics.
+if { $slews > 0 } {
+  size_for_slew eco_kit $spef
+  lassign [report_round "slew drivers sized"] setup hold slews caps
+}
+if { $slews > 0 || $caps > 0 } {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  lassign [report_round "slew repaired"] setup hold slews caps
+}
+
+proc repair_kit_setup { margin } {
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal -verbose
+  lassign [report_round "setup sized"] setup hold slews caps
+  if { $setup < 0 } {
+    repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+    lassign [report_round "setup buffered"] setup hold slews caps
+  }
+  return [list $setup $hold $slews $caps]
+}
+
+if { $setup < $setup_margin } {
+  lassign [repair_kit_setup $setup_margin] setup hold slews caps
+}
 
 # hold, as the repair stage after routing does it
-repair_routed_hold $hold_margin
-repair_timing -setup -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+if { $hold < $hold_margin } {
+  repair_routed_hold $hold_margin
+  lassign [report_round "hold repaired"] setup hold slews caps
+  if { $setup < 0 } {
+    lassign [repair_kit_setup 0] setup hold slews caps
+  }
+}
 
 # Only new and resized cells may move: the rest is LOCKED while the placer
 # legalises, and PLACED again after.
@@ -71,9 +127,13 @@ check_placement -verbose
 # that only changed its threshold flavour in place keeps them, because the
 # flavours share one layout but for the implant.
 set changed_insts 0
+set moved [dict size $before]
 set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] } {
+    incr moved -1
+  }
   if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
     continue
   }
@@ -109,6 +169,8 @@ dict for { name net } $rerouted {
   }
 }
 utl::report "cells added, resized or moved $changed_insts, nets changed [dict size $rerouted], wires removed $destroyed"
+utl::report [format "cells moved or removed %d of %d, unmoved %.2f%%" $moved [dict size $before] \
+  [expr { 100.0 * ([dict size $before] - $moved) / [dict size $before] }]]
 
 global_route -end_incremental -allow_congestion
 
@@ -163,9 +225,12 @@ proc free_pins { pins seen } {
   return $freed
 }
 
+# Without a touched net the round's routing stands as it is.
 set drc_report $build_dir/reports/eco_kit_drc.rpt
+# the router writes its report only when there are violations
+file delete -force $drc_report
 set seen {}
-for { set attempt 1 } { 1 } { incr attempt } {
+for { set attempt 1 } { [dict size $rerouted] > 0 } { incr attempt } {
   utl::teeStringBegin
   set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
   set pins [blocked_pins [utl::teeStringEnd]]
@@ -196,4 +261,10 @@ report_clock_skew -scenes fast >> $build_dir/reports/6_final_skew.rpt
 if { [report_banned final] > 0 } {
   utl::error FLW 47 "banned instances remain"
 }
-utl::report "kit update took [expr { [clock seconds] - $started }] s"
+lassign [report_round routed] setup hold slews caps
+utl::report "round $round took [expr { [clock seconds] - $started }] s"
+if { ($setup < 0 || $hold < $hold_margin || $slews > 0 || $caps > 0) && $round < $last_round } {
+  set ::env(ECO_ROUND) [expr { $round + 1 }]
+  exec openroad -exit -no_init -no_splash -threads [thread_count] \
+    -log $build_dir/logs/eco_kit_round$::env(ECO_ROUND).log $::env(FLOW_DIR)/eco_kit.tcl >@ stdout 2>@ stderr
+}

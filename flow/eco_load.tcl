@@ -6,13 +6,16 @@ set kit_update $::env(KIT_UPDATE_DIR)
 set closed_dir $::env(ECO_START)
 file mkdir $build_dir/reports
 
-# closed database, both corners, and the kit update: wire capacitance per
-# layer and the banned cells
-proc load_closed { } {
+# closed database, or a later round's, both corners, and the kit update:
+# wire capacitance per layer and the banned cells
+proc load_closed { { odb "" } } {
   global closed_dir kit_update banned
+  if { $odb eq "" } {
+    set odb $closed_dir/6_final.odb
+  }
   set ::clock_tree_built 1
   read_kit_corners
-  read_db $closed_dir/6_final.odb
+  read_db $odb
   read_constraints
 
   source $kit_update/setRC.tcl

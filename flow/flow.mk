@@ -280,8 +280,8 @@ $(2)/eco_closed.spef: $(2)/.eco_closed.sha
 	$$(call eco_openroad,$(1),$(2),eco_closed,flow/eco_closed.tcl,$(4))
 
 $(2)/.6_final.sha: private STAMP_SETTINGS = $($(1)_ECO_ENV)
-$(2)/.6_final.sha: $(2)/eco_closed.spef $(3)/6_final.odb $(KIT_UPDATE_FILES) $(5) flow/eco_load.tcl flow/eco_swap.tcl \
-  flow/eco_kit.tcl FORCE
+$(2)/.6_final.sha: $(2)/eco_closed.spef $(3)/6_final.odb $(KIT_UPDATE_FILES) $(4) $(5) flow/load.tcl flow/built.tcl \
+  flow/eco_load.tcl flow/eco_swap.tcl flow/routed_repair.tcl flow/eco_kit.tcl FORCE
 	$$(content_stamp)
 
 $(2)/6_final.odb: $(2)/.6_final.sha
