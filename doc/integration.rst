@@ -865,14 +865,18 @@ banned-cell list, the Liberty copies, the extraction rules and ``setRC.tcl`` int
 own (``flow/eco_closed.tcl``). ``flow/eco_kit.tcl`` then replaces every banned instance in
 place. ``XOR2xp5`` and ``XNOR2xp5`` are swapped to their x1 or x2 sizes, in the same
 flavour first, and ``FAx1``, ``HAxp5`` and ``MAJIxp5`` are rebuilt from allowed gates of
-their flavour. The script repairs slew, setup and hold on the raised capacitance and
-legalises with the unchanged cells locked. It removes the wires of the nets that changed,
-routes them among the kept wires, fills the layout, writes the final views and stops if
-any banned instance remains. ``make eco-top`` does the same on the closed top, built on
-the partition's ECO views, and stops if the partition's LEF changed in its ECO, because
-the top's database keeps the abstract that it was closed with. The ECO sign-off
-configurations hold the outline, ports, pins and pin order of the closed database under
-the same limits. Two project scripts check the result: no banned cell in a final netlist
+their flavour. The script then repairs on the extracted parasitics with the raised
+capacitance. It sizes the driver of each net over its slew limit (a buffer halfway to the
+loads only where no size clears it), repairs setup by sizing and threshold swaps first and
+with buffers only where sizing leaves a miss, and repairs hold. It legalises with the
+unchanged cells locked, removes the wires of the nets that changed, routes them among the
+kept wires, fills the layout, writes the final views and stops if any banned instance
+remains. A round that leaves a slew, setup or hold miss on its own extraction is followed
+by another on the new parasitics, in a fresh session, up to three rounds. ``make eco-top``
+does the same on the closed top, built on the partition's ECO views, and stops if the
+partition's LEF changed in its ECO, because the top's database keeps the abstract that it
+was closed with. The ECO sign-off configurations hold the outline, ports, pins and pin
+order of the closed database under the same limits. Two project scripts check the result: no banned cell in a final netlist
 (``scripts/check_banned.py``), and at least 90% of the other instances where they were
 (``scripts/check_moved.py``).
 

@@ -4,11 +4,14 @@ set started [clock seconds]
 
 # The first round starts from the closed layout, with the parasitics that
 # the closed stage extracted. A round that leaves slew, setup or hold misses
-# on its own extraction hands over to the next one in a fresh session, as
-# the repair stage after routing does, since extraction drops the router's
-# patches from the database in memory.
+# on its own extraction names the next one in eco_kit_round, and make runs
+# that in a fresh session, since extraction drops the router's patches from
+# the database in memory. A session that started the next one itself would
+# hold its own memory meanwhile: on run 8's top the first round kept 15.8 GB
+# through the second and was killed for want of memory.
 set round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
 set last_round 3
+file delete -force $build_dir/eco_kit_round
 if { $round == 1 } {
   load_closed
   set spef $build_dir/eco_closed.spef
@@ -264,7 +267,7 @@ if { [report_banned final] > 0 } {
 lassign [report_round routed] setup hold slews caps
 utl::report "round $round took [expr { [clock seconds] - $started }] s"
 if { ($setup < 0 || $hold < $hold_margin || $slews > 0 || $caps > 0) && $round < $last_round } {
-  set ::env(ECO_ROUND) [expr { $round + 1 }]
-  exec openroad -exit -no_init -no_splash -threads [thread_count] \
-    -log $build_dir/logs/eco_kit_round$::env(ECO_ROUND).log $::env(FLOW_DIR)/eco_kit.tcl >@ stdout 2>@ stderr
+  set channel [open $build_dir/eco_kit_round w]
+  puts $channel [expr { $round + 1 }]
+  close $channel
 }

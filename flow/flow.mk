@@ -269,7 +269,8 @@ eco_openroad = mkdir -p $(2)/logs && env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow
 
 # level, build folder, start folder, sdc, other inputs. The closed layout is
 # extracted in a session of its own, since extraction drops the detailed
-# router's patches from the database that the ECO then routes.
+# router's patches from the database that the ECO then routes. The ECO runs
+# a further round as long as the last one names it in eco_kit_round.
 define eco_level
 $(2)/.eco_closed.sha: private STAMP_SETTINGS = $($(1)_ECO_ENV)
 $(2)/.eco_closed.sha: $(3)/6_final.odb $(KIT_UPDATE_FILES) $(4) $(5) flow/load.tcl flow/built.tcl \
@@ -286,6 +287,10 @@ $(2)/.6_final.sha: $(2)/eco_closed.spef $(3)/6_final.odb $(KIT_UPDATE_FILES) $(4
 
 $(2)/6_final.odb: $(2)/.6_final.sha
 	$$(call eco_openroad,$(1),$(2),eco_kit,flow/eco_kit.tcl,$(4))
+	while [ -f $(2)/eco_kit_round ]; do \
+	  export ECO_ROUND=$$$$(cat $(2)/eco_kit_round); \
+	  $$(call eco_openroad,$(1),$(2),eco_kit_round$$$$ECO_ROUND,flow/eco_kit.tcl,$(4)); \
+	done
 
 $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef: $(2)/6_final.odb ;
 endef
