@@ -29,23 +29,23 @@ Figures below name their run; the records are in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 941 ps, WNS >= 0 | partition +14.5 ps; top +4.5 ps (signoff) | run 8 |
-| hold at FF, 8 ps | >= 0 | partition +9.1 ps; top +0.96 ps at FF, +12.9 ps at SS (signoff) | run 8 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 941 ps, WNS >= 0 | partition +14.5 ps (run 8); top +7.6 ps (run 9); flat across both levels +7.6 ps (run 9) | runs 8, 9 |
+| hold at FF, 8 ps | >= 0 | partition +9.1 ps (run 8); top +6.8 ps at FF, +26.0 ps at SS (run 9); flat across both levels +6.8 ps at FF, +16.3 ps at SS (run 9) | runs 8, 9 |
 | stream rate, workload bench run | >= 608.9 Gb/s | 609.07 Gb/s; all 12 bench runs pass, 16 of 16 items (top), 15 of 15 (partition) | run 8 sign-off |
 | coverage | 90% of lines and branches | partition 99.6% and 98.1%, top 96.6% and 95.6% | run 8 sign-off |
 | mutants caught | 85% of 30, 70% of 20 control | partition 96.7% and 100%, top 93.3% and 95% | run 8 sign-off |
 | outline | strip 5 to 1 | top die 770.904 x 158.760 um, 4.86 to 1 | runs 6 to 8 |
 | partition utilisation (routed) | 54% | 53.9% at 100.872 x 150.12 um | run 8 |
 | top channels | <= 12 um | 8.424 um | runs 6 to 8 |
-| SLVT share per level | <= 28% | partition 727 of 47,886 cells (1.5%); top 42 of 62,657 (0.1%) | run 8 |
-| signal slew | 320 ps | partition 0 pins over; top 0 pins over, worst 319.6 ps at SS (signoff) | run 8 |
-| clock slew at TT | 60 ps | partition 44.6 ps; top 29.3 ps (signoff) | run 8 |
+| SLVT share per level | <= 28% | partition 727 of 47,886 cells (1.5%, run 8); top 13 of 63,540 (0.02%, run 9) | runs 8, 9 |
+| signal slew | 320 ps | partition 0 pins over (run 8); top 0 pins over, worst 318.5 ps at SS (run 9) | runs 8, 9 |
+| clock slew at TT | 60 ps | partition 44.6 ps (run 8); top 32.7 ps (run 9) | runs 8, 9 |
 | cells, whole unit | about 137,000 | 315,741 at synthesis (44,501 per partition, 48,735 top) | run 2 |
-| static IR drop | 0.5% partition, 2.5% top | partition VDD 0.470%, VSS 0.355%; top VDD 1.43%, VSS 1.72% (signoff) | run 8 |
-| DRC and LVS | clean | partition and top clean, 0 opens and shorts (signoff) | run 8 |
+| static IR drop | 0.5% partition, 2.5% top | partition VDD 0.470%, VSS 0.355% (run 8); top VDD 1.43%, VSS 1.72% (run 9) | runs 8, 9 |
+| DRC and LVS | clean | partition (run 8) and top (run 9) clean, 0 opens and shorts | runs 8, 9 |
 | partition clock insertion at SS | about 150 ps | 214.9 ps mean at the registers, 200.5 ps in the timing view | run 8 |
-| top clock insertion at SS | balanced to the partitions | registers 481 to 537 ps, partition registers 511 to 527 ps (flow) | run 8 |
-| power, workload at TT | reported | partition 22.3 mW; whole unit 159.9 mW (signoff of the top) | run 8 |
+| top clock insertion at SS | balanced to the partitions | registers 435 to 490 ps, partition registers 456 to 488 ps (flow) | run 9 |
+| power, workload at TT | reported | partition 22.3 mW (run 8); whole unit 158.7 mW (sign-off of the top, run 9) | runs 8, 9 |
 | kit update | no banned cell; 90% unmoved | 0 banned at both levels; 100% unmoved (partition 50,161, top 72,023 instances) | run 8 ECO |
 | row loop | <= 8 cycles | 7 register stages; checked in CI | CI |
 
