@@ -9,12 +9,13 @@ partition is handed off with it because the top's views and GDS are built on the
 partition's. The behaviour at the ports is specified in the Interface specification, and
 the port budgets are derived in Timing budgets.
 
-The design is not signed off yet, because flat timing across the partition boundary
-misses hold (see Figures on the typical SRAM model). Run 8 rebuilt both levels from a
-clean checkout, and both passed their whole sign-off, the partition with 28 checks and
-the top with 29. The figures below come from the runs in the table, and each one names
-its run.
-Figures of earlier runs are given as history where no run 8 figure exists.
+The design is not signed off yet, because ``make signoff`` has not judged both levels
+built at one commit. Run 8 rebuilt both levels from a clean checkout, and run 9 rebuilt
+the top on run 8's partition layout, whose views it wrote again. The partition of run 8
+passed its whole sign-off with 28 checks, the top of run 9 passed with 29, and flat timing
+across both levels passed in both modes at SS and FF in run 9. The figures below come from
+the runs in the table, and each one names its run. Figures of earlier runs are given as
+history where no later figure exists.
 
 .. list-table:: Runs named in these notes
    :header-rows: 1
@@ -41,45 +42,51 @@ Figures of earlier runs are given as history where no run 8 figure exists.
      - GDS, views and whole sign-off, passed (``make final-pair abstract-pair``)
    * - 8
      - top
-     - GDS, views and whole sign-off, passed (``make final-top``)
+     - GDS, views and whole sign-off, passed (``make final-top``), superseded by run 9
+   * - 9
+     - top
+     - GDS, views and whole sign-off, passed (``make final-top`` on run 8's partition,
+       whose views were written again without ``set_load`` and with their clock tree
+       paths rewritten)
    * - kit-update ECO
      - partition
      - ``make eco-pair`` on run 8's partition, whole sign-off passed
 
-.. list-table:: Sign-off figures of run 8
+.. list-table:: Sign-off figures of runs 8 and 9
    :header-rows: 1
 
    * - Figure
-     - Partition
-     - Partition after the ECO
-     - Top
+     - Partition (run 8)
+     - Partition after the ECO (run 8)
+     - Top (run 9)
    * - setup at SS
      - +14.5 ps
      - +13.4 ps
-     - +4.5 ps
+     - +7.6 ps
    * - hold at FF
      - +9.1 ps
      - +9.3 ps
-     - +0.96 ps
+     - +6.8 ps
    * - power, workload at TT
      - 22.302 mW
      - 22.438 mW
-     - 159.86 mW, partitions included
+     - 158.65 mW, partitions included
    * - verdict
      - pass, 28 checks
      - pass, 29 checks
      - pass, 29 checks
 
-The top's worst setup path runs from ``u_reg_master/reg_wdata[28]`` to
-``g_channel[5].u_data/q[28]``, and its worst hold path from ``u_cfg_stream/address[2]`` to
-``u_cfg_cdc/held_address[4]``. Its hold is +12.9 ps at SS. No signal pin exceeds the
-320 ps slew limit, and the worst reads 319.6 ps at SS. The equivalence check passes with
-``scan_en`` at 0. In its sign-off bench the partition streams 609.07 Gb/s.
+In run 9 the top's worst setup path runs from ``u_row_engine/t1_valid`` to
+``u_row_engine/sync_row``, and its worst hold path at FF is the scan link from
+``reg_rdata[70]`` to the scan input of ``u_reg_master/transaction_rdata[7]``. Its hold is
++26.0 ps at SS. No signal pin exceeds the 320 ps slew limit, and the worst reads 318.5 ps
+at SS (``place10121/Y``). The equivalence check passes with ``scan_en`` at 0. The sign-off
+benches of both levels stream 609.07 Gb/s.
 
 Outline
 -------
 
-Both outlines are those of run 6, and runs 7 and 8 were built on the same floorplans. The
+Both outlines are those of run 6, and runs 7 to 9 were built on the same floorplans. The
 core lies 1.08 um inside the die on all sides at both levels.
 
 .. list-table:: Levels
@@ -105,7 +112,7 @@ core lies 1.08 um inside the die on all sides at both levels.
      - 4.86 to 1
      - M2 to M7
      - M4 to M7
-     - 83.5% placed, partitions included (run 7)
+     - 83.7% routed, partitions included (run 9)
 
 M8 and M9 carry only power. The partition's LEF blocks M1 to M5 over its outline, so the
 top's signals cross the partitions on M6 and M7 only. The row bus runs on M6 over the
@@ -116,7 +123,7 @@ edge. These two bands hold the top's port buffers. Pairs 0 to 2 are placed R0 an
 to 5 mirrored (MY), so the centre-facing edge of each partition, which carries its row
 bus, alignment, register bus, clock and reset pins, faces the row engine.
 
-.. list-table:: Regions of the top, west to east (runs 7 and 8)
+.. list-table:: Regions of the top, west to east (runs 7 to 9)
    :header-rows: 1
 
    * - Region
@@ -201,7 +208,7 @@ Top
 ~~~
 
 The top's pins lie on the south, north and west edges, and the east edge has none. The
-positions below are those of the floorplan of runs 7 and 8. Lane pins are 0.024 x 0.192 um
+positions below are those of the floorplan of runs 7 to 9. Lane pins are 0.024 x 0.192 um
 on M5, and each stands straight south (``rx``) or north (``tx``) of the partition pin that
 it feeds, bit for bit. The order of the bits within a lane therefore follows the
 orientation of its partition, and it reverses in the mirrored pairs 3 to 5.
@@ -421,7 +428,7 @@ the row engine. Each register and clock gate hangs from the tap nearest in x, an
 latch takes the clock of the register that drives it. The trunk's nets are routed at double
 spacing on M4 to M7 and at double width on M6 and M7. Padding buffers balance the top's
 registers to the partitions' pin latency plus their internal insertion, first at the tree
-stage and again on global-route parasitics (233 buffers in 217 chains at run 8's global
+stage and again on global-route parasitics (152 buffers in 145 chains at run 9's global
 route). Since run 8 the partition's own tree uses SLVT buffers (``BUFx12_ASAP7_75t_SL``
 with a ``BUFx16f_ASAP7_75t_SL`` root), while the top's trunk and taps keep their LVT
 buffers.
@@ -429,11 +436,12 @@ buffers.
 Latencies
 ~~~~~~~~~
 
-The partition's Liberty views of run 8 carry its clock insertion on the ``clk_core`` pin
-as clock tree path arcs. The views were written with the source latency set to 0, so the
-figures count from the pin.
+The partition's Liberty views carry its clock insertion on the ``clk_core`` pin as clock
+tree path arcs. The views were written with the source latency set to 0, so the figures
+count from the pin. Run 9 wrote the views of run 8's partition again, and the values did
+not change.
 
-.. list-table:: Partition ``clk_core`` pin in the views of run 8
+.. list-table:: Partition ``clk_core`` pin in the views of run 9, run 8's layout
    :header-rows: 1
 
    * - View
@@ -470,10 +478,10 @@ extracted final layout, reach 240.8 ps at SS and so lie partly beyond the max ar
      - 227.0 to 235.4
      - 146.7 to 157.3
 
-The top's Liberty views of run 8 are written, and their clock pins have the capacitances
+The top's Liberty views of run 9 are written, and their clock pins have the capacitances
 below.
 
-.. list-table:: Top clock pins in the views of run 8, capacitance (fF)
+.. list-table:: Top clock pins in the views of run 9, capacitance (fF)
    :header-rows: 1
 
    * - Pin
@@ -481,15 +489,25 @@ below.
      - typical
      - fast
    * - ``clk_core``
-     - 11.53
-     - 11.71
-     - 11.98
+     - 11.56
+     - 11.74
+     - 12.02
    * - ``clk_cfg``
-     - 8.43
-     - 8.52
-     - 8.66
+     - 8.50
+     - 8.59
+     - 8.73
 
-.. list-table:: Top clock tree path arcs in the views of run 8, rise / fall (ps)
+The top's ``clk_core`` feeds its own registers and the six partition pins, whose internal
+insertion lies in the partition's view. The timing model writer chooses the extreme sink
+counting that internal insertion, but writes only the arrival at the partition's pin, so
+in run 8's views the ``clk_core`` min clock tree path exceeded the max at every corner.
+``flow/abstract.tcl`` therefore writes the four clock tree path values of each clock pin
+again from ``report_clock_latency`` with the internal latency, at both levels. The
+``clk_core`` values below are the rewritten ones, and the ``clk_cfg`` values, which reach
+no partition, are as the writer gave them. Like the partition's, they are written without
+the 5% derates.
+
+.. list-table:: Top clock tree path arcs in the views of run 9, rise / fall (ps)
    :header-rows: 1
 
    * - Pin
@@ -498,68 +516,56 @@ below.
      - Max
    * - ``clk_cfg``
      - slow
-     - 152.3 / 169.5
-     - 170.9 / 187.1
+     - 152.6 / 170.3
+     - 172.4 / 188.5
    * - ``clk_cfg``
      - typical
-     - 114.1 / 121.8
-     - 136.1 / 146.6
+     - 116.1 / 123.8
+     - 137.3 / 147.8
    * - ``clk_cfg``
      - fast
-     - 93.2 / 96.6
-     - 116.0 / 123.3
+     - 94.7 / 98.3
+     - 117.0 / 124.4
    * - ``clk_core``
      - slow
-     - 416.1 / 284.8
-     - 283.0 / 544.3
+     - 367.1 / 399.9
+     - 446.1 / 492.0
    * - ``clk_core``
      - typical
-     - 325.3 / 348.8
-     - 227.7 / 244.6
+     - 290.3 / 308.1
+     - 355.9 / 377.4
    * - ``clk_core``
      - fast
-     - 263.7 / 272.3
-     - 196.4 / 208.4
-
-The ``clk_core`` arcs of the top's views are faulty. Their min rise exceeds their max rise
-at every corner, and the min fall exceeds the max fall at TT and FF, so they give no
-consistent insertion range. The top's ``clk_core`` feeds its own registers and the six
-partition pins, whose internal insertion lies in the partition's view. The timing model
-writer chooses the extreme sink counting that internal insertion, but writes only the
-arrival at the partition's pin, so wherever a partition is the extreme sink its tree is
-left out. At SS the max rise should read 483.5 ps (``u_pair5``, 283.0 + 200.5) and the min
-fall 454.5 ps (``u_pair2``, 284.8 + 169.7). The values are also written without the 5%
-derates, as in the partition's views. Until the views are corrected, the integrating tool
-should take the top's ``clk_core`` insertion from the arrivals below and not from these
-arcs. The ``clk_cfg`` arcs reach no partition and are correct.
+     - 240.7 / 248.8
+     - 309.5 / 324.6
 
 The flow's arrivals below are measured from the ``clk_core`` and ``clk_cfg`` pins on the
 top's extracted final layout. Inside each partition the flow adds the max arc of the
 partition's view (200.5 ps at SS, 139.8 ps at FF) to the arrival at its pin.
 
-.. list-table:: Top clock arrivals of run 8, flow's figures on the final layout (ps)
+.. list-table:: Top clock arrivals of run 9, flow's figures on the final layout (ps)
    :header-rows: 1
 
    * - Sinks
      - SS
      - FF
    * - top ``clk_core`` registers, min / mean / max
-     - 481.4 / 515.5 / 537.0
-     - 295.3 / 310.1 / 332.4
+     - 434.6 / 472.2 / 489.6
+     - 270.4 / 283.5 / 304.8
    * - partition ``clk_core`` pins
-     - 310.6 to 326.8
-     - 192.1 to 216.4
+     - 255.9 to 287.3
+     - 158.7 to 188.2
    * - partition registers, pin and view
-     - 511.1 to 527.3
-     - 331.9 to 356.2
+     - 456.4 to 487.8
+     - 298.5 to 328.0
    * - ``clk_cfg`` registers, min / mean / max
-     - 189.9 / 196.6 / 204.4
-     - 109.2 / 117.0 / 130.3
+     - 192.0 / 196.8 / 206.1
+     - 111.0 / 117.0 / 131.4
 
 Sign-off computes its own mean arrival at the top's registers, and the port budgets count
 from it (see Port budgets below).
 
-.. list-table:: Mean clock arrival at the top's registers, sign-off of run 8 (ps)
+.. list-table:: Mean clock arrival at the top's registers, sign-off of run 9 (ps)
    :header-rows: 1
 
    * - Clock
@@ -567,16 +573,16 @@ from it (see Port budgets below).
      - TT
      - FF
    * - ``clk_core``
-     - 484.1
-     - 360.3
-     - 291.7
+     - 443.1
+     - 329.4
+     - 266.5
    * - ``clk_cfg``
-     - 183.9
-     - 136.0
+     - 184.2
+     - 136.2
      - 109.7
 
-In the quick sign-off of run 8 the top's clock slew was 29.3 ps at TT against a limit of
-60 ps. The port skew check read 29.0 ps for ``clk_core`` at SS against 47.05 ps, and 5.5 ps
+In the whole sign-off of run 9 the top's clock slew was 32.7 ps at TT against a limit of
+60 ps. The port skew check read 35.5 ps for ``clk_core`` at SS against 47.05 ps, and 4.3 ps
 for ``clk_cfg`` against 160 ps.
 
 Power
@@ -681,9 +687,9 @@ Static drop
 
 The 3% per rail is shared as 0.5% in the partition and 2.5% in the top, because the drops
 of the two levels add. Run 8's partition passed the static drop check of its whole
-sign-off, with 0.470% on VDD and 0.355% on VSS. Run 8's top, with the partitions' current
-included, reads 1.43% on VDD and 1.72% on VSS, both worst at ``u_pair4``. The figures of
-run 6 below are kept as history.
+sign-off, with 0.470% on VDD and 0.355% on VSS. Run 9's top, with the partitions' current
+included, reads 1.43% on VDD and 1.72% on VSS, both worst at ``u_pair4``, as in run 8. The
+figures of run 6 below are kept as history.
 
 .. list-table:: Static IR drop, sign-off figures of run 6 (history)
    :header-rows: 1
@@ -713,8 +719,8 @@ Sign-off adds to each hardened partition the power that the partition's own sign
 measured on the same GDS. Run 6's top was judged when no such run existed (its levels check
 failed on that), and it read 26.9 mW against run 5's 154.8 mW, about six partitions of 21.9
 mW less. Whether that top drop of run 6 therefore left the partitions' current out is not
-known. Run 7's drop was never measured. In run 8 the partition's sign-off was recorded
-before the top was judged.
+known. Run 7's drop was never measured. In runs 8 and 9 the partition's sign-off was
+recorded before the top was judged.
 
 Port budgets
 ------------
@@ -722,9 +728,8 @@ Port budgets
 The top's SDC (``constraints/liu_top.func.sdc`` and ``constraints/liu_top.shift.sdc``)
 states what the top assumes outside its ports. Port delays count from the mean clock
 arrival at the top's registers, not from the clock pin, so a chip that budgets from the
-``clk_core`` pin must add that mean arrival. In run 8 sign-off's mean arrival for
-``clk_core`` is 484.1 ps at SS, 360.3 ps at TT and 291.7 ps at FF, and the figures of
-``clk_cfg`` are in Latencies above. The SDC obtains the mean arrival from
+``clk_core`` pin must add that mean arrival. Sign-off's mean arrivals of run 9 are given
+in Latencies above. The SDC obtains the mean arrival from
 ``at_mean_arrival``, a procedure that it sources from the sign-off installation's
 ``sdc.tcl``.
 
@@ -784,7 +789,7 @@ core chains pass the partitions in the order pair 0 to pair 5 and then the top's
 flops, which run east to west back to the west edge, so the partitions' ``scan_in`` pins are
 wired as in the RTL.
 
-.. list-table:: Chains of the top (run 8, scan flush of the final netlist)
+.. list-table:: Chains of the top (run 9, scan flush of the final netlist)
    :header-rows: 1
 
    * - Chains
@@ -821,20 +826,21 @@ wired as in the RTL.
      - ``scan_out[8]``
      - ``clk_cfg``
      - 358
-     - not recorded
+     - no
 
-A partition has 8 chains. In run 5's final netlist they held 941 flops (chains 0 to 5)
-and 940 flops (chains 6 and 7), and the records of runs 6 and 8 give no partition chain
-lengths. In run 7 each core chain took 1,275 or 1,276 of the top's flops, an eighth of
-them by height. A lockup latch (``DLLx1_ASAP7_75t_R``, open while its clock is low, named
+A partition has 8 chains. The chains are stitched after global placement, and in run 9
+chains 0 to 3 took 1,276 of the top's flops and chains 4 to 7 took 1,275, an eighth of
+them by height. The chain lengths above therefore give 941 flops in each of the
+partition's chains 0 to 5 and 940 in chains 6 and 7, as in run 5. A lockup latch
+(``DLLx1_ASAP7_75t_R`` or ``DLLx2_ASAP7_75t_R``, open while its clock is low, named
 ``scan_lockup_*``) follows pair 5 on each chain and each change of the top's clock branch,
-40 in all, so that such a link holds for half a cycle in shift. The scan flops and the
-clock gates (``ICGx1``) take ``scan_en`` on their SE pins.
+39 in all in run 9 (40 in run 8), so that such a link holds for half a cycle in shift. The
+scan flops and the clock gates (``ICGx1``) take ``scan_en`` on their SE pins.
 
-The chains of run 8 were traced and flushed on the final netlists of both levels
-(``scripts/scan_flush.sh``, which reads them with ``scripts/scan_chains.py``). The flush
-passed on the top (9 chains, in 402 s) and on the partition (8 chains, in 109 s).
-Sign-off's equivalence check compares the top with ``scan_en`` at 0.
+The chains were traced and flushed on the final netlists (``scripts/scan_flush.sh``, which
+reads them with ``scripts/scan_chains.py``). The flush passed on run 9's top (9 chains, in
+283 s) and on run 8's partition (8 chains, in 109 s). Sign-off's equivalence check
+compares the top with ``scan_en`` at 0.
 
 Kit update
 ----------
@@ -876,9 +882,9 @@ by another on the new parasitics, in a fresh session, up to three rounds. ``make
 does the same on the closed top, built on the partition's ECO views, and stops if the
 partition's LEF changed in its ECO, because the top's database keeps the abstract that it
 was closed with. The ECO sign-off configurations hold the outline, ports, pins and pin
-order of the closed database under the same limits. Two project scripts check the result: no banned cell in a final netlist
-(``scripts/check_banned.py``), and at least 90% of the other instances where they were
-(``scripts/check_moved.py``).
+order of the closed database under the same limits. Two project scripts check the result:
+no banned cell in a final netlist (``scripts/check_banned.py``), and at least 90% of the
+other instances where they were (``scripts/check_moved.py``).
 
 .. list-table:: Partition ECO on run 8's partition (``make eco-pair``, 4 threads, 645 s)
    :header-rows: 1
@@ -921,7 +927,7 @@ in place and 44 added. The raised capacitance alone took the closed top to -24.5
 setup at SS with 18 slew misses, and after the ECO's repair and route it read -59.0 ps on
 3 endpoints and 19 pins over the slew limit, because its repair buffers on estimated wires
 before routing. Its views after the update are written but do not meet timing, so they
-are not for integration.
+are not for integration. Every ECO figure in this section is of run 8's databases.
 
 Figures on the typical SRAM model
 ---------------------------------
@@ -953,40 +959,44 @@ therefore an estimate.
        from their view
      - run 8, sign-off
 
-The partition's views of run 8 were written with the SRAMs on their typical view at every
-corner. Their port arcs begin or end at registers, so none passes through an SRAM, and
-whether their clock tree path arcs count the SRAMs' clock pins is not recorded. The top's
-timing figures read the partitions through these views and contain no SRAM arc.
+The partition's views (run 8's layout, written again in run 9) were written with the
+SRAMs on their typical view at every corner. Their port arcs begin or end at registers, so
+none passes through an SRAM, and whether their clock tree path arcs count the SRAMs' clock
+pins is not recorded. The top's timing figures read the partitions through these views and
+contain no SRAM arc.
 
-Flat timing across the hierarchy (``scripts/flat_timing.sh``) includes the partitions'
-SRAM paths, and it has been run in the functional mode on run 8's final data of both
-levels. Every driver was annotated with parasitics, against 891 drivers without them in
-run 5 and 129 in run 6's partition.
+Flat timing across the hierarchy (``scripts/flat_timing.sh``) reads the netlists and
+parasitics of both levels in one session, one corner a session, so it includes the
+partitions' SRAM paths and needs no partition view. It has been run in both modes on
+run 9's final top with run 8's partition. Every driver was annotated with parasitics,
+against 891 drivers without them in run 5 and 129 in run 6's partition.
 
-.. list-table:: Flat timing of run 8, functional mode
+.. list-table:: Flat timing of run 9, functional mode
    :header-rows: 1
 
    * - Corner
      - Setup WNS
      - Hold WNS
      - Hold TNS
+     - Hold WNS in run 8
    * - SS
-     - +4.5 ps
+     - +7.6 ps
+     - +16.3 ps
+     - 0
      - -12.2 ps
-     - -662.3 ps
    * - FF
-     - +200.7 ps
+     - +218.1 ps
+     - +6.8 ps
+     - 0
      - -3.0 ps
-     - -8.1 ps
 
-The hold misses lie on the partitions' row outputs into ``u_row_engine/t1_fields``, for
-example from ``row_word[58]`` inside ``u_pair2`` to ``u_row_engine/t1_fields[234]``. The
-same path has +12.9 ps of hold slack at SS in the hierarchical sign-off, which reads the
-partition through its Liberty view. The view holds one arc from ``clk_core`` to each
-output, written from the latest arrival without derate and with the partition constraints'
-4 fF output load, so it is 20 to 32 ps optimistic for hold at SS on the partition outputs.
-A chip that times the top through these views must allow that much hold margin at the
-partition outputs, or time the boundary flat. The shift mode gives the same hold figures.
+The shift mode gives the same hold figures. The thinnest hold across the boundary lies on
+the partitions' row outputs into the row engine's first stage, from ``row_word[8]`` inside
+``u_pair3`` to ``u_row_engine/t1_words[477]``, with 16.3 ps at SS and 18.5 ps at FF. At FF
+the worst hold path is the scan link inside the top that sign-off also reports. Flat timing
+also compares the mean clock arrival at each partition's port registers with that at the
+top's registers facing it. The partition's mean is 1.9 to 30.4 ps (``u_pair4``) earlier at
+SS, and 0.5 to 28.6 ps (``u_pair5``) later at FF.
 
 Hand-off views
 --------------
@@ -1028,8 +1038,45 @@ closed builds (``build/liu_lane_pair``, ``build/liu_top``) and into
 The Liberty views are written from the built clock tree with the port delays counted from
 the mean register arrival. ``set_driving_cell`` is left out of the SDC while they are
 written, because the timing model would otherwise count the input ports' driving cell into
-every arc. The integrating tool therefore applies its own drivers. The views carry no power
-data. The SDC files in the set keep ``set_driving_cell`` and the level's port budgets.
+every arc. Since run 9 ``set_load`` is left out too, because the timing model would
+otherwise count the output load into each clock-to-output table, whose index is the load
+that the user adds. The integrating tool therefore applies its own drivers and loads. The
+views carry no power data. The SDC files in the set keep ``set_driving_cell``,
+``set_load`` and the level's port budgets.
+
+The partition's views are optimistic for hold. Each output has one clock-to-output arc,
+written from its latest path without derates, and the input hold checks leave out the
+derates and the clock's slew inside the partition. Run 9 set the views against a session
+of run 8's partition alone, with the SDC's derates, 1.44 fF on each output and the top's
+clock slew at the pin (50 ps at SS, 30 ps at FF).
+
+.. list-table:: Hold optimism of the partition's views (run 9, run 8's layout)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - outputs, least ratio of the earliest arrival to the view's arc (median)
+     - 0.898 (0.916)
+     - 0.899 (0.915)
+   * - outputs, largest amount by which the arc exceeds the earliest arrival
+     - 35.4 ps
+     - 22.9 ps
+   * - inputs, largest amount by which the hold requirement exceeds the view's check plus
+       the clock's 8 ps
+     - 21.1 ps (``scan_in[3]``)
+     - 12.0 ps (``scan_in[3]``)
+
+A tool that times the partitions through these views must carry an early cell derate of
+0.86 on the partition instances and 34 ps of hold uncertainty at their ``clk_core`` pins in
+place of the clock's 8 ps. This leaves the worst output's derated arc 11 ps at SS and 7 ps
+at FF below its true earliest arrival, and covers the worst input with 5 ps to spare at SS.
+The top's layout flow applies these margins once the tree is built
+(``constraints/liu_top.func.sdc``, only with ``FLOW_DIR`` set), so run 9's top was repaired
+against them. Sign-off and the written views of both levels leave them out. The top's
+``rx_lane*``, ``tx_lane*`` and ``scan_in[7:0]`` ports reach partition pins through buffers
+only, so the top's own views carry the same optimism there, and a chip that times the top
+through them must allow the same margin at those ports or time them flat.
 
 .. list-table:: State of the views
    :header-rows: 1
@@ -1038,18 +1085,16 @@ data. The SDC files in the set keep ``set_driving_cell`` and the level's port bu
      - Before the update
      - After the update
    * - ``liu_lane_pair``
-     - run 8's partition, from its final layout
+     - run 8's partition, from its final layout, views written again in run 9
      - the ECO of run 8's partition
    * - ``liu_top``
-     - run 8's top, from its final layout
-     - written from the top's ECO, which misses setup and slew
+     - run 9's top, from its final layout
+     - written from the ECO of run 8's top, which misses setup and slew
 
 Not yet measured
 ----------------
 
-* A top ECO that meets timing and slew. Run 8's misses setup by 59.0 ps and slew on 19
-  pins at SS, and has no whole sign-off.
-* Views without the output load in their arcs, and the top's hold repaired for the view's
-  optimism at the partition pins (flat timing -12.2 ps at SS, sign-off +12.9 ps).
-* A consistent ``clk_core`` insertion in the top's views, whose min arcs exceed their max
-  arcs.
+* A ``make signoff`` of both levels built at one commit, whose verdict decides whether
+  the design is signed off.
+* A top ECO that meets timing and slew. The ECO on run 8's top misses setup by 59.0 ps and
+  slew on 19 pins at SS, and has no whole sign-off. The ECO on run 9's top has no figures.
