@@ -13,7 +13,7 @@ liu_lane_pair,synth_cells,44743
 liu_lane_pair,timed_endpoints,31474
 liu_lane_pair,wire_length_um,270429
 liu_lane_pair_eco,bench_stream_gbps,609.07
-liu_lane_pair_eco,cell_area_um2,6778.27
+liu_lane_pair_eco,cell_area_um2,6777.98
 liu_lane_pair_eco,core_area_um2,14605.4
 liu_lane_pair_eco,die_area_um2,15142.9
 liu_lane_pair_eco,excepted_endpoints,0
@@ -24,7 +24,7 @@ liu_lane_pair_eco,power_mw,22.4376
 liu_lane_pair_eco,setup_slack_ns,0.013399
 liu_lane_pair_eco,synth_cells,44743
 liu_lane_pair_eco,timed_endpoints,31474
-liu_lane_pair_eco,wire_length_um,270426
+liu_lane_pair_eco,wire_length_um,270429
 liu_top,bench_stream_gbps,609.07
 liu_top,cell_area_um2,9621.05
 liu_top,core_area_um2,120385
