@@ -886,48 +886,55 @@ order of the closed database under the same limits. Two project scripts check th
 no banned cell in a final netlist (``scripts/check_banned.py``), and at least 90% of the
 other instances where they were (``scripts/check_moved.py``).
 
-.. list-table:: Partition ECO on run 8's partition (``make eco-pair``, 4 threads, 645 s)
+.. list-table:: Kit-update ECO of run 9 (``make eco NUM_CORES=8``), flow's extraction with the update's rules
    :header-rows: 1
 
    * - Figure
-     - Closed, raised capacitance
-     - After the ECO
+     - Partition, closed
+     - Partition, after
+     - Top, closed
+     - Top, after
    * - banned instances
+     - 0
+     - 0
      - 0
      - 0
    * - setup WNS at SS
      - +13.7 ps
-     - +13.4 ps
+     - +13.7 ps
+     - -28.9 ps
+     - +16.2 ps
    * - hold WNS at FF
      - +7.8 ps
-     - +9.3 ps
-   * - slew and capacitance misses
-     - none
+     - +7.8 ps
+     - +4.0 ps
+     - +5.7 ps
+   * - slew misses
+     - 0
+     - 0
+     - 26
+     - 0
+   * - instances in place
      -
-   * - cells changed
+     - 50,161 of 50,161
      -
-     - 2
-   * - nets routed again
+     - 72,902 of 72,906 (29 resized in place, 4 added)
+   * - rounds, time
      -
-     - 3, with 0 violations
-   * - power
+     - 1, 105 s
      -
-     - 22.438 mW
-   * - verdict
-     -
-     - pass, 29 checks
+     - 2, 1,185 s and 1,245 s
 
-Setup, hold and power after the ECO are the figures of its whole sign-off. Synthesis had
-already kept the banned cells out, so the ECO found none in run 8's closed partition and
-replaced none.
-
-The top's ECO (``make eco-top``, 8 threads, 1,725 s) on run 8's top, with the partition's
-ECO views, found no banned cell and left every closed instance in place, with 14 resized
-in place and 44 added. The raised capacitance alone took the closed top to -24.5 ps of
-setup at SS with 18 slew misses, and after the ECO's repair and route it read -59.0 ps on
-3 endpoints and 19 pins over the slew limit, because its repair buffers on estimated wires
-before routing. Its views after the update are written but do not meet timing, so they
-are not for integration. Every ECO figure in this section is of run 8's databases.
+The partition ECO ran on run 8's partition and the top's on run 9's top, with the
+partition's ECO views. Synthesis had already kept the banned cells out, so neither found
+one to replace, and the partition's ECO changed nothing. The raised capacitance put the top
+at -28.9 ps of setup with 26 slew misses; sizing the slew drivers and then sizing for
+setup on the extracted parasitics brought it to +14.2 ps before routing, and a second
+round sized the one slew miss that the route left. The top's hold includes the flow's
+margin for the partition views. The partition ECO's whole sign-off passed (29 checks,
+setup +13.4 ps, hold +9.3 ps, 22.438 mW). Flat timing of the updated design passed in both
+modes (setup +16.2 ps at SS, hold +19.7 ps at SS and +6.1 ps at FF), as did the scan flush
+of both ECO levels and the layout checks.
 
 Figures on the typical SRAM model
 ---------------------------------
@@ -1086,15 +1093,14 @@ through them must allow the same margin at those ports or time them flat.
      - After the update
    * - ``liu_lane_pair``
      - run 8's partition, from its final layout, views written again in run 9
-     - the ECO of run 8's partition
+     - the ECO of run 8's partition (run 9's flow), whole sign-off passed
    * - ``liu_top``
      - run 9's top, from its final layout
-     - written from the ECO of run 8's top, which misses setup and slew
+     - the ECO of run 9's top
 
 Not yet measured
 ----------------
 
 * A ``make signoff`` of both levels built at one commit, whose verdict decides whether
   the design is signed off.
-* A top ECO that meets timing and slew. The ECO on run 8's top misses setup by 59.0 ps and
-  slew on 19 pins at SS, and has no whole sign-off. The ECO on run 9's top has no figures.
+* The whole sign-off of the ECO of run 9's top, which the run 9 record gives once run.

@@ -205,3 +205,59 @@ as the writer gave them, and as written again:
      - 309.5 / 324.6
 
 The ``clk_cfg`` values, which no partition reaches, were left as written.
+
+Kit update on both levels
+-------------------------
+
+The kit update's ECO (``flow/eco_kit.tcl``) now repairs as the frozen repair stage does:
+it sizes the drivers of slew misses on the closed layout's extracted parasitics with the
+raised capacitance, repairs setup by sizing and threshold swaps before any buffer, runs
+``repair_design`` only for what sizing leaves, and goes on in rounds, each in a session of
+its own that make starts while the last one names it (at most 3). Run 8's ECO of the top
+had run ``repair_design`` on estimated wires first; its 42 buffers left -59.0 ps of setup
+and 19 slew misses once routed. ``make eco NUM_CORES=8`` at bdf4637 on run 8's partition
+and run 9's top:
+
+.. code-block:: text
+
+   liu_lane_pair
+   round 1, extracted: setup 13.7 ps, hold 7.8 ps, 0 slew and 0 capacitance violations
+   banned instances replaced 0
+   cells added, resized or moved 0, nets changed 0, wires removed 0
+   round 1, routed: setup 13.7 ps, hold 7.8 ps, 0 slew and 0 capacitance violations
+   round 1 took 105 s
+
+   liu_top
+   round 1, extracted: setup -28.9 ps, hold 4.0 ps, 26 slew and 0 capacitance violations
+   banned instances replaced 0
+   round 1, slew drivers sized: setup -28.9 ps, hold 4.0 ps, 0 slew and 0 capacitance violations
+   round 1, setup sized: setup 14.2 ps, hold 4.0 ps, 0 slew and 0 capacitance violations
+   round 1, hold repaired: setup 14.2 ps, hold 6.0 ps, 0 slew and 0 capacitance violations
+   cells added, resized or moved 33, nets changed 46
+   round 1, routed: setup 16.2 ps, hold 5.7 ps, 1 slew and 0 capacitance violations
+   round 1 took 1185 s
+   round 2, slew drivers sized: setup 16.2 ps, hold 5.7 ps, 0 slew and 0 capacitance violations
+   round 2, routed: setup 16.2 ps, hold 5.7 ps, 0 slew and 0 capacitance violations
+   round 2 took 1245 s
+
+Slack is at SS for setup and FF for hold, on the flow's extraction with the update's rules;
+the top's hold includes the views' margin. ``scripts/check_banned.py`` found no banned
+instance in either final netlist, and ``scripts/check_moved.py`` found every one of the
+partition's 50,161 instances in place and 72,902 of the top's 72,906 (99.99%; 4 moved, 29
+resized in place, 4 added).
+
+The partition ECO's whole sign-off (``signoff run signoff/liu_lane_pair_eco.toml -j 4
+--record``) passed:
+
+.. code-block:: text
+
+   figures: bench_stream_gbps=609.07 synth_cells=44743 die_area_um2=15143 core_area_um2=14605
+            cell_area_um2=6778 wire_length_um=2.7043e+05 power_mw=22.438 period_ns=0.941
+            setup_slack_ns=0.013399 hold_slack_ns=0.009321 timed_endpoints=31474
+   SIGNOFF PASS liu_lane_pair_eco: 29 passed; not applicable: antenna, rebuilt, levels,
+            faults, record
+
+The own checks on the data after the update, as ``make signoff`` runs them, passed:
+``scripts/check_layout.tcl`` at both levels, the scan flush of both ECO levels (partition
+8 chains in 70 s, top 9 chains in 263 s), and flat timing in both modes (setup +16.2 ps at
+SS, hold +19.7 ps at SS and +6.1 ps at FF).

@@ -198,6 +198,28 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
      - 0 (signoff drc and lvs pass)
      - 48,659
      - 83.7% (partitions included)
+   * - 9
+     - 9c55d8c to 92f2b26 (``make``, 10 threads)
+     - top, view margins, repair rounds for setup
+     - GDS, views, whole sign-off passed; flat timing passed
+     - +7.6 (signoff)
+     - 0.0
+     - +6.8 ps at FF (signoff)
+     - none in the detailed route
+     - 0 (signoff drc and lvs pass)
+     - 48,659
+     - 83.7% (partitions included)
+   * - 9
+     - bdf4637 (``make eco``, 8 threads)
+     - kit-update ECO, partition and top
+     - GDS and views of both levels; partition ECO whole sign-off passed
+     - +16.2 (top, flow)
+     - 0.0
+     - +5.7 ps at FF (top, flow)
+     - none in the routes
+     - 0 (partition signoff drc and lvs pass)
+     - 48,659
+     - 83.7% (partitions included)
 
 Run 4 is the first with clock trees and routing: hold is measured with propagated clocks at
 FF, and timing comes from signoff's own extraction. Its partition was built in a scratch
@@ -206,4 +228,5 @@ folder without the later changes named in its record.
 Records: :doc:`run1_first_synthesis_and_placement`, :doc:`run2_strip_and_channels`,
 :doc:`run3_bench_and_mutants`, :doc:`run4_first_routing`,
 :doc:`run5_outline_and_budgets`, :doc:`run6_repair_and_whole_signoff`,
-:doc:`run7_top_clock_trunk`, :doc:`run8_slvt_tree_and_rebuild`.
+:doc:`run7_top_clock_trunk`, :doc:`run8_slvt_tree_and_rebuild`,
+:doc:`run9_view_margins_and_rounds`.

@@ -10,19 +10,19 @@ SRAM macros.
 
 ![Top after routing, run 8](runs/liu_top_route.png)
 
-The design is **not signed off**: the partition passes its whole sign-off, the top passes
-its whole sign-off (`signoff run signoff/liu_top.toml -j 7 --record`, SIGNOFF PASS, 29
-checks), and the project's flat timing misses hold at the partition boundary. The RTL is frozen at
-commit 3d87820; after it, an RTL change needs a reason from a report, a review or a
-failing test, written in its commit. Both levels were rebuilt from a clean checkout in
-run 8 by `make` from committed files: the partition with an SLVT clock tree, no dummy
-loads and a sweep of cells that drive nothing (flow of e910061), the top on it with the
-repair stage of ece2c9b, which sizes the drivers of slew misses on the extracted
-parasitics and repairs in rounds until none is left. The partition's whole `signoff run
---record` gave SIGNOFF PASS (28 checks), as did that of its kit-update ECO (29 checks). The
-top's kit-update ECO misses setup and slew. All figures are from run 8, built with the
-flow of e910061 (the flow files are unchanged since); `make signoff` has not been run end to
-end at one commit.
+The design is **not signed off**, because `make signoff` has not yet judged both levels
+built at one commit. Run 9 rebuilt the top (flow of 92f2b26) on run 8's partition layout.
+The top's layout flow now keeps hold margin for the partition views, which are optimistic
+for hold by amounts measured in the run 9 record, and its repair stage goes on in rounds
+while setup misses too. Run 9's top passes its whole sign-off (`signoff run
+signoff/liu_top.toml -j 7 --record`, SIGNOFF PASS, 29 checks) and the project's flat timing
+at SS and FF in both modes, which run 8's missed by 12.2 ps of hold. The kit update's ECO
+(flow of bdf4637) now sizes on extracted parasitics in rounds. On run 8's partition it
+changed nothing, and its whole sign-off passes (29 checks); on run 9's top it met setup
+(+16.2 ps), hold and slew on its own extraction, with 99.99% of the instances in place. The
+partition's own whole sign-off (SIGNOFF PASS, 28 checks) is run 8's, on the same layout.
+The RTL is frozen at commit 3d87820; after it, an RTL change needs a reason from a report,
+a review or a failing test, written in its commit.
 Figures below name their run; the records are in `runs/`.
 
 ## Targets and results
@@ -46,7 +46,7 @@ Figures below name their run; the records are in `runs/`.
 | partition clock insertion at SS | about 150 ps | 214.9 ps mean at the registers, 200.5 ps in the timing view | run 8 |
 | top clock insertion at SS | balanced to the partitions | registers 435 to 490 ps, partition registers 456 to 488 ps (flow) | run 9 |
 | power, workload at TT | reported | partition 22.3 mW (run 8); whole unit 158.7 mW (sign-off of the top, run 9) | runs 8, 9 |
-| kit update | no banned cell; 90% unmoved | 0 banned at both levels; 100% unmoved (partition 50,161, top 72,023 instances) | run 8 ECO |
+| kit update | no banned cell; 90% unmoved | 0 banned at both levels; partition 100% of 50,161 instances unmoved, top 99.99% of 72,906 | run 9 ECO |
 | row loop | <= 8 cycles | 7 register stages; checked in CI | CI |
 
 Figures rest on the typical-only SRAM Liberty, taken with a 10% derate. The open sign-off
@@ -54,27 +54,21 @@ items are in `signoff/pending`.
 
 ## Open
 
-* Flat timing misses hold across the partition boundary: -12.2 ps at SS and -3.0 ps at FF
-  in both modes, on the partitions' row outputs into the row engine's first stage, where
-  sign-off through the partition's Liberty view reads +12.9 ps on the same path. Every
-  driver now has parasitics (run 5: 891 without). The partition's view is
-  optimistic there: its single arc per output comes from the latest arrival without
-  derate and carries a 4 fF load (run 8 record). The top pads no hold for it yet.
-* The kit update's ECO on the top keeps every closed instance in place and leaves no banned
-  cell, but misses setup by 59.0 ps (3 endpoints) and slew on 19 pins at SS: its repair
-  buffers on estimated wires before routing, as the frozen repair stage's first round did.
-  It has no whole sign-off, and release 1.0 is not made.
-* In the top's own Liberty views the `clk_core` min clock tree path exceeds its max at
-  every corner: the timing model writer picks the extreme sink counting a partition's
-  internal tree but writes only the arrival at the partition's pin. Chip integration
-  should use the arrivals in `doc/integration.rst` until the flow rewrites those values.
-* The top's hold margin is thin: +0.96 ps at FF in sign-off, on the path from
-  `u_cfg_stream/address[2]` to `u_cfg_cdc/held_address[4]`.
-* The repair stage's first round buffers slew on estimated wires (`repair_design`), and in
-  run 8 those buffers caused the misses that a second round had to size; skipping it when
-  sizing on the extracted parasitics has cleared every pin is not tried yet.
-* `make signoff` has not been run end to end at one commit; the figures above come from
-  its parts, run one by one on run 8's build (flow of e910061).
+* `make signoff` has not been run end to end at one commit. Its parts were run one by one
+  on run 9's build: both ECO levels' whole sign-off, the own checks on the ECO data and the
+  frozen top's whole sign-off, at the commits named in the run 9 record.
+* Round 2 of run 9's frozen repair stage was started on round 1's database with the
+  stage's script of 92f2b26, which now starts it by itself, and make's stamp was written
+  for that script. A clean rebuild runs it unaided; that has not been seen yet.
+* The repair stage's incremental route stopped on a pin without an access point (DRT-1231)
+  in run 9 and fell back to routing every net again (33 minutes). The kit update's ECO
+  frees the wires around such a pin and routes again in the same session; the frozen stage
+  does not yet.
+* The view margins of the top's flow (an early derate of 0.86 on the partition arcs, 34 ps
+  of hold uncertainty at their clock pins) are measured on run 8's partition; a changed
+  partition needs them measured again, and nothing checks that yet.
+* Sizing for slew targets only pins over the limit: the top's worst signal slew is 318.5 ps
+  against 320 ps (run 9).
 * Surviving mutants: partition 14 and top 19 are counter bits that need 1,024 FIFO
   overflows or 65,536 CRC32 errors, beyond the bench's 40 s. Top 15 and 108 cannot be
   observed (reasoning in `runs/run6_repair_and_whole_signoff.rst`).
@@ -100,12 +94,14 @@ Chip integration notes are in `doc/integration.rst`.
 
 | Level | Before the update | After the update |
 |---|---|---|
-| `liu_lane_pair` | run 8's partition, written | run 8's partition ECO, written, whole sign-off passed |
-| `liu_top` | run 8's top, written | run 8's top ECO, written; it misses setup and slew (see Open) |
+| `liu_lane_pair` | run 8's partition, views written again in run 9 | the ECO of run 8's partition (run 9 flow), written, whole sign-off passed |
+| `liu_top` | run 9's top, written | the ECO of run 9's top, written; whole sign-off in the run 9 record |
 
-The top's own `clk_core` clock tree path arcs leave out the partitions' internal tree where
-a partition is the extreme sink (min above max at every corner); `doc/integration.rst`
-gives the arrivals to use instead.
+The views are written from an SDC without `set_driving_cell` and `set_load`, and each
+clock pin's clock tree paths are written again from the clock latency with the partitions'
+internal trees, which the timing model writer leaves out. The partition views are
+optimistic for hold by up to 35 ps at outputs and 21 ps at inputs at SS; `doc/integration.rst`
+gives the margins to carry.
 
 ## Own checks
 
@@ -118,9 +114,9 @@ failing on a bad case under `tests/cases/` in CI.
 | scan shift through every chain of a written netlist | `scripts/scan_flush.sh` | CI (placed partition), `make signoff` (both levels) |
 | row loop within 8 cycles | `scripts/check_row_loop.py` | CI |
 | floorplan and scan plan of the placed partition | `scripts/check_floorplan.tcl` | CI |
-| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff`; on run 8's final data it fails on hold (-12.2 ps at SS, -3.0 ps at FF), with setup met and every driver annotated |
-| no cell banned by the kit update in a final netlist | `scripts/check_banned.py` | CI (bad case) |
-| share of instances the kit update's ECO left in place, at least 90% | `scripts/check_moved.py` | CI (bad case) |
+| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff` (ECO data), `make signoff-frozen`; passes on run 9's final top (hold +16.3 ps at SS, +6.8 ps at FF) |
+| no cell banned by the kit update in a final netlist | `scripts/check_banned.py` | CI (bad case), `make signoff`; 0 at both levels (run 9) |
+| share of instances the kit update's ECO left in place, at least 90% | `scripts/check_moved.py` | CI (bad case), `make signoff`; partition 100%, top 99.99% (run 9) |
 | routed utilisation, channels, aspect, SLVT share | `scripts/check_layout.tcl` | `make signoff` |
 
 ## Tools
