@@ -932,7 +932,8 @@ at -28.9 ps of setup with 26 slew misses; sizing the slew drivers and then sizin
 setup on the extracted parasitics brought it to +14.2 ps before routing, and a second
 round sized the one slew miss that the route left. The top's hold includes the flow's
 margin for the partition views. The partition ECO's whole sign-off passed (29 checks,
-setup +13.4 ps, hold +9.3 ps, 22.438 mW). Flat timing of the updated design passed in both
+setup +13.4 ps, hold +9.3 ps, 22.438 mW), and so did the top ECO's (30 checks, setup
++16.2 ps, hold +6.1 ps at FF, 159.65 mW, static drop 1.44% and 1.73%). Flat timing of the updated design passed in both
 modes (setup +16.2 ps at SS, hold +19.7 ps at SS and +6.1 ps at FF), as did the scan flush
 of both ECO levels and the layout checks.
 
@@ -1096,11 +1097,10 @@ through them must allow the same margin at those ports or time them flat.
      - the ECO of run 8's partition (run 9's flow), whole sign-off passed
    * - ``liu_top``
      - run 9's top, from its final layout
-     - the ECO of run 9's top
+     - the ECO of run 9's top, whole sign-off passed
 
 Not yet measured
 ----------------
 
 * A ``make signoff`` of both levels built at one commit, whose verdict decides whether
   the design is signed off.
-* The whole sign-off of the ECO of run 9's top, which the run 9 record gives once run.

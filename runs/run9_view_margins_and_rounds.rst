@@ -261,3 +261,23 @@ The own checks on the data after the update, as ``make signoff`` runs them, pass
 ``scripts/check_layout.tcl`` at both levels, the scan flush of both ECO levels (partition
 8 chains in 70 s, top 9 chains in 263 s), and flat timing in both modes (setup +16.2 ps at
 SS, hold +19.7 ps at SS and +6.1 ps at FF).
+
+The top ECO's whole sign-off (``signoff run signoff/liu_top_eco.toml -j 7 --record``, 35
+minutes) passed, with the outline, ports, pins and pin order of the closed top unchanged:
+
+.. code-block:: text
+
+   figures: bench_stream_gbps=609.07 synth_cells=48659 die_area_um2=1.2239e+05
+            core_area_um2=1.2039e+05 cell_area_um2=9622.2 wire_length_um=7.9787e+05
+            power_mw=159.65 period_ns=0.941 setup_slack_ns=0.016207 hold_slack_ns=0.00606
+            timed_endpoints=48410 exceptions=18 excepted_endpoints=628 max_delays_ns=0.941
+   SIGNOFF PASS liu_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +16.2 ps at SS (``u_row_engine/t1_valid`` to ``u_row_engine/sync_row``, as before the
+update), hold +6.1 ps at FF and +26.5 ps at SS, worst signal slew 319.4 ps at SS, clock
+slew 35.0 ps at TT, port skew 31.6 ps, static drop 1.44% on VDD and 1.73% on VSS. The
+signoff pending list is empty.
+
+Every part of ``make signoff`` has now passed on run 9's build, but one at a time and at
+the commits named above; ``make signoff`` itself has not been run end to end at one
+commit, so release 1.0 is not made.

@@ -39,3 +39,17 @@ liu_top,setup_slack_ns,0.007639
 liu_top,synth_cells,48659
 liu_top,timed_endpoints,48410
 liu_top,wire_length_um,797950
+liu_top_eco,bench_stream_gbps,609.07
+liu_top_eco,cell_area_um2,9622.22
+liu_top_eco,core_area_um2,120385
+liu_top_eco,die_area_um2,122389
+liu_top_eco,excepted_endpoints,628
+liu_top_eco,exceptions,18
+liu_top_eco,hold_slack_ns,0.00606
+liu_top_eco,max_delays_ns,0.941
+liu_top_eco,period_ns,0.941
+liu_top_eco,power_mw,159.647
+liu_top_eco,setup_slack_ns,0.016207
+liu_top_eco,synth_cells,48659
+liu_top_eco,timed_endpoints,48410
+liu_top_eco,wire_length_um,797872

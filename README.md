@@ -19,7 +19,8 @@ signoff/liu_top.toml -j 7 --record`, SIGNOFF PASS, 29 checks) and the project's 
 at SS and FF in both modes, which run 8's missed by 12.2 ps of hold. The kit update's ECO
 (flow of bdf4637) now sizes on extracted parasitics in rounds. On run 8's partition it
 changed nothing, and its whole sign-off passes (29 checks); on run 9's top it met setup
-(+16.2 ps), hold and slew on its own extraction, with 99.99% of the instances in place. The
+(+16.2 ps), hold and slew, with 99.99% of the instances in place, and its whole sign-off
+passes (`signoff run signoff/liu_top_eco.toml`, SIGNOFF PASS, 30 checks). The
 partition's own whole sign-off (SIGNOFF PASS, 28 checks) is run 8's, on the same layout.
 The RTL is frozen at commit 3d87820; after it, an RTL change needs a reason from a report,
 a review or a failing test, written in its commit.
@@ -55,8 +56,9 @@ items are in `signoff/pending`.
 ## Open
 
 * `make signoff` has not been run end to end at one commit. Its parts were run one by one
-  on run 9's build: both ECO levels' whole sign-off, the own checks on the ECO data and the
-  frozen top's whole sign-off, at the commits named in the run 9 record.
+  on run 9's build and all passed: both ECO levels' whole sign-off, the own checks on the
+  ECO data and the frozen top's whole sign-off, at the commits named in the run 9 record.
+  Release 1.0 waits for that verdict.
 * Round 2 of run 9's frozen repair stage was started on round 1's database with the
   stage's script of 92f2b26, which now starts it by itself, and make's stamp was written
   for that script. A clean rebuild runs it unaided; that has not been seen yet.
@@ -95,7 +97,7 @@ Chip integration notes are in `doc/integration.rst`.
 | Level | Before the update | After the update |
 |---|---|---|
 | `liu_lane_pair` | run 8's partition, views written again in run 9 | the ECO of run 8's partition (run 9 flow), written, whole sign-off passed |
-| `liu_top` | run 9's top, written | the ECO of run 9's top, written; whole sign-off in the run 9 record |
+| `liu_top` | run 9's top, written, whole sign-off passed | the ECO of run 9's top, written, whole sign-off passed |
 
 The views are written from an SDC without `set_driving_cell` and `set_load`, and each
 clock pin's clock tree paths are written again from the clock latency with the partitions'
