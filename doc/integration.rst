@@ -9,13 +9,14 @@ partition is handed off with it because the top's views and GDS are built on the
 partition's. The behaviour at the ports is specified in the Interface specification, and
 the port budgets are derived in Timing budgets.
 
-The design is not signed off yet, because ``make signoff`` has not judged both levels
-built at one commit. Run 8 rebuilt both levels from a clean checkout, and run 9 rebuilt
-the top on run 8's partition layout, whose views it wrote again. The partition of run 8
-passed its whole sign-off with 28 checks, the top of run 9 passed with 29, and flat timing
-across both levels passed in both modes at SS and FF in run 9. The figures below come from
-the runs in the table, and each one names its run. Figures of earlier runs are given as
-history where no later figure exists.
+Release 1.0 (commit 5d07351, tag ``v1.0``) is signed off. ``make signoff`` at that commit
+(run 10) passed the whole sign-off of both levels after the kit update, with 30 checks for
+the partition and 31 for the top, and every own check of the project. Run 8 rebuilt both
+levels from a clean checkout, run 9 rebuilt the top on run 8's partition layout and took
+both levels through the kit-update ECO, and run 10 judged that build. The closed partition
+of run 8 passed its whole sign-off with 28 checks and the closed top of run 9 with 29. The
+figures below come from the runs in the table, and each one names its run. Figures of
+earlier runs are given as history where no later figure exists.
 
 .. list-table:: Runs named in these notes
    :header-rows: 1
@@ -51,36 +52,50 @@ history where no later figure exists.
    * - kit-update ECO
      - partition
      - ``make eco-pair`` on run 8's partition, whole sign-off passed
+   * - kit-update ECO
+     - top
+     - ``make eco-top`` on run 9's top, whole sign-off passed
+   * - 10
+     - both
+     - ``make signoff`` at the release commit, both ECO levels' whole sign-off and the
+       own checks passed, no layout stage run
 
-.. list-table:: Sign-off figures of runs 8 and 9
+.. list-table:: Sign-off figures of runs 8 to 10
    :header-rows: 1
 
    * - Figure
      - Partition (run 8)
-     - Partition after the ECO (run 8)
+     - Partition after the ECO (run 10)
      - Top (run 9)
+     - Top after the ECO (run 10)
    * - setup at SS
      - +14.5 ps
      - +13.4 ps
      - +7.6 ps
+     - +16.2 ps
    * - hold at FF
      - +9.1 ps
      - +9.3 ps
      - +6.8 ps
+     - +6.1 ps
    * - power, workload at TT
      - 22.302 mW
      - 22.438 mW
      - 158.65 mW, partitions included
+     - 159.65 mW, partitions included
    * - verdict
      - pass, 28 checks
+     - pass, 30 checks
      - pass, 29 checks
-     - pass, 29 checks
+     - pass, 31 checks
 
 In run 9 the top's worst setup path runs from ``u_row_engine/t1_valid`` to
 ``u_row_engine/sync_row``, and its worst hold path at FF is the scan link from
 ``reg_rdata[70]`` to the scan input of ``u_reg_master/transaction_rdata[7]``. Its hold is
 +26.0 ps at SS. No signal pin exceeds the 320 ps slew limit, and the worst reads 318.5 ps
-at SS (``place10121/Y``). The equivalence check passes with ``scan_en`` at 0. The sign-off
+at SS (``place10121/Y``). After the ECO the same paths are the worst for setup and for
+hold at FF, hold at SS is +26.5 ps, and the worst slew is 319.4 ps (``place10023/Y``,
+run 10). The equivalence check passes with ``scan_en`` at 0. The sign-off
 benches of both levels stream 609.07 Gb/s.
 
 Outline

@@ -8,57 +8,53 @@ twelve-word row per valid cycle (609 Gb/s of stream). It is implemented in the A
 1.0625 GHz as six lane-pair partitions (`liu_lane_pair`) and the top (`liu_top`), with 24
 SRAM macros.
 
-![Top after routing, run 8](runs/liu_top_route.png)
+![Top after routing, run 9](runs/liu_top_route.png)
 
-The design is **not signed off**, because `make signoff` has not yet judged both levels
-built at one commit. Run 9 rebuilt the top (flow of 92f2b26) on run 8's partition layout.
-The top's layout flow now keeps hold margin for the partition views, which are optimistic
-for hold by amounts measured in the run 9 record, and its repair stage goes on in rounds
-while setup misses too. Run 9's top passes its whole sign-off (`signoff run
-signoff/liu_top.toml -j 7 --record`, SIGNOFF PASS, 29 checks) and the project's flat timing
-at SS and FF in both modes, which run 8's missed by 12.2 ps of hold. The kit update's ECO
-(flow of bdf4637) now sizes on extracted parasitics in rounds. On run 8's partition it
-changed nothing, and its whole sign-off passes (29 checks); on run 9's top it met setup
-(+16.2 ps), hold and slew, with 99.99% of the instances in place, and its whole sign-off
-passes (`signoff run signoff/liu_top_eco.toml`, SIGNOFF PASS, 30 checks). The
-partition's own whole sign-off (SIGNOFF PASS, 28 checks) is run 8's, on the same layout.
-The RTL is frozen at commit 3d87820; after it, an RTL change needs a reason from a report,
-a review or a failing test, written in its commit.
-Figures below name their run; the records are in `runs/`.
+## Release 1.0
+
+Release 1.0 is commit 5d07351, tagged `v1.0`. The design is **signed off** at that commit.
+`make signoff NUM_CORES=10` (run 10) gave SIGNOFF PASS for both levels of the design after
+the kit update (`liu_lane_pair_eco`, 30 checks, and `liu_top_eco`, 31 checks), and every
+own check passed: the reset simulation, the row loop, banned cells, the unmoved share, flat
+timing at SS and FF in both modes, the layout checks and the scan flush of both levels.
+`signoff/pending` is empty. The run reused the layouts of runs 8 (partition) and 9 (top)
+and their kit-update ECOs, whose content stamps matched the commit. The closed design
+before the update passed its whole sign-off too (the partition in run 8, the top in run 9).
+The RTL is frozen at commit 3d87820. After it, an RTL change needs a reason from a report,
+a review or a failing test, written in its commit. Figures below name their run, and the
+records are in `runs/`.
 
 ## Targets and results
 
+Figures are those of the released design, after the kit update, unless the row says
+otherwise.
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 941 ps, WNS >= 0 | partition +14.5 ps (run 8); top +7.6 ps (run 9); flat across both levels +7.6 ps (run 9) | runs 8, 9 |
-| hold at FF, 8 ps | >= 0 | partition +9.1 ps (run 8); top +6.8 ps at FF, +26.0 ps at SS (run 9); flat across both levels +6.8 ps at FF, +16.3 ps at SS (run 9) | runs 8, 9 |
-| stream rate, workload bench run | >= 608.9 Gb/s | 609.07 Gb/s; all 12 bench runs pass, 16 of 16 items (top), 15 of 15 (partition) | run 8 sign-off |
-| coverage | 90% of lines and branches | partition 99.6% and 98.1%, top 96.6% and 95.6% | run 8 sign-off |
-| mutants caught | 85% of 30, 70% of 20 control | partition 96.7% and 100%, top 93.3% and 95% | run 8 sign-off |
-| outline | strip 5 to 1 | top die 770.904 x 158.760 um, 4.86 to 1 | runs 6 to 8 |
-| partition utilisation (routed) | 54% | 53.9% at 100.872 x 150.12 um | run 8 |
-| top channels | <= 12 um | 8.424 um | runs 6 to 8 |
-| SLVT share per level | <= 28% | partition 727 of 47,886 cells (1.5%, run 8); top 13 of 63,540 (0.02%, run 9) | runs 8, 9 |
-| signal slew | 320 ps | partition 0 pins over (run 8); top 0 pins over, worst 318.5 ps at SS (run 9) | runs 8, 9 |
-| clock slew at TT | 60 ps | partition 44.6 ps (run 8); top 32.7 ps (run 9) | runs 8, 9 |
-| cells, whole unit | about 137,000 | 315,741 at synthesis (44,501 per partition, 48,735 top) | run 2 |
-| static IR drop | 0.5% partition, 2.5% top | partition VDD 0.470%, VSS 0.355% (run 8); top VDD 1.43%, VSS 1.72% (run 9) | runs 8, 9 |
-| DRC and LVS | clean | partition (run 8) and top (run 9) clean, 0 opens and shorts | runs 8, 9 |
-| partition clock insertion at SS | about 150 ps | 214.9 ps mean at the registers, 200.5 ps in the timing view | run 8 |
-| top clock insertion at SS | balanced to the partitions | registers 435 to 490 ps, partition registers 456 to 488 ps (flow) | run 9 |
-| power, workload at TT | reported | partition 22.3 mW (run 8); whole unit 158.7 mW (sign-off of the top, run 9) | runs 8, 9 |
-| kit update | no banned cell; 90% unmoved | 0 banned at both levels; partition 100% of 50,161 instances unmoved, top 99.99% of 72,906 | run 9 ECO |
-| row loop | <= 8 cycles | 7 register stages; checked in CI | CI |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 941 ps, WNS >= 0 | partition +13.4 ps; top +16.2 ps; flat across both levels +16.2 ps | run 10 |
+| hold at FF, 8 ps | >= 0 | partition +9.3 ps; top +6.1 ps at FF, +26.5 ps at SS; flat across both levels +6.1 ps at FF, +19.7 ps at SS | run 10 |
+| stream rate, workload bench run | >= 608.9 Gb/s | 609.07 Gb/s; all 12 bench runs pass, 16 of 16 items (top), 15 of 15 (partition) | run 10 |
+| coverage | 90% of lines and branches | partition 99.6% and 98.1%, top 96.6% and 95.6% | run 10 |
+| mutants caught | 85% of 30, 70% of 20 control | partition 96.7% and 100%, top 93.3% and 95% | run 10 |
+| outline | strip 5 to 1 | top die 770.904 x 158.760 um, 4.86 to 1 | runs 6 to 10 |
+| partition utilisation (routed) | 54% | 53.9% at 100.872 x 150.12 um | run 10 |
+| top channels | <= 12 um | 8.424 um | run 10 |
+| SLVT share per level | <= 28% | partition 727 of 50,157 cells (1.45%); top 24 of 72,904 (0.03%) | run 10 |
+| signal slew | 320 ps | 0 pins over at both levels; worst 296.1 ps (partition) and 319.4 ps (top) at SS | run 10 |
+| clock slew at TT | 60 ps | partition 47.3 ps; top 35.0 ps | run 10 |
+| cells, whole unit | about 137,000 | 315,741 at synthesis (44,501 per partition, 48,735 top, run 2); 292,015 logic cells at sign-off, buffers and ties aside (run 10) | runs 2, 10 |
+| static IR drop | 0.5% partition, 2.5% top | partition VDD 0.473%, VSS 0.358%; top VDD 1.443%, VSS 1.729% | run 10 |
+| DRC and LVS | clean | clean at both levels, 0 opens and shorts (the deck on sampled windows) | run 10 |
+| partition clock insertion at SS | about 150 ps | 214.9 ps mean at the registers, 200.5 ps in the timing view (closed layout, which the ECO left unchanged) | run 8 |
+| top clock insertion at SS | balanced to the partitions | registers 435 to 490 ps, partition registers 456 to 488 ps (flow, closed layout) | run 9 |
+| power, workload at TT | reported | partition 22.44 mW; whole unit 159.65 mW | run 10 |
+| kit update | no banned cell; 90% unmoved | 0 banned at both levels; partition 100% of 50,161 instances unmoved, top 99.99% of 72,906 | run 10 |
+| row loop | <= 8 cycles | 7 register stages, also checked in CI | run 10 |
 
-Figures rest on the typical-only SRAM Liberty, taken with a 10% derate. The open sign-off
-items are in `signoff/pending`.
+Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
 
 ## Open
 
-* `make signoff` has not been run end to end at one commit. Its parts were run one by one
-  on run 9's build and all passed: both ECO levels' whole sign-off, the own checks on the
-  ECO data and the frozen top's whole sign-off, at the commits named in the run 9 record.
-  Release 1.0 waits for that verdict.
 * Round 2 of run 9's frozen repair stage was started on round 1's database with the
   stage's script of 92f2b26, which now starts it by itself, and make's stamp was written
   for that script. A clean rebuild runs it unaided; that has not been seen yet.
@@ -69,8 +65,12 @@ items are in `signoff/pending`.
 * The view margins of the top's flow (an early derate of 0.86 on the partition arcs, 34 ps
   of hold uncertainty at their clock pins) are measured on run 8's partition; a changed
   partition needs them measured again, and nothing checks that yet.
-* Sizing for slew targets only pins over the limit: the top's worst signal slew is 318.5 ps
-  against 320 ps (run 9).
+* Sizing for slew targets only pins over the limit: the top's worst signal slew is 319.4 ps
+  against 320 ps after the kit update (run 10) and 318.5 ps before it (run 9).
+* The repair stage and the kit-update ECO hand over between rounds in two ways: the repair
+  stage starts its next session from inside the running one (and held 15 GB beside the
+  full reroute's 12 GB in run 9), while the ECO leaves a file that make reads to start the
+  next round. The two also test for another round with separate code.
 * Surviving mutants: partition 14 and top 19 are counter bits that need 1,024 FIFO
   overflows or 65,536 CRC32 errors, beyond the bench's 40 s. Top 15 and 108 cannot be
   observed (reasoning in `runs/run6_repair_and_whole_signoff.rst`).
@@ -116,9 +116,9 @@ failing on a bad case under `tests/cases/` in CI.
 | scan shift through every chain of a written netlist | `scripts/scan_flush.sh` | CI (placed partition), `make signoff` (both levels) |
 | row loop within 8 cycles | `scripts/check_row_loop.py` | CI |
 | floorplan and scan plan of the placed partition | `scripts/check_floorplan.tcl` | CI |
-| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff` (ECO data), `make signoff-frozen`; passes on run 9's final top (hold +16.3 ps at SS, +6.8 ps at FF) |
-| no cell banned by the kit update in a final netlist | `scripts/check_banned.py` | CI (bad case), `make signoff`; 0 at both levels (run 9) |
-| share of instances the kit update's ECO left in place, at least 90% | `scripts/check_moved.py` | CI (bad case), `make signoff`; partition 100%, top 99.99% (run 9) |
+| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff` (ECO data), `make signoff-frozen`; passes on the released design (hold +19.7 ps at SS, +6.1 ps at FF, run 10) and on run 9's closed top (+16.3 ps, +6.8 ps) |
+| no cell banned by the kit update in a final netlist | `scripts/check_banned.py` | CI (bad case), `make signoff`; 0 at both levels (run 10) |
+| share of instances the kit update's ECO left in place, at least 90% | `scripts/check_moved.py` | CI (bad case), `make signoff`; partition 100%, top 99.99% (run 10) |
 | routed utilisation, channels, aspect, SLVT share | `scripts/check_layout.tcl` | `make signoff` |
 
 ## Tools
