@@ -7,7 +7,7 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_DIR := build/bench
 BENCH_FILES = $(shell python3 scripts/design_files.py designs/liu_top.json)
 
-.PHONY: all lint bench bench-build model place final signoff ci scan-flush reset-sim check-floorplan check-row-loop check-cases clean-bench
+.PHONY: all lint bench bench-build model place final signoff ci scan-flush reset-sim align-assert check-floorplan check-row-loop check-cases clean-bench
 
 all: final
 
@@ -105,6 +105,9 @@ scan-flush:
 
 reset-sim:
 	bash scripts/ci_checks.sh reset
+
+align-assert:
+	bash scripts/ci_checks.sh align
 
 check-cases:
 	bash scripts/ci_checks.sh cases

@@ -24,7 +24,9 @@ done yet. All twelve bench runs pass at both levels.
      - An epoch bit, toggled by every restart, travels with the pushes and only pushes
        of the current epoch count. Restart and read pass equal register stages.
      - Murphi models of the alignment protocol (``make model``); bench runs
-       ``test=align`` and ``test=skew_max``.
+       ``test=align`` and ``test=skew_max``; alignment assertions
+       (``scripts/align_assert.sh``) in every bench run, with the case of stale pushes
+       counted (``tests/cases/align_empty_read``).
    * - R2
      - At an alignment start the burst in progress began before the Sync row, so its
        closer would be rebuilt from a state that never saw its start.

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# usage: scripts/ci_checks.sh [function] [reset] [flow] [early] [floorplan] [scan] [row_loop] [cases]
-#   [flat_timing] [layout]
+# usage: scripts/ci_checks.sh [function] [reset] [align] [flow] [early] [floorplan] [scan] [row_loop]
+#   [cases] [flat_timing] [layout]
 # with no argument every step up to cases runs; the two levels' function checks
 # run beside the rest
 set -u
@@ -73,6 +73,11 @@ function_checks() {
 # four-state reset simulation of the whole RTL in Icarus
 reset_checks() {
   step reset bash scripts/reset_sim.sh -o "$out/reset_sim"
+}
+
+# bench runs with the alignment assertions bound in
+align_checks() {
+  step align bash scripts/align_assert.sh -o "$out/align_assert"
 }
 
 # synthesis of both levels, and the partition through placement; the flow
@@ -162,6 +167,12 @@ case_checks() {
        > $out/reset_x_rtl/liu_rx_align_fifo.sv && ! cmp -s rtl/liu_rx_align_fifo.sv $out/reset_x_rtl/liu_rx_align_fifo.sv \
        && bash scripts/reset_sim.sh -o $out/reset_x $out/reset_x_rtl/liu_rx_align_fifo.sv" \
     "FAIL  alignment FIFOs" "u_align_fifo.unread_count" "FAIL reset"
+  step align_empty_read expect_failure "$out/align_empty_read.run.log" \
+    "bash scripts/align_assert.sh -o $out/align_empty_read -t closers,lock $cases/align_empty_read/liu_align_ctrl.sv" \
+    "u_align_fifo: read of an empty FIFO" "reads of an empty FIFO" "FAIL align assertions"
+  step align_restart_spacing expect_failure "$out/align_restart_spacing.run.log" \
+    "bash scripts/align_assert.sh -o $out/align_restart_spacing -t align,lock $cases/align_restart_spacing/liu_align_ctrl.sv" \
+    "u_align: restart 6 cycles after the previous one" "restarts closer than 16 cycles" "FAIL align assertions"
 
   # kit update ECO: banned cells in a final netlist, and instances the ECO moved
   step banned_cell expect_failure "$out/banned_cell.run.log" \
@@ -174,12 +185,13 @@ case_checks() {
 
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
-  steps=(function reset flow early floorplan scan row_loop cases)
+  steps=(function reset align flow early floorplan scan row_loop cases)
 fi
 for name in "${steps[@]}"; do
   case $name in
     function) function_checks ;;
     reset) reset_checks ;;
+    align) align_checks ;;
     flow) flow_checks ;;
     early) early_checks ;;
     floorplan) floorplan_checks ;;

@@ -113,6 +113,7 @@ failing on a bad case under `tests/cases/` in CI.
 | Check | Script | Where it runs |
 |---|---|---|
 | four-state reset simulation (Icarus), no control output unknown after reset | `scripts/reset_sim.sh` | CI, `make signoff` |
+| alignment assertions bound into the twelve bench runs: no FIFO read while empty, restarts at least 16 cycles apart and never with a read | `scripts/align_assert.sh` | CI |
 | scan shift through every chain of a written netlist | `scripts/scan_flush.sh` | CI (placed partition), `make signoff` (both levels) |
 | row loop within 8 cycles | `scripts/check_row_loop.py` | CI |
 | floorplan and scan plan of the placed partition | `scripts/check_floorplan.tcl` | CI |
@@ -132,7 +133,7 @@ Python 3. `make model` needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels (beside the rest), the reset simulation, the flow through placement of the partition and synthesis of the top, the early constraint checks, the floorplan, scan flush and row-loop checks, and the bad cases of every own check |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels (beside the rest), the reset simulation, the alignment assertions, the flow through placement of the partition and synthesis of the top, the early constraint checks, the floorplan, scan flush and row-loop checks, and the bad cases of every own check |
 | `make` or `make final` | both levels to GDS, the partition first and its views from its routed layout |
 | `make signoff` | both levels to GDS, their kit-update ECOs, the whole `signoff run` of each ECO level (the partition's beside the top's flow, the top's after it), and the own checks on the updated design: reset simulation, row loop, banned cells, unmoved share, flat timing, layout checks and the scan flush of both levels |
 | `make signoff-frozen` | the same sign-off and own checks on the closed design before the update |
