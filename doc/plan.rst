@@ -364,7 +364,7 @@ Alignment FIFO
 Alignment
 ---------
 
-The alignment protocol joins the 24 lane FIFOs in the partitions to the alignment
+The alignment protocol joins the 12 lane FIFOs in the partitions to the alignment
 controller in the top. Its messages are pulses and levels carried by register stages in
 both directions, so every message arrives some cycles after it was sent.
 
@@ -408,7 +408,7 @@ Reads
 The controller is aligned once all 12 lanes have started. From then on it broadcasts
 ``aln_read`` in every cycle in which all 12 counts are non-zero, and each read decrements
 all 12 counts. ``aln_restart`` and ``aln_read`` pass through the same number of register
-stages to every partition, so all 24 FIFOs see a read in the same cycle and a restart
+stages to every partition, so all 12 FIFOs see a read in the same cycle and a restart
 always arrives after every read sent before it. The counts lag the FIFOs only by the push
 pipeline, so the controller never reads an empty FIFO. Reads follow the arrivals of the
 latest lane, so the row rate never exceeds the input rate. With ``ALIGN_CTRL`` enable
@@ -1278,7 +1278,7 @@ Row bus
 
 The row bus carries twelve 67-bit words each way between every partition and the row
 engine, up to half the strip's length. It runs on M6 over the inner partitions, at most
-about 200 um from pair 0 to the row engine. The alignment start must reach all 24 FIFOs in
+about 200 um from pair 0 to the row engine. The alignment start must reach all 12 FIFOs in
 the same cycle, so the read and restart broadcasts have equal depth to every partition.
 
 Clock tree

@@ -74,9 +74,10 @@ Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
 * Surviving mutants: partition 14 and top 19 are counter bits that need 1,024 FIFO
   overflows or 65,536 CRC32 errors, beyond the bench's 40 s. Top 15 and 108 cannot be
   observed (reasoning in `runs/run6_repair_and_whole_signoff.rst`).
-* No RTL assertion shows that no alignment FIFO is read while empty or that restarts stay
-  16 cycles apart. The bench may not reach inside the design, so it shows both only
-  through its row comparison.
+* The alignment assertions (`scripts/align_assert.sh`) never see two restarts near the
+  16-cycle holdoff: the closest pair in the twelve bench runs is 40 cycles apart, across a
+  core reset, and within one alignment 92. A holdoff shortened to 4 cycles alone passes
+  them, so its bad case also counts overflows of a stale epoch.
 
 ## Hand-off views
 
