@@ -63,8 +63,9 @@ Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
   frees the wires around such a pin and routes again in the same session; the frozen stage
   does not yet.
 * The view margins of the top's flow (an early derate of 0.86 on the partition arcs, 34 ps
-  of hold uncertainty at their clock pins) are measured on run 8's partition; a changed
-  partition needs them measured again, and nothing checks that yet.
+  of hold uncertainty at their clock pins) are measured on run 8's partition, and a changed
+  partition needs them measured again. No script measures them. Flat timing across both
+  levels, which `make signoff` runs, judges the hold that they protect.
 * Sizing for slew targets only pins over the limit: the top's worst signal slew is 319.4 ps
   against 320 ps after the kit update (run 10) and 318.5 ps before it (run 9).
 * The repair stage and the kit-update ECO hand over between rounds in two ways: the repair
@@ -143,7 +144,7 @@ Python 3. `make model` needs Debian's `rumur`.
 | `make place` | synthesis and placement of both levels |
 | `make lint` | Verilator lint of the whole RTL |
 | `make bench` | `signoff` lock, design and bench checks of the top |
-| `make reset-sim`, `make scan-flush` | the reset simulation; the scan flush of both levels' final netlists |
+| `make reset-sim`, `make align-assert`, `make scan-flush` | the reset simulation; the alignment assertions; the scan flush of both levels' final netlists |
 | `make model` | the Murphi models of the alignment protocol |
 
 Build results go to `build/`, which may be a link to a cache folder. The documents are in
