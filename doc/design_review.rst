@@ -115,13 +115,13 @@ done yet. All twelve bench runs pass at both levels.
      - 54% utilisation at the floorplan grows to 57% to 63% after layout.
      - serious
      - 54% is held on the routed partition; the outline is fixed at RTL freeze.
-     - Layout check of the routed partition, run 6 (53.88%).
+     - Layout check of the routed partition, run 6 (53.88%) and run 10 (53.91%).
    * - R16
      - The IR share between the levels is uneven.
      - minor
      - 0.5% in a partition, 2.5% at the top, bump pads as the top's sources.
-     - Sign-off drop of the partition, run 6 (VDD 0.336%, VSS 0.460%); the top's
-       (open).
+     - Sign-off drop of both levels after the kit update, run 10 (partition VDD 0.473%,
+       VSS 0.358%; top VDD 1.443%, VSS 1.729%, from the bump points).
 
 Second review
 -------------
