@@ -69,6 +69,7 @@ signoff-checks-eco: eco
 	done; \
 	bash scripts/scan_flush.sh liu_lane_pair --build $(ECO_LEVELS) --out build/scan_flush_eco/liu_lane_pair || failed=1; \
 	bash scripts/scan_flush.sh liu_top --build $(ECO_LEVELS) --out build/scan_flush_eco/liu_top || failed=1; \
+	bash scripts/view_margins.sh build/liu_lane_pair_eco build/checks/view_margins_eco || failed=1; \
 	exit $$failed
 
 signoff-frozen:
@@ -85,6 +86,7 @@ signoff-checks: final
 	bash scripts/ci_checks.sh reset row_loop flat_timing layout || failed=1; \
 	bash scripts/scan_flush.sh liu_lane_pair --stage 6_final || failed=1; \
 	bash scripts/scan_flush.sh liu_top --stage 6_final || failed=1; \
+	bash scripts/view_margins.sh $(PAIR_DIR) build/checks/view_margins || failed=1; \
 	exit $$failed
 
 # alignment protocol models, outside CI

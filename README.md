@@ -62,10 +62,10 @@ Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
   in run 9 and fell back to routing every net again (33 minutes). The kit update's ECO
   frees the wires around such a pin and routes again in the same session; the frozen stage
   does not yet.
-* The view margins of the top's flow (an early derate of 0.86 on the partition arcs, 34 ps
-  of hold uncertainty at their clock pins) are measured on run 8's partition, and a changed
-  partition needs them measured again. No script measures them. Flat timing across both
-  levels, which `make signoff` runs, judges the hold that they protect.
+* `scripts/view_margins.sh` times the partition with the clock slew that run 9 took at its
+  pin (50 ps at SS, 30 ps at FF), not the top's. On the updated top, `u_pair5`'s pin sees
+  about 54 and 45 ps (the other five about 26 and 15 ps), which leaves the worst input 3.4 ps
+  of margin at SS instead of 3.7 ps.
 * Sizing for slew targets only pins over the limit: the top's worst signal slew is 319.4 ps
   against 320 ps after the kit update (run 10) and 318.5 ps before it (run 9).
 * The repair stage and the kit-update ECO hand over between rounds in two ways: the repair
@@ -110,7 +110,7 @@ gives the margins to carry.
 ## Own checks
 
 The customer's targets that `signoff` does not measure have checks of their own, each shown
-failing on a bad case under `tests/cases/` in CI.
+failing on a bad case under `tests/cases/`, in CI unless the case needs a routed layout.
 
 | Check | Script | Where it runs |
 |---|---|---|
@@ -123,6 +123,7 @@ failing on a bad case under `tests/cases/` in CI.
 | no cell banned by the kit update in a final netlist | `scripts/check_banned.py` | CI (bad case), `make signoff`; 0 at both levels (run 10) |
 | share of instances the kit update's ECO left in place, at least 90% | `scripts/check_moved.py` | CI (bad case), `make signoff`; partition 100%, top 99.99% (run 10) |
 | routed utilisation, channels, aspect, SLVT share | `scripts/check_layout.tcl` | `make signoff` |
+| hold optimism of the partition's Liberty views against its own timing at SS and FF, within the top flow's margins in `constraints/liu_top.func.sdc` | `scripts/view_margins.sh` | `make signoff` (ECO partition), `make signoff-frozen`; its bad case needs the routed partition, so it runs by hand; ECO partition at SS: least output ratio 0.898 for a derate of 0.86, largest input excess 22.3 ps of 26 ps |
 
 ## Tools
 
@@ -135,9 +136,9 @@ Python 3. `make model` needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels (beside the rest), the reset simulation, the alignment assertions, the flow through placement of the partition and synthesis of the top, the early constraint checks, the floorplan, scan flush and row-loop checks, and the bad cases of every own check |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels (beside the rest), the reset simulation, the alignment assertions, the flow through placement of the partition and synthesis of the top, the early constraint checks, the floorplan, scan flush and row-loop checks, and the bad cases of the own checks that need no routed layout |
 | `make` or `make final` | both levels to GDS, the partition first and its views from its routed layout |
-| `make signoff` | both levels to GDS, their kit-update ECOs, the whole `signoff run` of each ECO level (the partition's beside the top's flow, the top's after it), and the own checks on the updated design: reset simulation, row loop, banned cells, unmoved share, flat timing, layout checks and the scan flush of both levels |
+| `make signoff` | both levels to GDS, their kit-update ECOs, the whole `signoff run` of each ECO level (the partition's beside the top's flow, the top's after it), and the own checks on the updated design: reset simulation, row loop, banned cells, unmoved share, flat timing, layout checks, the scan flush of both levels and the partition views' margins |
 | `make signoff-frozen` | the same sign-off and own checks on the closed design before the update |
 | `make kit-update`, `make eco-pair`, `make eco-top` | the kit update's banned-cell list, Liberty and extraction rules from the installed kit; its ECO on the closed partition and top, into `build/liu_lane_pair_eco` and `build/liu_top_eco`, with their views in `build/views/<level>/after` |
 | `make views`, `make views-before`, `make views-after` | hand-off views of both levels in `build/views/<level>/before` and `after`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
