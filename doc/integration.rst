@@ -1069,31 +1069,44 @@ views carry no power data. The SDC files in the set keep ``set_driving_cell``,
 
 The partition's views are optimistic for hold. Each output has one clock-to-output arc,
 written from its latest path without derates, and the input hold checks leave out the
-derates and the clock's slew inside the partition. Run 9 set the views against a session
-of run 8's partition alone, with the SDC's derates, 1.44 fF on each output and the top's
-clock slew at the pin (50 ps at SS, 30 ps at FF).
+derates and the clock's slew inside the partition. ``scripts/view_margins.sh`` sets the
+views against a session of the partition alone, with the SDC's derates, 1.44 fF on each
+output and a clock slew at the pin of 50 ps at SS and 30 ps at FF, and compares each edge
+of each port with its own edge in the view. Run 9 first measured this by hand on run 8's
+layout and paired each input's worst requirement with its worst check over both edges,
+which gave 21.1 ps at SS where the edge-by-edge figure is 22.2 ps.
 
-.. list-table:: Hold optimism of the partition's views (run 9, run 8's layout)
+.. list-table:: Hold optimism of the partition's views (``scripts/view_margins.sh``)
    :header-rows: 1
 
    * - Figure
-     - SS
-     - FF
-   * - outputs, least ratio of the earliest arrival to the view's arc (median)
-     - 0.898 (0.916)
-     - 0.899 (0.915)
+     - Closed partition, SS
+     - Closed partition, FF
+     - After the ECO, SS
+     - After the ECO, FF
+   * - outputs, least ratio of the earliest arrival to the view's arc
+     - 0.898
+     - 0.899
+     - 0.898
+     - 0.900
    * - outputs, largest amount by which the arc exceeds the earliest arrival
      - 35.4 ps
      - 22.9 ps
+     - 35.8 ps
+     - 23.1 ps
    * - inputs, largest amount by which the hold requirement exceeds the view's check plus
        the clock's 8 ps
-     - 21.1 ps (``scan_in[3]``)
-     - 12.0 ps (``scan_in[3]``)
+     - 22.2 ps (``scan_in[3]``, fall)
+     - 12.0 ps
+     - 22.3 ps (``scan_in[3]``, fall)
+     - 12.3 ps (``scan_in[7]``, rise)
 
 A tool that times the partitions through these views must carry an early cell derate of
 0.86 on the partition instances and 34 ps of hold uncertainty at their ``clk_core`` pins in
 place of the clock's 8 ps. This leaves the worst output's derated arc 11 ps at SS and 7 ps
-at FF below its true earliest arrival, and covers the worst input with 5 ps to spare at SS.
+at FF below its true earliest arrival, and covers the worst input with 3.7 ps to spare at
+SS after the ECO. The top gives ``u_pair5``'s clock pin about 54 ps of slew at SS and 45 ps
+at FF (the other pins about 26 ps and 15 ps), and at those slews 3.4 ps remain.
 The top's layout flow applies these margins once the tree is built
 (``constraints/liu_top.func.sdc``, only with ``FLOW_DIR`` set), so run 9's top was repaired
 against them. Sign-off and the written views of both levels leave them out. The top's
@@ -1117,5 +1130,5 @@ through them must allow the same margin at those ports or time them flat.
 Not yet measured
 ----------------
 
-* A ``make signoff`` of both levels built at one commit, whose verdict decides whether
-  the design is signed off.
+* The view margin check runs at the clock slews of run 9's measurement (50 ps at SS, 30 ps
+  at FF), not at the slew that the top gives each partition's pin.

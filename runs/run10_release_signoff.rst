@@ -88,3 +88,51 @@ Findings while the run went on
   cause is the incremental global router's update of the changed nets, which was not
   traced in the source. Plain ``swapMaster`` and ``replace_cell`` kept the wires in a test
   session. The detailed router routes those nets either way.
+
+Repair stage of the top, run again
+----------------------------------
+
+Round 2 of run 9's repair stage had been started by hand on round 1's database. To see the
+release commit's stage run unaided, ``flow/eco.tcl`` of 5d07351 was run once more on a copy
+of run 9's ``5_3_extract.odb`` and its extraction, in a scratch folder, with the stage's
+settings from ``flow/flow.mk`` and 10 threads, as in run 9 (01:22 to 02:06, 44 minutes).
+Round 1 stopped on DRT-1231 and handed over to the full reroute, which started round 2 by
+itself:
+
+.. code-block:: text
+
+   round 1, routed: setup -33.7 ps, hold -4.0 ps, 28 slew and 0 capacitance violations
+   cells added, resized or moved: 85
+   nets touched 169, wires removed 113
+   round 2, routed: setup -14.1 ps, hold 3.2 ps, 10 slew and 0 capacitance violations
+   cells added, resized or moved: 14
+   round 2, repaired: setup 7.6 ps, hold 5.2 ps, 0 slew and 0 capacitance violations
+
+The ``5_3_eco.odb`` it wrote is byte for byte run 9's (SHA-256 5c19c52e...), and its
+extraction differs only in the date line.
+
+View margins
+------------
+
+``scripts/view_margins.sh`` was added after the release and run by hand on the release
+build. It times the partition alone against its Liberty views at SS and FF and compares the
+optimism with the top flow's margins, read from ``constraints/liu_top.func.sdc``.
+
+.. code-block:: text
+
+   build/liu_lane_pair_eco:
+   PASS view margins liu_lane_pair SS: outputs 0.898 >= 0.86 at tx_a_data[36] (11.5 ps left), inputs 22.3 <= 26.0 ps at scan_in[3] (3.7 ps left)
+   PASS view margins liu_lane_pair FF: outputs 0.900 >= 0.86 at tx_a_data[53] (7.6 ps left), inputs 12.3 <= 26.0 ps at scan_in[7] (13.7 ps left)
+   build/liu_lane_pair:
+   PASS view margins liu_lane_pair SS: outputs 0.898 >= 0.86 at tx_a_data[53] (11.4 ps left), inputs 22.2 <= 26.0 ps at scan_in[3] (3.8 ps left)
+   PASS view margins liu_lane_pair FF: outputs 0.899 >= 0.86 at tx_a_data[53] (7.4 ps left), inputs 12.0 <= 26.0 ps at scan_in[3] (14.0 ps left)
+
+Its bad case (a top SDC with a derate of 0.95 and 20 ps at the pins) failed at both corners.
+The check compares each edge with the same edge of the view. Run 9's hand measurement paired
+an input's worst requirement with its worst check over both edges, and read 21.1 ps at
+``scan_in[3]`` where the falling edge alone reads 22.2 ps. The margin left at SS is
+therefore 3.8 ps, not the 5 ps that the run 9 record and the comment in the top SDC give.
+The SDC comment was left as it is, because editing it would change the content stamps of
+every stage of the top. At ``u_pair5``'s pin the updated top gives about 54 ps of clock
+slew at SS and 45 ps at FF (the other partitions about 26 ps and 15 ps), and the ECO
+partition then keeps 3.4 ps at SS. The check uses 50 ps and 30 ps, as run 9 did.

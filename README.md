@@ -20,6 +20,10 @@ timing at SS and FF in both modes, the layout checks and the scan flush of both 
 `signoff/pending` is empty. The run reused the layouts of runs 8 (partition) and 9 (top)
 and their kit-update ECOs, whose content stamps matched the commit. The closed design
 before the update passed its whole sign-off too (the partition in run 8, the top in run 9).
+The top's repair stage, whose second round had been started by hand in run 9, was run again
+unaided from its input at the release commit and wrote the same database byte for byte.
+The view margin check (`scripts/view_margins.sh`), added after the release, passes on the
+release build at both corners.
 The RTL is frozen at commit 3d87820. After it, an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. Figures below name their run, and the
 records are in `runs/`.
@@ -55,9 +59,6 @@ Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
 
 ## Open
 
-* Round 2 of run 9's frozen repair stage was started on round 1's database with the
-  stage's script of 92f2b26, which now starts it by itself, and make's stamp was written
-  for that script. A clean rebuild runs it unaided; that has not been seen yet.
 * The repair stage's incremental route stopped on a pin without an access point (DRT-1231)
   in run 9 and fell back to routing every net again (33 minutes). The kit update's ECO
   frees the wires around such a pin and routes again in the same session; the frozen stage
@@ -104,7 +105,7 @@ Chip integration notes are in `doc/integration.rst`.
 The views are written from an SDC without `set_driving_cell` and `set_load`, and each
 clock pin's clock tree paths are written again from the clock latency with the partitions'
 internal trees, which the timing model writer leaves out. The partition views are
-optimistic for hold by up to 35 ps at outputs and 21 ps at inputs at SS; `doc/integration.rst`
+optimistic for hold by up to 36 ps at outputs and 22 ps at inputs at SS; `doc/integration.rst`
 gives the margins to carry.
 
 ## Own checks
