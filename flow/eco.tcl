@@ -2,8 +2,9 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/built.tcl
 source $::env(FLOW_DIR)/routed_repair.tcl
 
-# rounds, each in a session of its own (next_round)
+# rounds, each in a session of its own that make starts (hand_over)
 set round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
+file delete -force $build_dir/5_3_eco_round $build_dir/5_3_eco_reroute
 if { $round == 1 } {
   load_built_stage 5_3_extract.odb
   set routed_spef $build_dir/5_3_eco_routed.spef
@@ -27,9 +28,8 @@ define_process_corner -ext_model_index 0 X
 
 read_spef -corner slow $routed_spef
 read_spef -corner fast $routed_spef
-lassign [routed_figures] setup hold slews caps
-utl::report [format "round %d, routed: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-  $round $setup $hold $slews $caps]
+set figures [report_round routed]
+lassign $figures setup hold slews caps
 
 # The margin covers the difference between this extraction and sign-off's.
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -106,8 +106,9 @@ proc repair_routed { hold_margin } {
   save_stage 5_3_eco_repaired.odb
 
   # A router that stops (a pin without an access point, DRT-1231) or leaves
-  # violations hands over to a full route in a fresh session, since a second
-  # detailed route in this one starts from the first one's state.
+  # violations hands over to a full route in a fresh session (reroute.tcl,
+  # started by make), since a second detailed route in this one starts from
+  # the first one's state.
   set report $build_dir/reports/5_3_eco_drc.rpt
   # the router writes its report only when there are violations
   file delete -force $report
@@ -115,8 +116,9 @@ proc repair_routed { hold_margin } {
   if { $failed || [route_violations $report] > 0 || ![design_is_routed] } {
     utl::warn FLW 22 "incremental detailed route failed ([expr { $failed ? $message : "violations left" }]),\
       routing every net again"
-    exec openroad -exit -no_init -no_splash -threads [thread_count] \
-      -log $build_dir/logs/5_3_eco_reroute.log $::env(FLOW_DIR)/reroute.tcl >@ stdout 2>@ stderr
+    set channel [open $build_dir/5_3_eco_reroute w]
+    puts $channel $round
+    close $channel
     exit 0
   }
   utl::report "routing violations 0"
@@ -124,17 +126,14 @@ proc repair_routed { hold_margin } {
 
   read_extracted 5_3_eco
   report_built_stage 5_3_eco
-  lassign [routed_figures] setup hold slews caps
-  utl::report [format "round %d, repaired: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-    $round $setup $hold $slews $caps]
-  next_round $round $setup $hold $slews $hold_margin
+  hand_over $build_dir/5_3_eco_round [report_round repaired] $hold_margin
 }
 
 # Extraction drops the detailed router's patches, so this stage never saves
 # the database after it: run 6's first partition, saved so, read 14,613 M2
 # area misses in sign-off's routing check. Without a repair the routed
 # database passes on as it is.
-if { $hold >= $hold_margin && $slews == 0 && $setup >= 0 } {
+if { ![has_misses $figures $hold_margin] } {
   utl::report "no repair needed"
   if { $round > 1 } {
     exit 0

@@ -3,14 +3,9 @@ source $::env(FLOW_DIR)/routed_repair.tcl
 set started [clock seconds]
 
 # The first round starts from the closed layout, with the parasitics that
-# the closed stage extracted. A round that leaves slew, setup or hold misses
-# on its own extraction names the next one in eco_kit_round, and make runs
-# that in a fresh session, since extraction drops the router's patches from
-# the database in memory. A session that started the next one itself would
-# hold its own memory meanwhile: on run 8's top the first round kept 15.8 GB
-# through the second and was killed for want of memory.
+# the closed stage extracted. Further rounds follow through eco_kit_round
+# (hand_over).
 set round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
-set last_round 3
 file delete -force $build_dir/eco_kit_round
 if { $round == 1 } {
   load_closed
@@ -22,18 +17,11 @@ if { $round == 1 } {
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
-proc report_round { step } {
-  global round
-  set figures [routed_figures]
-  utl::report [format "round %d, %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-    $round $step {*}$figures]
-  return $figures
-}
-
 set setup_margin $::env(SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-lassign [report_round extracted] setup hold slews caps
-if { $round > 1 && $setup >= 0 && $hold >= $hold_margin && $slews == 0 && $caps == 0 } {
+set figures [report_round extracted]
+lassign $figures setup hold slews caps
+if { $round > 1 && ![has_misses $figures $hold_margin] } {
   utl::report "no repair needed"
   exit 0
 }
@@ -264,10 +252,6 @@ report_clock_skew -scenes fast >> $build_dir/reports/6_final_skew.rpt
 if { [report_banned final] > 0 } {
   utl::error FLW 47 "banned instances remain"
 }
-lassign [report_round routed] setup hold slews caps
+set figures [report_round routed]
 utl::report "round $round took [expr { [clock seconds] - $started }] s"
-if { ($setup < 0 || $hold < $hold_margin || $slews > 0 || $caps > 0) && $round < $last_round } {
-  set channel [open $build_dir/eco_kit_round w]
-  puts $channel [expr { $round + 1 }]
-  close $channel
-}
+hand_over $build_dir/eco_kit_round $figures $hold_margin

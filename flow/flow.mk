@@ -124,6 +124,28 @@ $(1)/$(3).odb: $(1)/.$(3).sha
 	$$(call run_openroad,$(2),$(4),$(3),$(6))
 endef
 
+# The repair stage on the routed layout runs in rounds, each in a session of
+# its own. A round names its successor in 5_3_eco_round, or the full reroute
+# that replaces a failed incremental route in 5_3_eco_reroute.
+define repair_stage
+$(1)/.5_3_eco.sha: private STAMP_SETTINGS = $($(2)_ENV) $($(2)_BUILT_ENV)
+$(1)/.5_3_eco.sha: $(1)/5_3_extract.odb flow/reroute.tcl flow/routed_repair.tcl flow/load.tcl flow/built.tcl flow/eco.tcl $(3) FORCE
+	$$(content_stamp)
+
+$(1)/5_3_eco.odb: $(1)/.5_3_eco.sha
+	rm -f $(1)/5_3_eco_round $(1)/5_3_eco_reroute
+	$$(call run_openroad,$(2),flow/eco.tcl,5_3_eco,$(3))
+	while [ -f $(1)/5_3_eco_reroute ] || [ -f $(1)/5_3_eco_round ]; do \
+	  if [ -f $(1)/5_3_eco_reroute ]; then \
+	    export ECO_ROUND=$$$$(cat $(1)/5_3_eco_reroute); \
+	    $$(call run_openroad,$(2),flow/reroute.tcl,5_3_eco_reroute$$$$ECO_ROUND,$(3)); \
+	  else \
+	    export ECO_ROUND=$$$$(cat $(1)/5_3_eco_round); \
+	    $$(call run_openroad,$(2),flow/eco.tcl,5_3_eco_round$$$$ECO_ROUND,$(3)); \
+	  fi; \
+	done
+endef
+
 $(eval $(call stage,$(PAIR_DIR),liu_lane_pair,2_1_floorplan,flow/liu_lane_pair/floorplan.tcl,$(PAIR_DIR)/1_2_yosys.v $(SRAM_LIBS),$(PAIR_SDC)))
 $(eval $(call stage,$(PAIR_DIR),liu_lane_pair,2_2_scan,flow/scan.tcl,$(PAIR_DIR)/2_1_floorplan.odb,$(PAIR_SDC)))
 $(eval $(call stage,$(PAIR_DIR),liu_lane_pair,2_3_tapcell,flow/tapcell.tcl,$(PAIR_DIR)/2_2_scan.odb,$(PAIR_SDC)))
@@ -134,7 +156,7 @@ $(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,4_cts,flow/cts.tcl,$(PAIR_DI
 $(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,5_1_grt,flow/global_route.tcl,$(PAIR_DIR)/4_cts.odb flow/balance.tcl,$(PAIR_SDC)))
 $(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,5_2_route,flow/detail_route.tcl,$(PAIR_DIR)/5_1_grt.odb,$(PAIR_SDC)))
 $(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,5_3_extract,flow/extract.tcl,$(PAIR_DIR)/5_2_route.odb,$(PAIR_SDC)))
-$(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,5_3_eco,flow/eco.tcl,$(PAIR_DIR)/5_3_extract.odb flow/reroute.tcl flow/routed_repair.tcl,$(PAIR_SDC)))
+$(eval $(call repair_stage,$(PAIR_DIR),liu_lane_pair,$(PAIR_SDC)))
 $(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,5_3_fill,flow/fill.tcl,$(PAIR_DIR)/5_3_eco.odb,$(PAIR_SDC)))
 $(eval $(call built_stage,$(PAIR_DIR),liu_lane_pair,6_final,flow/final.tcl,$(PAIR_DIR)/5_3_fill.odb,$(PAIR_SDC)))
 
@@ -148,7 +170,7 @@ $(eval $(call built_stage,$(TOP_DIR),liu_top,4_cts,flow/cts.tcl,$(TOP_DIR)/3_pla
 $(eval $(call built_stage,$(TOP_DIR),liu_top,5_1_grt,flow/global_route.tcl,$(TOP_DIR)/4_cts.odb flow/balance.tcl,$(TOP_SDC)))
 $(eval $(call built_stage,$(TOP_DIR),liu_top,5_2_route,flow/detail_route.tcl,$(TOP_DIR)/5_1_grt.odb,$(TOP_SDC)))
 $(eval $(call built_stage,$(TOP_DIR),liu_top,5_3_extract,flow/extract.tcl,$(TOP_DIR)/5_2_route.odb,$(TOP_SDC)))
-$(eval $(call built_stage,$(TOP_DIR),liu_top,5_3_eco,flow/eco.tcl,$(TOP_DIR)/5_3_extract.odb flow/reroute.tcl flow/routed_repair.tcl,$(TOP_SDC)))
+$(eval $(call repair_stage,$(TOP_DIR),liu_top,$(TOP_SDC)))
 $(eval $(call built_stage,$(TOP_DIR),liu_top,5_3_fill,flow/fill.tcl,$(TOP_DIR)/5_3_eco.odb,$(TOP_SDC)))
 $(eval $(call built_stage,$(TOP_DIR),liu_top,6_final,flow/final.tcl,$(TOP_DIR)/5_3_fill.odb,$(TOP_SDC)))
 

@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/built.tcl
 source $::env(FLOW_DIR)/routed_repair.tcl
+set round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
+file delete -force $build_dir/5_3_eco_round $build_dir/5_3_eco_reroute
 load_built_stage 5_3_eco_repaired.odb
 
 # Fallback of the repair stage, in a fresh session: every signal wire goes
@@ -29,9 +31,5 @@ read_extracted 5_3_eco
 report_built_stage 5_3_eco
 
 # the round goes on from here as after an incremental route: run 9's top
-# left the full route of round 1 at -14.1 ps of setup, and stopped
-set round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
-lassign [routed_figures] setup hold slews caps
-utl::report [format "round %d, repaired and routed again: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-  $round $setup $hold $slews $caps]
-next_round $round $setup $hold $slews $::env(ECO_HOLD_MARGIN)
+# left the full route of round 1 at -14.1 ps of setup
+hand_over $build_dir/5_3_eco_round [report_round "repaired and routed again"] $::env(ECO_HOLD_MARGIN)

@@ -180,15 +180,32 @@ proc destroy_wires { nets } {
   return $count
 }
 
-# A round that leaves a miss hands over to the next one in a fresh session,
-# since extraction drops the router's patches from the database in memory.
-proc next_round { round setup hold slews hold_margin } {
-  global build_dir
+# figures of the round, one line in the log
+proc report_round { step } {
+  global round
+  set figures [routed_figures]
+  utl::report [format "round %d, %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $round $step {*}$figures]
+  return $figures
+}
+
+proc has_misses { figures hold_margin } {
+  lassign $figures setup hold slews caps
+  return [expr { $setup < 0 || $hold < $hold_margin || $slews > 0 || $caps > 0 }]
+}
+
+# A round that leaves a miss names the next one in a file, and make starts
+# that in a fresh session, since extraction drops the router's patches from
+# the database in memory. A session that started the next one itself held
+# its memory meanwhile: 15 GB beside the full reroute's 12 GB on run 9's top,
+# and on a trial ECO of run 8's top a first round that kept 15.8 GB through
+# the second was killed for want of memory.
+proc hand_over { file figures hold_margin } {
+  global round
   set last_round 3
-  if { ($slews == 0 && $hold >= $hold_margin && $setup >= 0) || $round >= $last_round } {
-    return
+  if { [has_misses $figures $hold_margin] && $round < $last_round } {
+    set channel [open $file w]
+    puts $channel [expr { $round + 1 }]
+    close $channel
   }
-  set ::env(ECO_ROUND) [expr { $round + 1 }]
-  exec openroad -exit -no_init -no_splash -threads [thread_count] \
-    -log $build_dir/logs/5_3_eco_round$::env(ECO_ROUND).log $::env(FLOW_DIR)/eco.tcl >@ stdout 2>@ stderr
 }
