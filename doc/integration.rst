@@ -59,6 +59,10 @@ earlier runs are given as history where no later figure exists.
      - both
      - ``make signoff`` at the release commit, both ECO levels' whole sign-off and the
        own checks passed, no layout stage run
+   * - 11
+     - both
+     - the repair rounds started by make (0231fec), the changed stages run again with
+       byte-identical databases, and ``make signoff`` passed again
 
 .. list-table:: Sign-off figures of runs 8 to 10
    :header-rows: 1

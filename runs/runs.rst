@@ -232,6 +232,19 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
      - 48,659
      - 83.7% (partitions included)
 
+   * - 11
+     - 0231fec (``make final``, 10 threads; ``make eco``, 8; ``make signoff``, 10)
+     - repair rounds started by make, both levels
+     - every changed stage gave the same database byte for byte; whole sign-off of both
+       ECO levels and every own check passed
+     - +16.2 (top), +13.4 (partition), signoff
+     - 0.0
+     - +6.1 ps (top), +9.3 ps (partition) at FF, signoff
+     - none in the routes
+     - 0 (signoff drc and lvs pass at both levels)
+     - 48,659
+     - 83.7% (partitions included)
+
 Run 4 is the first with clock trees and routing: hold is measured with propagated clocks at
 FF, and timing comes from signoff's own extraction. Its partition was built in a scratch
 folder without the later changes named in its record.
@@ -240,4 +253,4 @@ Records: :doc:`run1_first_synthesis_and_placement`, :doc:`run2_strip_and_channel
 :doc:`run3_bench_and_mutants`, :doc:`run4_first_routing`,
 :doc:`run5_outline_and_budgets`, :doc:`run6_repair_and_whole_signoff`,
 :doc:`run7_top_clock_trunk`, :doc:`run8_slvt_tree_and_rebuild`,
-:doc:`run9_view_margins_and_rounds`, :doc:`run10_release_signoff`.
+:doc:`run9_view_margins_and_rounds`, :doc:`run10_release_signoff`, :doc:`run11_make_rounds`.

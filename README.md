@@ -22,8 +22,10 @@ and their kit-update ECOs, whose content stamps matched the commit. The closed d
 before the update passed its whole sign-off too (the partition in run 8, the top in run 9).
 The top's repair stage, whose second round had been started by hand in run 9, was run again
 unaided from its input at the release commit and wrote the same database byte for byte.
-The view margin check (`scripts/view_margins.sh`), added after the release, passes on the
-release build at both corners.
+After the release, the repair rounds of the layout flow are started by make (commit
+0231fec). Run 11 ran the changed stages again, got every database byte for byte as before,
+and `make signoff` at 0231fec passed again, now with the view margin check
+(`scripts/view_margins.sh`) among the own checks.
 The RTL is frozen at commit 3d87820. After it, an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. Figures below name their run, and the
 records are in `runs/`.
@@ -60,7 +62,7 @@ Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
 ## Open
 
 * The repair stage's incremental route stopped on a pin without an access point (DRT-1231)
-  in run 9 and fell back to routing every net again (33 minutes). The kit update's ECO
+  in runs 9 and 11 and fell back to routing every net again (27 to 33 minutes). The kit update's ECO
   frees the wires around such a pin and routes again in the same session; the frozen stage
   does not yet.
 * `scripts/view_margins.sh` times the partition with the clock slew that run 9 took at its
@@ -69,10 +71,6 @@ Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
   of margin at SS instead of 3.7 ps.
 * Sizing for slew targets only pins over the limit: the top's worst signal slew is 319.4 ps
   against 320 ps after the kit update (run 10) and 318.5 ps before it (run 9).
-* The repair stage and the kit-update ECO hand over between rounds in two ways: the repair
-  stage starts its next session from inside the running one (and held 15 GB beside the
-  full reroute's 12 GB in run 9), while the ECO leaves a file that make reads to start the
-  next round. The two also test for another round with separate code.
 * Surviving mutants: partition 14 and top 19 are counter bits that need 1,024 FIFO
   overflows or 65,536 CRC32 errors, beyond the bench's 40 s. Top 15 and 108 cannot be
   observed (reasoning in `runs/run6_repair_and_whole_signoff.rst`).
@@ -124,7 +122,7 @@ failing on a bad case under `tests/cases/`, in CI unless the case needs a routed
 | no cell banned by the kit update in a final netlist | `scripts/check_banned.py` | CI (bad case), `make signoff`; 0 at both levels (run 10) |
 | share of instances the kit update's ECO left in place, at least 90% | `scripts/check_moved.py` | CI (bad case), `make signoff`; partition 100%, top 99.99% (run 10) |
 | routed utilisation, channels, aspect, SLVT share | `scripts/check_layout.tcl` | `make signoff` |
-| hold optimism of the partition's Liberty views against its own timing at SS and FF, within the top flow's margins in `constraints/liu_top.func.sdc` | `scripts/view_margins.sh` | `make signoff` (ECO partition), `make signoff-frozen`; its bad case needs the routed partition, so it runs by hand; ECO partition at SS: least output ratio 0.898 for a derate of 0.86, largest input excess 22.3 ps of 26 ps |
+| hold optimism of the partition's Liberty views against its own timing at SS and FF, within the top flow's margins in `constraints/liu_top.func.sdc` | `scripts/view_margins.sh` | `make signoff` (ECO partition), `make signoff-frozen`; its bad case needs the routed partition, so it runs by hand; ECO partition at SS: least output ratio 0.898 for a derate of 0.86, largest input excess 22.3 ps of 26 ps (runs 10 and 11) |
 
 ## Tools
 
