@@ -69,3 +69,18 @@ Its figures equal run 10's (setup +13.4 ps and +16.2 ps, hold +9.3 ps and +6.1 p
 22.438 mW and 159.65 mW). The frozen stage's fallback to a full reroute on DRT-1231 is
 unchanged (27 minutes here), since freeing the pin's neighbours and routing again in the
 same session, as the ECO does, would change the result.
+
+The closed design was judged again at b2efc8f, whose flow and design files are 0231fec's,
+with ``make signoff-frozen NUM_CORES=10`` (04:47 to 05:27, exit 0):
+
+.. code-block:: text
+
+   SIGNOFF PASS liu_lane_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS liu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS flat timing: func.SS func.FF shift.SS shift.FF
+   PASS scan flush liu_lane_pair: 8 chains in 82 s
+   PASS scan flush liu_top: 9 chains in 341 s
+   PASS view margins
+
+The partition read setup +14.5 ps and hold +9.1 ps at FF (22.30 mW), and the top setup
++7.6 ps and hold +6.8 ps at FF (158.65 mW), as in runs 8 and 9.

@@ -25,7 +25,9 @@ unaided from its input at the release commit and wrote the same database byte fo
 After the release, the repair rounds of the layout flow are started by make (commit
 0231fec). Run 11 ran the changed stages again, got every database byte for byte as before,
 and `make signoff` at 0231fec passed again, now with the view margin check
-(`scripts/view_margins.sh`) among the own checks.
+(`scripts/view_margins.sh`) among the own checks. `make signoff-frozen` at b2efc8f, with
+the same flow and design files, passed the closed design's whole sign-off at both levels
+(29 and 30 checks) and its own checks.
 The RTL is frozen at commit 3d87820. After it, an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. Figures below name their run, and the
 records are in `runs/`.
