@@ -7,6 +7,11 @@ files and settings before the run, so no layout stage ran again. The partition's
 sign-off, the own checks and then the top's ECO sign-off judged the updated design, and
 make ended with status 0. Release 1.0 is this commit, tagged ``v1.0``.
 
+.. image:: liu_top_route.png
+   :width: 100%
+
+The top's layout is run 9's, which this run judged without building it again.
+
 Verdicts
 --------
 

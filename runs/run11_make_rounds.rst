@@ -13,6 +13,11 @@ another round (``has_misses``, capacitance misses included) and one round report
 in ``flow/routed_repair.tcl``, now serve the repair stage and the ECO. The repair stage's
 inputs changed, so its content stamps and those of both ECO levels changed.
 
+.. image:: liu_top_route.png
+   :width: 100%
+
+The top's layout is run 9's, which this run left unchanged byte for byte.
+
 The changed stages were run again on the build of runs 8 to 10 with the thread counts of
 run 9: ``make final NUM_CORES=10`` (02:17 to 03:06), then ``make eco NUM_CORES=8``
 (03:06 to 03:53, the top's ECO again in two rounds of 1,234 s and 1,185 s), then ``make signoff NUM_CORES=10`` (03:53 to 04:31), all at 0231fec.

@@ -143,7 +143,8 @@ if { [llength $misses] > 0 } {
 
 # The partition's own session takes the SDC's derates and port delays, without the
 # driving cell and the 4 fF, since the views were written that way. Its outputs carry
-# the load and its clock pin the slew that the top gives them (run 9).
+# 1.44 fF and its clock pin the slews that run 9 measured with; the updated top gives
+# u_pair5's pin about 54 and 45 ps, the others less.
 set output_load 1.44
 set clock_slew [dict get {SS 50 FF 30} $corner]
 if { [info exists ::env(CLOCK_SLEW_$corner)] } {
