@@ -112,6 +112,10 @@ load_ff = 4
 # them.
 [power]
 workload = "test=workload"
+# the measured stream of the workload run (60 whole 67-cycle periods after
+# 200 rows), not its bring-up and register reads
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
 
 # SRAM macros: the kit's LEF, and Liberty copies without power groups, whose
 # 1.5 mW an instance comes from the limits

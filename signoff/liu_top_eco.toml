@@ -146,6 +146,10 @@ reason = "command fields and read data are held from before their toggle until t
 # scripts/bump_sources.tcl from the top's grid; run it again when M9 moves.
 [power]
 workload = "test=workload"
+# the measured stream of the workload run (60 whole 67-cycle periods after
+# 200 rows), not its bring-up and register reads
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
 sources.VDD = [
   ["M9", 30.080, 11.380], ["M9", 30.080, 15.380], ["M9", 30.080, 19.380], ["M9", 30.080, 23.380], 
   ["M9", 30.080, 27.380], ["M9", 24.080, 11.380], ["M9", 24.080, 15.380], ["M9", 24.080, 19.380], 
