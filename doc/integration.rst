@@ -9,7 +9,7 @@ partition is handed off with it because the top's views and GDS are built on the
 partition's. The behaviour at the ports is specified in the Interface specification, and
 the port budgets are derived in Timing budgets.
 
-Release 1.0 (commit 5d07351, tag ``v1.0``) is signed off. ``make signoff`` at that commit
+Release 1.0 (commit 5d07351) is signed off. ``make signoff`` at that commit
 (run 10) passed the whole sign-off of both levels after the kit update, with 30 checks for
 the partition and 31 for the top, and every own check of the project. Run 8 rebuilt both
 levels from a clean checkout, run 9 rebuilt the top on run 8's partition layout and took

@@ -5,7 +5,7 @@ Run 10: sign-off of release 1.0
 and 9, from 00:37 to 01:18 (41 minutes). Every stage's content stamp matched the commit's
 files and settings before the run, so no layout stage ran again. The partition's ECO
 sign-off, the own checks and then the top's ECO sign-off judged the updated design, and
-make ended with status 0. Release 1.0 is this commit, tagged ``v1.0``.
+make ended with status 0. Release 1.0 is this commit.
 
 .. image:: liu_top_route.png
    :width: 100%

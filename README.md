@@ -12,7 +12,7 @@ SRAM macros.
 
 ## Release 1.0
 
-Release 1.0 is commit 5d07351, tagged `v1.0`. The design is **signed off** at that commit.
+Release 1.0 is commit 5d07351 (releases are named by commit). The design is **signed off** at that commit.
 `make signoff NUM_CORES=10` (run 10) gave SIGNOFF PASS for both levels of the design after
 the kit update (`liu_lane_pair_eco`, 30 checks, and `liu_top_eco`, 31 checks), and every
 own check passed: the reset simulation, the row loop, banned cells, the unmoved share, flat
