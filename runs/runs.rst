@@ -245,6 +245,19 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
      - 48,659
      - 83.7% (partitions included)
 
+   * - 12
+     - 8ca041c (``make eco``, 10 threads; partition sign-off runs, 4)
+     - power and static drop on the measured stream, partition
+     - partition rebuilt byte for byte; closed partition's whole sign-off passed 28 checks and
+       failed ``record`` (window figures not yet recorded); top not judged
+     - +14.5 (closed partition), signoff
+     - 0.0
+     - +9.1 ps (closed partition) at FF, signoff
+     - none in the routes
+     - 0 (closed partition signoff drc and lvs pass)
+     - 44,743 (partition)
+     - 53.9% (partition)
+
 Run 4 is the first with clock trees and routing: hold is measured with propagated clocks at
 FF, and timing comes from signoff's own extraction. Its partition was built in a scratch
 folder without the later changes named in its record.
@@ -253,4 +266,5 @@ Records: :doc:`run1_first_synthesis_and_placement`, :doc:`run2_strip_and_channel
 :doc:`run3_bench_and_mutants`, :doc:`run4_first_routing`,
 :doc:`run5_outline_and_budgets`, :doc:`run6_repair_and_whole_signoff`,
 :doc:`run7_top_clock_trunk`, :doc:`run8_slvt_tree_and_rebuild`,
-:doc:`run9_view_margins_and_rounds`, :doc:`run10_release_signoff`, :doc:`run11_make_rounds`.
+:doc:`run9_view_margins_and_rounds`, :doc:`run10_release_signoff`, :doc:`run11_make_rounds`,
+:doc:`run12_power_window`.

@@ -28,6 +28,15 @@ and `make signoff` at 0231fec passed again, now with the view margin check
 (`scripts/view_margins.sh`) among the own checks. `make signoff-frozen` at b2efc8f, with
 the same flow and design files, passed the closed design's whole sign-off at both levels
 (29 and 30 checks) and its own checks.
+Power and static drop are judged on the workload run's measured stream since commit
+8ca041c (run 12). On that window the updated partition reads 29.30 mW and a static drop of
+0.478% (VDD) and 0.360% (VSS), within its 0.5% share, and the closed partition passes its
+whole sign-off but its `record` check, since `runs/signoff.csv` still holds the whole-run
+power and lacks the window figures. So `make signoff` and `make signoff-frozen` at HEAD
+fail that check until a whole run with `--record` writes them, and the top has not yet been
+judged on the window. The release's "byte for byte" holds for the top only on the machine
+that built it: its repair stage's full reroute after DRT-1231 does not repeat across
+machines (a rebuild from a clean checkout elsewhere passed sign-off with other figures).
 The RTL is frozen at commit 3d87820. After it, an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. Figures below name their run, and the
 records are in `runs/`.
@@ -51,11 +60,11 @@ otherwise.
 | signal slew | 320 ps | 0 pins over at both levels; worst 296.1 ps (partition) and 319.4 ps (top) at SS | run 10 |
 | clock slew at TT | 60 ps | partition 47.3 ps; top 35.0 ps | run 10 |
 | cells, whole unit | about 137,000 | 315,741 at synthesis (44,501 per partition, 48,735 top, run 2); 292,015 logic cells at sign-off, buffers and ties aside (run 10) | runs 2, 10 |
-| static IR drop | 0.5% partition, 2.5% top | partition VDD 0.473%, VSS 0.358%; top VDD 1.443%, VSS 1.729% | run 10 |
+| static IR drop, on the measured stream | 0.5% partition, 2.5% top | partition VDD 0.478%, VSS 0.360% (run 12, updated partition on the window); top VDD 1.443%, VSS 1.729% over the whole workload run, not yet judged on the window | runs 12, 10 |
 | DRC and LVS | clean | clean at both levels, 0 opens and shorts (the deck on sampled windows) | run 10 |
 | partition clock insertion at SS | about 150 ps | 214.9 ps mean at the registers, 200.5 ps in the timing view (closed layout, which the ECO left unchanged) | run 8 |
 | top clock insertion at SS | balanced to the partitions | registers 435 to 490 ps, partition registers 456 to 488 ps (flow, closed layout) | run 9 |
-| power, workload at TT | reported | partition 22.44 mW; whole unit 159.65 mW | run 10 |
+| power at TT, measured stream of the workload run | reported | partition 29.30 mW on the window (22.44 mW over the whole run, run 10); whole unit 159.65 mW over the whole run, not yet judged on the window | runs 12, 10 |
 | kit update | no banned cell; 90% unmoved | 0 banned at both levels; partition 100% of 50,161 instances unmoved, top 99.99% of 72,906 | run 10 |
 | row loop | <= 8 cycles | 7 register stages, also checked in CI | run 10 |
 
