@@ -20,11 +20,16 @@ kind of the metaframe falls in the window. Sign-off read the window as 13,051.2 
 4,020 cycles); the twelve bench runs took 31 s together on this machine, the workload run
 2.6 s (1.9 s before).
 
+The partition's layout is unchanged from runs 8 to 11 (same databases byte for byte):
+
+.. image:: liu_lane_pair_route.png
+   :width: 600
+
 Partition on the window
 -----------------------
 
 ``signoff run signoff/liu_lane_pair_eco.toml --only power,ir -j 4`` (updated partition,
-19 min) and ``make signoff-pair NUM_CORES=4`` (closed partition, whole sign-off, 39 min).
+19 min) and ``make signoff-pair NUM_CORES=4`` (closed partition, whole sign-off, 46 min with a rebuild of its GDS).
 
 .. list-table::
    :header-rows: 1
@@ -67,8 +72,8 @@ release 1.0.1.
 The closed partition's whole sign-off passed 28 checks and failed one, ``record``:
 ``runs/signoff.csv`` still holds run 8's whole-run power (22.302 mW; the window gives
 29.042 mW) and lacks the two new window figures. The figures are written by a whole run
-with ``--record``, which was not run in this session; until it is, ``make signoff-frozen``
-fails its record check, and ``make signoff`` does the same for the updated levels.
+with ``--record``, which was not run in this session. Until it is, the record items of
+every level stand in ``signoff/pending`` with their figures.
 
 Baseline for power recovery (partition)
 ---------------------------------------

@@ -32,9 +32,10 @@ Power and static drop are judged on the workload run's measured stream since com
 8ca041c (run 12). On that window the updated partition reads 29.30 mW and a static drop of
 0.478% (VDD) and 0.360% (VSS), within its 0.5% share, and the closed partition passes its
 whole sign-off but its `record` check, since `runs/signoff.csv` still holds the whole-run
-power and lacks the window figures. So `make signoff` and `make signoff-frozen` at HEAD
-fail that check until a whole run with `--record` writes them, and the top has not yet been
-judged on the window. The release's "byte for byte" holds for the top only on the machine
+power and lacks the window figures. Until a whole run with `--record` writes them, the
+record items of every level stand in `signoff/pending`, so `make signoff` ends at best
+SIGNOFF OPEN, not PASS, and the top has not yet been judged on the window. The release is
+therefore not signed off on the window at HEAD. The release's "byte for byte" holds for the top only on the machine
 that built it: its repair stage's full reroute after DRT-1231 does not repeat across
 machines (a rebuild from a clean checkout elsewhere passed sign-off with other figures).
 The RTL is frozen at commit 3d87820. After it, an RTL change needs a reason from a report,
