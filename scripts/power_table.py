@@ -15,8 +15,8 @@ Register classes:
   every cycle   any other flop: loaded in every cycle
 
 Usage: power_table.py INSTANCES_TSV NETLIST_V [--title TEXT]
-Fails on an unparsed instance line, on a netlist instance missing from the
-table, or on an empty table.
+Fails on an unparsed table line, an empty table or netlist, or a flip-flop
+of the table that the netlist lacks.
 """
 import argparse
 import re
@@ -51,7 +51,7 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
 
-def unit_of(name, cell, kind):
+def unit_of(name):
     for pattern, unit in UNITS:
         if re.search(pattern, name):
             return unit
@@ -124,19 +124,19 @@ def main():
             return name
         return None
 
-    def clock_class(name):
+    def clock_gated(name):
+        """a clock gate's output reaches the clock pin through buffers only"""
         net = insts[name][1].get("CLK")
         for _ in range(40):
             if net is None or net not in driver:
-                return "ungated"
+                return False
             cell, conns = insts[driver[net]]
             if GATE.match(cell):
-                return "gated"
-            if BUFFER.match(cell) and "A" in conns:
-                net = conns["A"]
-                continue
-            return "ungated"
-        return "ungated"
+                return True
+            if not (BUFFER.match(cell) and "A" in conns):
+                return False
+            net = conns["A"]
+        return False
 
     # nets one buffer or inverter away from each net, for the feedback test
     fanout_buf = defaultdict(set)
@@ -166,8 +166,14 @@ def main():
     kinds = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     units = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     classes = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    def add(table, key, figures):
+        row = table[key]
+        row[0] += 1
+        for column, value in enumerate(figures, 1):
+            row[column] += value
+
     missing = 0
-    for name, (cell, internal, switching, leakage, total) in power.items():
+    for name, (cell, *figures) in power.items():
         if cell.startswith(("FILLER", "TAPCELL", "DECAP")):
             kind = "fill, taps"
         elif cell.startswith("fakeregfile") or cell.startswith("liu_lane_pair"):
@@ -180,38 +186,22 @@ def main():
             kind = "clock tree buffer"
         else:
             kind = "combinational and buffers"
-        for table, key in ((kinds, kind), (units, unit_of(name, cell, kind))):
-            row = table[key]
-            row[0] += 1
-            row[1] += internal
-            row[2] += switching
-            row[3] += leakage
-            row[4] += total
+        add(kinds, kind, figures)
+        add(units, unit_of(name), figures)
         if kind == "flip-flop":
             if name not in insts:
                 missing += 1
                 continue
-            if clock_class(name) == "gated":
+            if clock_gated(name):
                 key = "clock-gated registers"
             elif reads_own_output(name):
                 key = "registers behind an enable multiplexer"
             else:
                 key = "registers loaded every cycle"
-            unit = unit_of(name, cell, kind)
-            for k in (key, f"{key} / {unit}"):
-                row = classes[k]
-                row[0] += 1
-                row[1] += internal
-                row[2] += switching
-                row[3] += leakage
-                row[4] += total
+            add(classes, key, figures)
+            add(classes, f"{key} / {unit_of(name)}", figures)
         elif kind in ("clock tree buffer", "clock gate"):
-            row = classes[kind + "s"]
-            row[0] += 1
-            row[1] += internal
-            row[2] += switching
-            row[3] += leakage
-            row[4] += total
+            add(classes, kind + "s", figures)
     if missing:
         sys.exit(f"power_table: {missing} flip-flops of the power table are not in the netlist")
 
