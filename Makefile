@@ -37,16 +37,18 @@ bench:
 # beside the top's flow, and the top's waits for it, since its levels check
 # reads the partition's report (a partition that fails leaves the top's
 # unjudged). make fails if any part failed. signoff-frozen judges the closed
-# layouts again.
+# layouts again. SIGNOFF_FLAGS passes options to every sign-off run of these
+# targets, such as --record once a change has moved the figures.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-frozen signoff-pair signoff-top signoff-checks signoff-pair-eco signoff-top-eco signoff-checks-eco
 signoff:
 	$(MAKE) -k -j 3 signoff-pair-eco signoff-top-eco signoff-checks-eco
 
 signoff-pair-eco: eco-pair
-	signoff run signoff/liu_lane_pair_eco.toml -j $(NUM_CORES) --out build/signoff/liu_lane_pair_eco
+	signoff run signoff/liu_lane_pair_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/liu_lane_pair_eco
 
 signoff-top-eco: eco-top signoff-pair-eco
-	signoff run signoff/liu_top_eco.toml -j $(NUM_CORES) --out build/signoff/liu_top_eco
+	signoff run signoff/liu_top_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/liu_top_eco
 
 # the scan flush finds each level's database under one folder
 ECO_LEVELS := build/eco_levels
@@ -76,10 +78,10 @@ signoff-frozen:
 	$(MAKE) -k -j 3 signoff-pair signoff-top signoff-checks
 
 signoff-pair: final-pair abstract-pair
-	signoff run signoff/liu_lane_pair.toml -j $(NUM_CORES) --out build/signoff/liu_lane_pair
+	signoff run signoff/liu_lane_pair.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/liu_lane_pair
 
 signoff-top: final-top signoff-pair
-	signoff run signoff/liu_top.toml -j $(NUM_CORES) --out build/signoff/liu_top
+	signoff run signoff/liu_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/liu_top
 
 signoff-checks: final
 	@failed=0; \

@@ -96,11 +96,14 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # inside. Against the partition's own extracted timing at SS and FF (run 8's
 # layout, with the top's clock slew at its pin), an output's earliest
 # arrival was at least 0.898 of its arc, and an input's hold requirement
-# exceeded the view's check by up to 21.1 ps at SS and 12.0 ps at FF beyond
-# the clock's 8 ps of uncertainty. The layout flow, not sign-off, takes that
-# back once the tree is built, with about 5 ps to spare at SS: an early
-# derate on the partitions' arcs, and hold uncertainty at their clock pins
-# in place of the clock's. The views of this level are written without it.
+# exceeded the view's check by up to 22.3 ps at SS and 12.3 ps at FF beyond
+# the clock's 8 ps of uncertainty, each edge against the same edge (run 10,
+# at 50 ps of clock slew at the pin at SS and 30 ps at FF). The layout flow,
+# not sign-off, takes that back once the tree is built, with 3.7 ps to spare
+# at SS after the kit update (3.8 ps on the closed partition; 3.4 ps at the
+# 54 ps of slew that u_pair5's pin saw in run 10): an early derate on the
+# partitions' arcs, and hold uncertainty at their clock pins in place of the
+# clock's. The views of this level are written without it.
 if { [info exists ::env(FLOW_DIR)] && [info exists ::clock_tree_built] && $::clock_tree_built
      && ![info exists ::writing_views] } {
   set partitions [get_cells -filter "ref_name == liu_lane_pair" *]

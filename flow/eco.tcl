@@ -105,14 +105,18 @@ proc repair_routed { hold_margin } {
   global_connect
   save_stage 5_3_eco_repaired.odb
 
-  # A router that stops (a pin without an access point, DRT-1231) or leaves
-  # violations hands over to a full route in a fresh session (reroute.tcl,
-  # started by make), since a second detailed route in this one starts from
-  # the first one's state.
+  # A router that stops on a pin without an access point (DRT-1231) frees
+  # the wires around that pin and routes again in this session, as the kit
+  # update's ECO does (route_freeing_pins): run 10's rebuild on a second
+  # machine fell back to a full reroute here, whose result did not repeat
+  # across machines. A router that stops a third time, or leaves
+  # violations, hands over to a full route in a fresh session (reroute.tcl,
+  # started by make).
   set report $build_dir/reports/5_3_eco_drc.rpt
   # the router writes its report only when there are violations
   file delete -force $report
-  set failed [catch { detailed_route -output_drc $report -verbose 1 } message]
+  set message [route_freeing_pins $report]
+  set failed [expr { $message ne "" }]
   if { $failed || [route_violations $report] > 0 || ![design_is_routed] } {
     utl::warn FLW 22 "incremental detailed route failed ([expr { $failed ? $message : "violations left" }]),\
       routing every net again"

@@ -165,74 +165,15 @@ utl::report [format "cells moved or removed %d of %d, unmoved %.2f%%" $moved [di
 
 global_route -end_incremental -allow_congestion
 
-# The detailed router keeps the wires of untouched nets in its first passes.
-# A new pin that it cannot reach stops it with DRT-1231; the nets of that
-# cell and of the cells beside it then lose their wires too, and it starts
-# again, at most three times. The error carries only its number, and the log
-# file is written late, so the router's messages are read from a copy taken
-# while it runs.
-proc blocked_pins { text } {
-  set pins {}
-  foreach line [split $text "\n"] {
-    if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
-
-proc free_pins { pins seen } {
-  set block [ord::get_db_block]
-  set freed 0
-  foreach pin $pins {
-    if { $pin in $seen } {
-      continue
-    }
-    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
-    if { $inst eq "NULL" } {
-      utl::warn FLW 44 "no instance for pin $pin"
-      continue
-    }
-    # cells within a micron sideways and one row up or down
-    set box [$inst getBBox]
-    set x_min [expr { [$box xMin] - 1000 }]
-    set x_max [expr { [$box xMax] + 1000 }]
-    set y_min [expr { [$box yMin] - 270 }]
-    set y_max [expr { [$box yMax] + 270 }]
-    foreach neighbour [$block getInsts] {
-      set other [$neighbour getBBox]
-      if { [$other xMax] < $x_min || [$other xMin] > $x_max || [$other yMax] < $y_min || [$other yMin] > $y_max } {
-        continue
-      }
-      foreach iterm [$neighbour getITerms] {
-        set net [signal_net $iterm]
-        if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-          incr freed
-        }
-      }
-    }
-  }
-  return $freed
-}
-
 # Without a touched net the round's routing stands as it is.
 set drc_report $build_dir/reports/eco_kit_drc.rpt
 # the router writes its report only when there are violations
 file delete -force $drc_report
-set seen {}
-for { set attempt 1 } { [dict size $rerouted] > 0 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
-  set pins [blocked_pins [utl::teeStringEnd]]
-  if { !$failed } {
-    break
-  }
-  if { $attempt >= 3 || [llength $pins] == 0 } {
+if { [dict size $rerouted] > 0 } {
+  set message [route_freeing_pins $drc_report]
+  if { $message ne "" } {
     utl::error FLW 45 "detailed routing stopped: $message"
   }
-  utl::report "DRT-1231 on [join $pins], wires removed [free_pins $pins $seen]"
-  lappend seen {*}$pins
 }
 set violations [route_violations $drc_report]
 utl::report "routing violations $violations"

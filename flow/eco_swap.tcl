@@ -37,13 +37,8 @@ proc cell_counts { names } {
   return $counts
 }
 
-proc signal_net { iterm } {
-  set net [$iterm getNet]
-  if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
-    return NULL
-  }
-  return $net
-}
+# replace_banned takes signal_net from routed_repair.tcl, which the kit
+# update's ECO sources beside this file.
 
 # Every instance of a banned master is swapped or rebuilt in place; the new
 # cells are left PLACED on its origin for the legaliser. Returns the count.

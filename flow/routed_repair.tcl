@@ -169,6 +169,15 @@ proc signal_nets { block } {
   return $nets
 }
 
+# the net on a pin, or NULL when it has none or it is a supply
+proc signal_net { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+    return NULL
+  }
+  return $net
+}
+
 proc destroy_wires { nets } {
   set count 0
   foreach net $nets {
@@ -207,5 +216,76 @@ proc hand_over { file figures hold_margin } {
     set channel [open $file w]
     puts $channel [expr { $round + 1 }]
     close $channel
+  }
+}
+
+# The detailed router keeps the wires of untouched nets in its first passes.
+# A new pin that it cannot reach stops it with DRT-1231; the nets of that
+# cell and of the cells beside it then lose their wires too, and it starts
+# again in the same session, at most three times (route_freeing_pins). The
+# error carries only its number, and the log file is written late, so the
+# router's messages are read from a copy taken while it runs.
+proc blocked_pins { text } {
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc free_pins { pins seen } {
+  set block [ord::get_db_block]
+  set freed 0
+  foreach pin $pins {
+    if { $pin in $seen } {
+      continue
+    }
+    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+    if { $inst eq "NULL" } {
+      utl::warn FLW 44 "no instance for pin $pin"
+      continue
+    }
+    # cells within a micron sideways and one row up or down
+    set box [$inst getBBox]
+    set x_min [expr { [$box xMin] - 1000 }]
+    set x_max [expr { [$box xMax] + 1000 }]
+    set y_min [expr { [$box yMin] - 270 }]
+    set y_max [expr { [$box yMax] + 270 }]
+    foreach neighbour [$block getInsts] {
+      set other [$neighbour getBBox]
+      if { [$other xMax] < $x_min || [$other xMin] > $x_max || [$other yMax] < $y_min || [$other yMin] > $y_max } {
+        continue
+      }
+      foreach iterm [$neighbour getITerms] {
+        set net [signal_net $iterm]
+        if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+    }
+  }
+  return $freed
+}
+
+# Detailed route with the retries above. Returns "" once the router has run
+# to its end, or the router's message when it stopped a third time or
+# without a blocked pin to free.
+proc route_freeing_pins { drc_report } {
+  set seen {}
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
+    set pins [blocked_pins [utl::teeStringEnd]]
+    if { !$failed } {
+      return ""
+    }
+    if { $attempt >= 3 || [llength $pins] == 0 } {
+      return $message
+    }
+    utl::report "DRT-1231 on [join $pins], wires removed [free_pins $pins $seen]"
+    lappend seen {*}$pins
   }
 }
