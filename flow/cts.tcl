@@ -113,7 +113,7 @@ proc build_trunk { } {
     if { [string match scan_lockup_* [$inst getName]] } {
       set anchor [data_source [[$inst findITerm D] getNet]]
       if { $anchor ne "NULL" && [[$anchor getMaster] isBlock] } {
-        $iterm connect $pin_net([pair_index [$anchor getName]])
+        lappend partition_lockups([pair_index [$anchor getName]]) $iterm
         continue
       }
       if { $anchor eq "NULL" } {
@@ -123,6 +123,30 @@ proc build_trunk { } {
     set region [clock_region $centres [lindex [$anchor getLocation] 0]]
     $iterm connect [lindex $taps $region]
     lset counts $region [expr { [lindex $counts $region] + 1 }]
+  }
+  # The latches behind a partition's scan outputs (pair 5's only, where the
+  # chains leave the partitions) take its clock from a buffer of their own,
+  # fed as the partition's pin buffer is, beside them. Hung from the pin's
+  # net, pair 5's eight latches stand 47 to 54 um south of its pin, and the
+  # padding that balancing puts in front of them drew that wire onto the
+  # pin's net: 33 ps of clock slew at the pin at SS on placement parasitics
+  # against 24 to 25 ps at the other five (run 13), about 54 ps against 26
+  # once routed (run 10).
+  foreach index [lsort [array names partition_lockups]] {
+    set x 0
+    set y 0
+    foreach iterm $partition_lockups($index) {
+      lassign [[$iterm getInst] getLocation] ix iy
+      incr x $ix
+      incr y $iy
+    }
+    set count [llength $partition_lockups($index)]
+    set side [expr { $index < 3 ? $west : $east }]
+    set net [trunk_buffer clk_lockup_pair$index $side [expr { $x / $count }] [expr { $y / $count }] BUFx12_ASAP7_75t_L]
+    foreach iterm $partition_lockups($index) {
+      $iterm connect $net
+    }
+    utl::report "clock of the $count lockup latches behind pair $index from clk_lockup_pair$index"
   }
   utl::report "clock trunk: pins at x [lmap index {0 1 2 3 4 5} { format %.1f [expr { $pin_x($index) / double($dbu) }] }],\
     branch sinks $counts"
