@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Power of one level by group, by unit and by register class.
 
-Reads the per-instance power that a sign-off run writes (power/instances.tsv)
-and the final netlist of the same level, and prints three tables in mW:
-cells by kind, by design unit (from the instance's hierarchical name) and
-flip-flops by register class (found by structure in the netlist).
+Reads the per-instance power that a sign-off run of the partition or the top
+writes (power/instances.tsv) and the final netlist of the same level, and
+prints three tables in mW: cells by kind, by design unit (from the
+instance's hierarchical name) and flip-flops by register class (found by
+structure in the netlist).
 
 Register classes:
   clock-gated   the flop's clock pin is reached from a clock gate's output
@@ -24,25 +25,33 @@ import sys
 from collections import defaultdict
 
 UNITS = [
-    (r"^g_lane\[\d+\]\.u_rx/u_block_lock/", "rx block lock"),
-    (r"^g_lane\[\d+\]\.u_rx/u_descrambler/", "rx descrambler"),
-    (r"^g_lane\[\d+\]\.u_rx/u_crc32/", "rx CRC32"),
-    (r"^g_lane\[\d+\]\.u_rx/u_metaframe/", "rx metaframe"),
-    (r"^g_lane\[\d+\]\.u_rx/u_align_fifo/", "rx align FIFO"),
-    (r"^g_lane\[\d+\]\.u_rx/", "rx lane, other"),
-    (r"^g_lane\[\d+\]\.u_tx/u_delay/", "tx delay"),
-    (r"^g_lane\[\d+\]\.u_tx/u_framing/", "tx framing"),
-    (r"^g_lane\[\d+\]\.u_tx/u_crc32/", "tx CRC32"),
-    (r"^g_lane\[\d+\]\.u_tx/u_scrambler/", "tx scrambler"),
-    (r"^g_lane\[\d+\]\.u_tx/u_disparity/", "tx disparity"),
-    (r"^g_lane\[\d+\]\.u_tx/", "tx lane, other"),
+    # partition
+    (r"^g_lane\\?\[\d+\\?\]\.u_rx/u_block_lock/", "rx block lock"),
+    (r"^g_lane\\?\[\d+\\?\]\.u_rx/u_descrambler/", "rx descrambler"),
+    (r"^g_lane\\?\[\d+\\?\]\.u_rx/u_crc32/", "rx CRC32"),
+    (r"^g_lane\\?\[\d+\\?\]\.u_rx/u_metaframe/", "rx metaframe"),
+    (r"^g_lane\\?\[\d+\\?\]\.u_rx/u_align_fifo/", "rx align FIFO"),
+    (r"^g_lane\\?\[\d+\\?\]\.u_rx/", "rx lane, other"),
+    (r"^g_lane\\?\[\d+\\?\]\.u_tx/u_delay/", "tx delay"),
+    (r"^g_lane\\?\[\d+\\?\]\.u_tx/u_framing/", "tx framing"),
+    (r"^g_lane\\?\[\d+\\?\]\.u_tx/u_crc32/", "tx CRC32"),
+    (r"^g_lane\\?\[\d+\\?\]\.u_tx/u_scrambler/", "tx scrambler"),
+    (r"^g_lane\\?\[\d+\\?\]\.u_tx/u_disparity/", "tx disparity"),
+    (r"^g_lane\\?\[\d+\\?\]\.u_tx/", "tx lane, other"),
     (r"^u_regs/", "lane registers"),
-    (r"^u_pair\d/", "lane-pair partitions"),
-    (r"^u_row_engine/|^u_row", "row engine"),
-    (r"^u_top_regs/|^u_reg_master/|^u_cfg", "top registers and configuration"),
-    (r"^u_chan|^g_chan|channel", "channel stages"),
+    # top
+    (r"^u_pair\d($|/)", "lane-pair partitions"),
+    (r"^u_row_engine/", "row engine"),
+    (r"^u_align/", "alignment control"),
+    (r"^g_channel\\?\[|^(channel|align)_", "channel stages"),
+    (r"^(u_top_regs|u_reg_master|u_cfg_stream|u_cfg_cdc)/|^reg_r(data|valid)", "top registers and configuration"),
+    (r"^g_reset_stage\\?\[|^(u_core_reset|u_cfg_reset)/|^(core_rst_stage_n|top_rst_n)", "reset synchronisers and stages"),
+    (r"^scan_lockup_", "scan lockup latches"),
 ]
 
+# the tree builder's buffers, and at the top the trunk, its taps and the
+# balancing buffers
+CLOCK_TREE = re.compile(r"^(clkbuf_|clknet_|clkpad_|clk_trunk_|clk_tap_|clk_lockup_)")
 FLOP = re.compile(r"^(SDFH|SDFL|DFFH|DFFL|DHLx|DLLx|ASYNC_DFF)")
 BUFFER = re.compile(r"^(BUF|HB\d|CKINVDC|INV)")
 GATE = re.compile(r"^ICG")
@@ -55,9 +64,9 @@ def unit_of(name):
     for pattern, unit in UNITS:
         if re.search(pattern, name):
             return unit
-    if name.startswith("clkbuf_") or name.startswith("clknet_"):
-        return "clock tree (partition level)"
-    return "partition level: ports, repair and hold buffers, ties"
+    if CLOCK_TREE.match(name):
+        return "clock tree"
+    return "level's own: ports, repair and hold buffers, ties"
 
 
 def parse_netlist(path):
@@ -182,7 +191,7 @@ def main():
             kind = "clock gate"
         elif FLOP.match(cell):
             kind = "flip-flop"
-        elif name.startswith("clkbuf_"):
+        elif CLOCK_TREE.match(name):
             kind = "clock tree buffer"
         else:
             kind = "combinational and buffers"
