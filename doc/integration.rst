@@ -705,7 +705,14 @@ Static drop
 ~~~~~~~~~~~
 
 The 3% per rail is shared as 0.5% in the partition and 2.5% in the top, because the drops
-of the two levels add. Run 8's partition passed the static drop check of its whole
+of the two levels add. Since commit 8ca041c sign-off takes power and static drop over the
+workload run's measured stream (60 whole 67-cycle periods at 50 words in 67 cycles,
+13,051.2 to 16,834 ns of the run), not over the whole run. On that window the partition
+after the kit update draws 29.30 mW (22.44 mW over the whole run) and drops 0.478% on VDD
+and 0.360% on VSS, and the closed partition draws 29.04 mW (run 13, both whole sign-offs
+passed). The worst VDD point is an M1 rail point under two clock buffers beside lane slot
+0's south-west SRAM, which draw the same current in any window. The top has not yet been
+judged on the window; the figures below are over the whole run. Run 8's partition passed the static drop check of its whole
 sign-off, with 0.470% on VDD and 0.355% on VSS. Run 9's top, with the partitions' current
 included, reads 1.43% on VDD and 1.72% on VSS, both worst at ``u_pair4``, as in run 8. The
 figures of run 6 below are kept as history.
@@ -1109,8 +1116,13 @@ A tool that times the partitions through these views must carry an early cell de
 0.86 on the partition instances and 34 ps of hold uncertainty at their ``clk_core`` pins in
 place of the clock's 8 ps. This leaves the worst output's derated arc 11 ps at SS and 7 ps
 at FF below its true earliest arrival, and covers the worst input with 3.7 ps to spare at
-SS after the ECO. The top gives ``u_pair5``'s clock pin about 54 ps of slew at SS and 45 ps
-at FF (the other pins about 26 ps and 15 ps), and at those slews 3.4 ps remain.
+SS after the ECO. Release 1.0's top gives ``u_pair5``'s clock pin about 54 ps of slew at
+SS and 45 ps at FF (the other pins about 26 ps and 15 ps), and at those slews 3.4 ps
+remain. The cause was the eight scan lockup latches behind pair 5's scan outputs, 47 to
+54 um south of its pin, which hung from the pin's net with their padding buffer. Since
+commit 9b5fbcc they take the clock from a buffer of their own, and the routed top of run 13
+gives all six pins 25.4 to 26.1 ps at SS and 14.8 to 15.6 ps at FF (flow figures; that top
+has not yet been signed off).
 The top's layout flow applies these margins once the tree is built
 (``constraints/liu_top.func.sdc``, only with ``FLOW_DIR`` set), so run 9's top was repaired
 against them. Sign-off and the written views of both levels leave them out. The top's

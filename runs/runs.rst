@@ -258,6 +258,21 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
      - 44,743 (partition)
      - 53.9% (partition)
 
+   * - 13
+     - 9b5fbcc (``make signoff``, 10 threads; closed partition's sign-off, 4)
+     - power and static drop on the measured stream recorded for the partition; top rebuilt
+       with the lockup latches' own clock buffer
+     - partition byte for byte, SIGNOFF PASS at both partition levels on the window; top in
+       its repair stage at the end of the record (flow: round 1 routed +42.6 ps, repaired
+       -60.9 ps)
+     - +13.4 (updated partition), +14.5 (closed partition), signoff
+     - 0.0
+     - +9.3 ps (updated partition), +9.1 ps (closed partition) at FF, signoff
+     - none in the routes
+     - 0 (partition signoff drc and lvs pass at both levels)
+     - 44,743 (partition)
+     - 53.9% (partition)
+
 Run 4 is the first with clock trees and routing: hold is measured with propagated clocks at
 FF, and timing comes from signoff's own extraction. Its partition was built in a scratch
 folder without the later changes named in its record.
@@ -267,4 +282,4 @@ Records: :doc:`run1_first_synthesis_and_placement`, :doc:`run2_strip_and_channel
 :doc:`run5_outline_and_budgets`, :doc:`run6_repair_and_whole_signoff`,
 :doc:`run7_top_clock_trunk`, :doc:`run8_slvt_tree_and_rebuild`,
 :doc:`run9_view_margins_and_rounds`, :doc:`run10_release_signoff`, :doc:`run11_make_rounds`,
-:doc:`run12_power_window`.
+:doc:`run12_power_window`, :doc:`run13_window_record_and_trunk`.

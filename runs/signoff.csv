@@ -1,5 +1,7 @@
 name,figure,value
+liu_lane_pair,bench_stream_end_ns,16834
 liu_lane_pair,bench_stream_gbps,609.07
+liu_lane_pair,bench_stream_start_ns,13051.2
 liu_lane_pair,cell_area_um2,6777.98
 liu_lane_pair,core_area_um2,14605.4
 liu_lane_pair,die_area_um2,15142.9
@@ -7,12 +9,14 @@ liu_lane_pair,excepted_endpoints,0
 liu_lane_pair,exceptions,2
 liu_lane_pair,hold_slack_ns,0.009144
 liu_lane_pair,period_ns,0.941
-liu_lane_pair,power_mw,22.302
+liu_lane_pair,power_mw,29.0424
 liu_lane_pair,setup_slack_ns,0.014487
 liu_lane_pair,synth_cells,44743
 liu_lane_pair,timed_endpoints,31474
 liu_lane_pair,wire_length_um,270429
+liu_lane_pair_eco,bench_stream_end_ns,16834
 liu_lane_pair_eco,bench_stream_gbps,609.07
+liu_lane_pair_eco,bench_stream_start_ns,13051.2
 liu_lane_pair_eco,cell_area_um2,6777.98
 liu_lane_pair_eco,core_area_um2,14605.4
 liu_lane_pair_eco,die_area_um2,15142.9
@@ -20,7 +24,7 @@ liu_lane_pair_eco,excepted_endpoints,0
 liu_lane_pair_eco,exceptions,2
 liu_lane_pair_eco,hold_slack_ns,0.009321
 liu_lane_pair_eco,period_ns,0.941
-liu_lane_pair_eco,power_mw,22.4376
+liu_lane_pair_eco,power_mw,29.3017
 liu_lane_pair_eco,setup_slack_ns,0.013399
 liu_lane_pair_eco,synth_cells,44743
 liu_lane_pair_eco,timed_endpoints,31474

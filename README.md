@@ -29,15 +29,21 @@ and `make signoff` at 0231fec passed again, now with the view margin check
 the same flow and design files, passed the closed design's whole sign-off at both levels
 (29 and 30 checks) and its own checks.
 Power and static drop are judged on the workload run's measured stream since commit
-8ca041c (run 12). On that window the updated partition reads 29.30 mW and a static drop of
-0.478% (VDD) and 0.360% (VSS), within its 0.5% share, and the closed partition passes its
-whole sign-off but its `record` check, since `runs/signoff.csv` still holds the whole-run
-power and lacks the window figures. Until a whole run with `--record` writes them, the
-record items of every level stand in `signoff/pending`, so `make signoff` ends at best
-SIGNOFF OPEN, not PASS, and the top has not yet been judged on the window. The release is
-therefore not signed off on the window at HEAD. The release's "byte for byte" holds for the top only on the machine
-that built it: its repair stage's full reroute after DRT-1231 does not repeat across
-machines (a rebuild from a clean checkout elsewhere passed sign-off with other figures).
+8ca041c (run 12). Both partition levels are signed off on that window (run 13, commits
+9b5fbcc and after, same partition layout byte for byte): after the kit update `make signoff
+NUM_CORES=10 SIGNOFF_FLAGS=--record` gave SIGNOFF PASS `liu_lane_pair_eco` (29 checks;
+29.30 mW, static drop 0.478% on VDD and 0.360% on VSS), and the closed partition's whole
+sign-off gave SIGNOFF PASS `liu_lane_pair` (29 checks, 29.04 mW); `runs/signoff.csv`
+holds their window figures. The top is not yet judged on the window. Since 9b5fbcc the
+top's flow differs from release 1.0 (the lockup latches behind pair 5 take their clock from
+a buffer of their own, and the repair stage retries a detailed route stopped by DRT-1231 in
+its session), so HEAD's top is a new layout, to be released as 1.0.1 once one `make
+signoff` at its commit has judged it; until then its record items stand in
+`signoff/pending` and `make signoff` ends at best SIGNOFF OPEN for the top. Release 1.0's
+top was judged over the whole workload run only (run 10). A top rebuild does not repeat
+byte for byte across machines where its repair stage fell back to a full reroute after
+DRT-1231 (a rebuild of release 1.0 from a clean checkout elsewhere passed sign-off with
+other figures).
 The RTL is frozen at commit 3d87820. After it, an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. Figures below name their run, and the
 records are in `runs/`.
@@ -61,11 +67,11 @@ otherwise.
 | signal slew | 320 ps | 0 pins over at both levels; worst 296.1 ps (partition) and 319.4 ps (top) at SS | run 10 |
 | clock slew at TT | 60 ps | partition 47.3 ps; top 35.0 ps | run 10 |
 | cells, whole unit | about 137,000 | 315,741 at synthesis (44,501 per partition, 48,735 top, run 2); 292,015 logic cells at sign-off, buffers and ties aside (run 10) | runs 2, 10 |
-| static IR drop, on the measured stream | 0.5% partition, 2.5% top | partition VDD 0.478%, VSS 0.360% (run 12, updated partition on the window); top VDD 1.443%, VSS 1.729% over the whole workload run, not yet judged on the window | runs 12, 10 |
+| static IR drop, on the measured stream | 0.5% partition, 2.5% top | partition VDD 0.478%, VSS 0.360% (updated partition on the window, run 13 at 9b5fbcc); top VDD 1.443%, VSS 1.729% over the whole workload run (release 1.0), not yet judged on the window | runs 13, 10 |
 | DRC and LVS | clean | clean at both levels, 0 opens and shorts (the deck on sampled windows) | run 10 |
 | partition clock insertion at SS | about 150 ps | 214.9 ps mean at the registers, 200.5 ps in the timing view (closed layout, which the ECO left unchanged) | run 8 |
 | top clock insertion at SS | balanced to the partitions | registers 435 to 490 ps, partition registers 456 to 488 ps (flow, closed layout) | run 9 |
-| power at TT, measured stream of the workload run | reported | partition 29.30 mW on the window (22.44 mW over the whole run, run 10); whole unit 159.65 mW over the whole run, not yet judged on the window | runs 12, 10 |
+| power at TT, measured stream of the workload run | reported | partition 29.30 mW on the window after the kit update, 29.04 mW closed (run 13 at 9b5fbcc; 22.44 mW over the whole run, run 10); whole unit 159.65 mW over the whole run (release 1.0), not yet judged on the window | runs 13, 10 |
 | kit update | no banned cell; 90% unmoved | 0 banned at both levels; partition 100% of 50,161 instances unmoved, top 99.99% of 72,906 | run 10 |
 | row loop | <= 8 cycles | 7 register stages, also checked in CI | run 10 |
 
@@ -73,14 +79,22 @@ Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
 
 ## Open
 
-* The repair stage's incremental route stopped on a pin without an access point (DRT-1231)
-  in runs 9 and 11 and fell back to routing every net again (27 to 33 minutes). The kit update's ECO
-  frees the wires around such a pin and routes again in the same session; the frozen stage
-  does not yet.
+* The top has not been judged on the measured stream, and its power table by unit (row
+  engine, top registers, channel stages) is missing: the rebuild of run 13 was still in its
+  repair stage. Its first repair round left setup at -60.9 ps in the flow, behind a BUFx2
+  that the round's `repair_design` put on a 40 fF wire (`u_row_engine/wire23935`), the same
+  effect that made the kit update's ECO call `repair_design` only for what sizing leaves;
+  the repair stage still calls it in its first round.
+* The repair stage now retries a detailed route stopped by DRT-1231 in its own session
+  (free the wires around the blocked pins, at most three times) before a full reroute. In
+  run 13 neither level's route stopped so, and the retry has not yet run in the repair
+  stage; the kit update's ECO ran the same code in earlier runs.
 * `scripts/view_margins.sh` times the partition with the clock slew that run 9 took at its
-  pin (50 ps at SS, 30 ps at FF), not the top's. On the updated top, `u_pair5`'s pin sees
-  about 54 and 45 ps (the other five about 26 and 15 ps), which leaves the worst input 3.4 ps
-  of margin at SS instead of 3.7 ps.
+  pin (50 ps at SS, 30 ps at FF), not the top's. Release 1.0's updated top gives `u_pair5`'s
+  pin about 54 and 45 ps (the other five about 26 and 15 ps), which leaves the worst input
+  3.4 ps of margin at SS instead of 3.7 ps. The cause was the lockup latches behind pair 5
+  hanging from that pin's net; HEAD's flow gives them their own buffer, and run 13's routed
+  top reads 25.9 ps at that pin at SS (25.4 to 26.1 ps at all six), a flow figure.
 * Sizing for slew targets only pins over the limit: the top's worst signal slew is 319.4 ps
   against 320 ps after the kit update (run 10) and 318.5 ps before it (run 9).
 * Surviving mutants: partition 14 and top 19 are counter bits that need 1,024 FIFO
