@@ -104,10 +104,17 @@ own extraction, not sign-off's):
    5_1_grt (end of the global route stage): SS setup +21.4 ps, hold +10.0 ps; FF hold +9.5 ps
    repair stage, round 1, routed:   setup +42.6 ps, hold -3.7 ps, 36 slew and 0 capacitance violations
    round 1, repaired:               setup -60.9 ps, hold +5.1 ps, 10 slew and 0 capacitance violations
-   round 2: 7 cells added, resized or moved; detailed route running when this was written
+   round 2: 7 cells added, resized or moved (slew sizing cleared all 10 slew misses, the
+            BUFx2 below among them; repair_timing then found no setup miss)
+   round 2, repaired:               setup +46.4 ps, hold +5.1 ps, 0 slew and 0 capacitance violations
+   6_final: SS setup +46.4 ps, hold +13.1 ps; FF setup +213.9 ps, hold +5.1 ps
+   liu_top/5_3_eco.odb sha256 5cad7e5e..., liu_top/6_final.odb 06fd6343...
 
-Round 1 routed its 99 changed cells incrementally with no violations: the detailed route
-did not stop on DRT-1231, so neither the in-session retry nor the full reroute ran (run 11
+The kit update's ECO of this top was running when the session's time ran out; the closed
+top's GDS and its sign-off were not run.
+
+Both rounds routed their changed cells (99, then 7) incrementally with no violations: the
+detailed route did not stop on DRT-1231, so neither the in-session retry nor the full reroute ran (run 11
 and the rebuild on a second machine fell back to the full reroute there). The round's
 setup miss is one new path: ``repair_design`` put a BUFx2 (``u_row_engine/wire23935``) on a
 40.5 fF wire, which reaches 602.7 ps of slew at ``u_row_engine/_14071_/B`` (196 ps of wire

@@ -262,9 +262,9 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
      - 9b5fbcc (``make signoff``, 10 threads; closed partition's sign-off, 4)
      - power and static drop on the measured stream recorded for the partition; top rebuilt
        with the lockup latches' own clock buffer
-     - partition byte for byte, SIGNOFF PASS at both partition levels on the window; top in
-       its repair stage at the end of the record (flow: round 1 routed +42.6 ps, repaired
-       -60.9 ps)
+     - partition byte for byte, SIGNOFF PASS at both partition levels on the window; top
+       through its final stage (flow: setup +46.4 ps, hold +5.1 ps at FF after two repair
+       rounds), its kit-update ECO and every top sign-off not reached
      - +13.4 (updated partition), +14.5 (closed partition), signoff
      - 0.0
      - +9.3 ps (updated partition), +9.1 ps (closed partition) at FF, signoff

@@ -80,8 +80,9 @@ Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
 ## Open
 
 * The top has not been judged on the measured stream, and its power table by unit (row
-  engine, top registers, channel stages) is missing: the rebuild of run 13 was still in its
-  repair stage. Its first repair round left setup at -60.9 ps in the flow, behind a BUFx2
+  engine, top registers, channel stages) is missing: the rebuild of run 13 reached its final
+  stage (flow: setup +46.4 ps, hold +5.1 ps at FF) but not its kit-update ECO or any top
+  sign-off. Its first repair round left setup at -60.9 ps in the flow (cleared by the second), behind a BUFx2
   that the round's `repair_design` put on a 40 fF wire (`u_row_engine/wire23935`), the same
   effect that made the kit update's ECO call `repair_design` only for what sizing leaves;
   the repair stage still calls it in its first round.
