@@ -24,20 +24,22 @@ import re
 import sys
 from collections import defaultdict
 
+# a lane slot's generate scope, with or without escaped brackets
+LANE = r"^g_lane\\?\[\d+\\?\]\."
 UNITS = [
     # partition
-    (r"^g_lane\\?\[\d+\\?\]\.u_rx/u_block_lock/", "rx block lock"),
-    (r"^g_lane\\?\[\d+\\?\]\.u_rx/u_descrambler/", "rx descrambler"),
-    (r"^g_lane\\?\[\d+\\?\]\.u_rx/u_crc32/", "rx CRC32"),
-    (r"^g_lane\\?\[\d+\\?\]\.u_rx/u_metaframe/", "rx metaframe"),
-    (r"^g_lane\\?\[\d+\\?\]\.u_rx/u_align_fifo/", "rx align FIFO"),
-    (r"^g_lane\\?\[\d+\\?\]\.u_rx/", "rx lane, other"),
-    (r"^g_lane\\?\[\d+\\?\]\.u_tx/u_delay/", "tx delay"),
-    (r"^g_lane\\?\[\d+\\?\]\.u_tx/u_framing/", "tx framing"),
-    (r"^g_lane\\?\[\d+\\?\]\.u_tx/u_crc32/", "tx CRC32"),
-    (r"^g_lane\\?\[\d+\\?\]\.u_tx/u_scrambler/", "tx scrambler"),
-    (r"^g_lane\\?\[\d+\\?\]\.u_tx/u_disparity/", "tx disparity"),
-    (r"^g_lane\\?\[\d+\\?\]\.u_tx/", "tx lane, other"),
+    (LANE + "u_rx/u_block_lock/", "rx block lock"),
+    (LANE + "u_rx/u_descrambler/", "rx descrambler"),
+    (LANE + "u_rx/u_crc32/", "rx CRC32"),
+    (LANE + "u_rx/u_metaframe/", "rx metaframe"),
+    (LANE + "u_rx/u_align_fifo/", "rx align FIFO"),
+    (LANE + "u_rx/", "rx lane, other"),
+    (LANE + "u_tx/u_delay/", "tx delay"),
+    (LANE + "u_tx/u_framing/", "tx framing"),
+    (LANE + "u_tx/u_crc32/", "tx CRC32"),
+    (LANE + "u_tx/u_scrambler/", "tx scrambler"),
+    (LANE + "u_tx/u_disparity/", "tx disparity"),
+    (LANE + "u_tx/", "tx lane, other"),
     (r"^u_regs/", "lane registers"),
     # top
     (r"^u_pair\d($|/)", "lane-pair partitions"),
