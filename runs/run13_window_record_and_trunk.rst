@@ -96,6 +96,14 @@ top, so these are the flow's figures.
 Top
 ---
 
+The rebuilt top at its final stage (``build/liu_top/6_final.odb``, drawn by
+``flow/image.tcl``; supply nets hidden):
+
+.. image:: liu_top_route_run13.png
+   :width: 900
+
+The partition's layout is run 8's, shown in :doc:`run12_power_window`.
+
 The top was rebuilt from its tree stage on with the trunk change. Flow figures (the flow's
 own extraction, not sign-off's):
 
@@ -132,6 +140,10 @@ Open after this run
 * The top's repair stage calls ``repair_design`` in its first round, which cost 103 ps of
   setup on one path in this run; not changed here.
 * The in-session retry after DRT-1231 has not yet run in the repair stage.
+* Read again after the run and left alone, since each edit would change a flow input and
+  rebuild the top: ``build_trunk`` works out the trunk side of a pair twice (for the pin
+  buffer and for the lockup buffer), and ``flow/routed_repair.tcl`` has a doubled blank
+  line before the moved routing procedures.
 * The view margin check still takes 50 ps and 30 ps of clock slew at the partition pin, not
   the top's (about 26 ps and 15 ps at all six pins of this top, flow figures).
 
