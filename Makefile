@@ -7,7 +7,7 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_DIR := build/bench
 BENCH_FILES = $(shell python3 scripts/design_files.py designs/liu_top.json)
 
-.PHONY: all lint bench bench-build model place final signoff ci scan-flush reset-sim align-assert check-floorplan check-row-loop check-cases clean-bench
+.PHONY: all lint bench bench-build gate-cost model place final signoff ci scan-flush reset-sim align-assert check-floorplan check-row-loop check-cases clean-bench
 
 all: final
 
@@ -55,18 +55,18 @@ ECO_LEVELS := build/eco_levels
 signoff-checks-eco: eco
 	@mkdir -p $(ECO_LEVELS); \
 	ln -sfn ../liu_lane_pair_eco $(ECO_LEVELS)/liu_lane_pair; \
-	ln -sfn ../liu_top_eco $(ECO_LEVELS)/liu_top; \
+	ln -sfn ../$(notdir $(ECO_TOP_DIR)) $(ECO_LEVELS)/liu_top; \
 	failed=0; \
 	bash scripts/ci_checks.sh reset row_loop || failed=1; \
-	python3 scripts/check_banned.py build/liu_lane_pair_eco/6_final.v build/liu_top_eco/6_final.v || failed=1; \
+	python3 scripts/check_banned.py build/liu_lane_pair_eco/6_final.v $(ECO_TOP_DIR)/6_final.v || failed=1; \
 	python3 scripts/check_moved.py --closed $(PAIR_DIR)/6_final.def --eco build/liu_lane_pair_eco/6_final.def || failed=1; \
-	python3 scripts/check_moved.py --closed $(TOP_DIR)/6_final.def --eco build/liu_top_eco/6_final.def || failed=1; \
+	python3 scripts/check_moved.py --closed $(TOP_DIR)/6_final.def --eco $(ECO_TOP_DIR)/6_final.def || failed=1; \
 	env OUT_ROOT=build/checks/flat_timing_eco JOBS=2 \
-	  TOP_NETLIST=build/liu_top_eco/6_final.v TOP_SPEF=build/liu_top_eco/6_final.spef \
+	  TOP_NETLIST=$(ECO_TOP_DIR)/6_final.v TOP_SPEF=$(ECO_TOP_DIR)/6_final.spef \
 	  PAIR_NETLIST=build/liu_lane_pair_eco/6_final.v PAIR_SPEF=build/liu_lane_pair_eco/6_final.spef \
 	  bash scripts/flat_timing.sh || failed=1; \
 	for level in liu_lane_pair liu_top; do \
-	  DESIGN_NAME=$$level DATABASE=build/$${level}_eco/6_final.odb \
+	  DESIGN_NAME=$$level DATABASE=$(ECO_LEVELS)/$$level/6_final.odb \
 	    openroad -exit -no_init -no_splash scripts/check_layout.tcl || failed=1; \
 	done; \
 	bash scripts/scan_flush.sh liu_lane_pair --build $(ECO_LEVELS) --out build/scan_flush_eco/liu_lane_pair || failed=1; \
@@ -90,6 +90,19 @@ signoff-checks: final
 	bash scripts/scan_flush.sh liu_top --stage 6_final || failed=1; \
 	bash scripts/view_margins.sh $(PAIR_DIR) build/checks/view_margins || failed=1; \
 	exit $$failed
+
+# Setup cost of clock gates on the power table's candidate registers, read on both levels
+# after the kit update (an estimate for power recovery, not a check)
+GATE_COST_TOP_VALID := ^u_row_engine/(t[1-5]_valid|out_valid)
+gate_cost = env QT_QPA_PLATFORM=offscreen BUILD=$(2) BUILD_DIR=$(2) DESIGN_NAME=$(1) SDC_FILE=$(3) LIB_CORNER=SS \
+  $(4) OUT=build/checks/gate_cost_$(1).txt \
+  openroad -exit -no_init -no_splash -threads 1 scripts/gate_cost.tcl > build/checks/gate_cost_$(1).log \
+  || { tail -n 5 build/checks/gate_cost_$(1).log; exit 1; }
+gate-cost: eco
+	@mkdir -p build/checks
+	$(call gate_cost,liu_lane_pair,$(ECO_PAIR_DIR),$(PAIR_SDC),$(liu_lane_pair_ENV))
+	$(call gate_cost,liu_top,$(ECO_TOP_DIR),$(TOP_SDC),$(liu_top_ECO_ENV) FLAG_MEMORIES=0 VALID_PATTERN='$(GATE_COST_TOP_VALID)')
+	cat build/checks/gate_cost_liu_lane_pair.txt build/checks/gate_cost_liu_top.txt
 
 # alignment protocol models, outside CI
 model:

@@ -262,7 +262,10 @@ KIT_UPDATE_DIR ?= build/kit_update
 ECO_PAIR_START ?= $(PAIR_DIR)
 ECO_TOP_START ?= $(TOP_DIR)
 ECO_PAIR_DIR ?= build/liu_lane_pair_eco
-ECO_TOP_DIR ?= build/liu_top_eco
+# the kit update's rounds on the top, then the trunk width stage, whose folder
+# holds the top after the kit update
+ECO_TOP_KIT_DIR ?= build/liu_top_eco
+ECO_TOP_DIR ?= build/liu_top_trunk
 KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt setRC.tcl rcx_patterns.rules)
 
 .PHONY: kit-update eco-pair eco-top eco
@@ -318,12 +321,29 @@ $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef: $(2)/6_final.odb ;
 endef
 
 $(eval $(call eco_level,liu_lane_pair,$(ECO_PAIR_DIR),$(ECO_PAIR_START),$(PAIR_SDC),$(SRAM_LIBS)))
-$(eval $(call eco_level,liu_top,$(ECO_TOP_DIR),$(ECO_TOP_START),$(TOP_SDC),$(addprefix $(ECO_PAIR_DIR)/liu_lane_pair,_slow.lib _fast.lib) $(ECO_TOP_DIR)/.pair_abstract))
+$(eval $(call eco_level,liu_top,$(ECO_TOP_KIT_DIR),$(ECO_TOP_START),$(TOP_SDC),$(addprefix $(ECO_PAIR_DIR)/liu_lane_pair,_slow.lib _fast.lib) $(ECO_TOP_KIT_DIR)/.pair_abstract))
+
+# The clock trunk's M6 and M7 wires at three times the minimum width, on the
+# kit update's routed top (flow/trunk_width.tcl; no routing, no cell change).
+$(ECO_TOP_DIR)/.6_final.sha: private STAMP_SETTINGS = $(liu_top_ECO_ENV)
+$(ECO_TOP_DIR)/.6_final.sha: $(ECO_TOP_KIT_DIR)/6_final.odb $(KIT_UPDATE_FILES) $(TOP_SDC) \
+  $(addprefix $(ECO_PAIR_DIR)/liu_lane_pair,_slow.lib _fast.lib) flow/load.tcl flow/built.tcl \
+  flow/eco_load.tcl flow/eco_swap.tcl flow/trunk_width.tcl FORCE
+	$(content_stamp)
+
+$(ECO_TOP_DIR)/6_final.odb: $(ECO_TOP_DIR)/.6_final.sha
+	mkdir -p $(ECO_TOP_DIR)/logs && env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow BUILD_DIR=$(ECO_TOP_DIR) DESIGN_NAME=liu_top \
+	  SDC_FILE=$(TOP_SDC) LIB_CORNER=SS KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) $(liu_top_ECO_ENV) ECO_START=$(ECO_TOP_KIT_DIR) \
+	  $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES) \
+	  -log $(ECO_TOP_DIR)/logs/trunk_width.log flow/trunk_width.tcl > /dev/null \
+	  || { tail -n 20 $(ECO_TOP_DIR)/logs/trunk_width.log; exit 1; }
+
+$(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.v $(ECO_TOP_DIR)/6_final.spef: $(ECO_TOP_DIR)/6_final.odb ;
 
 # read_db replaces what read_lef loaded, so the top's database keeps the
 # partition abstract that it was closed with. The ECO partition must leave
 # that abstract as it was.
-$(ECO_TOP_DIR)/.pair_abstract: $(ECO_PAIR_DIR)/liu_lane_pair.lef $(ECO_PAIR_START)/liu_lane_pair.lef
+$(ECO_TOP_KIT_DIR)/.pair_abstract: $(ECO_PAIR_DIR)/liu_lane_pair.lef $(ECO_PAIR_START)/liu_lane_pair.lef
 	mkdir -p $(@D)
 	cmp $^ || { echo "the partition's abstract changed in its ECO; the top's database still holds the closed one"; exit 1; }
 	touch $@
