@@ -1,17 +1,18 @@
-# Top after the kit update: the clock trunk's wires on M6 and M7 at three times
-# the layers' minimum width instead of two.
+# Top after the kit update: the clock trunk's wires on M6 and M7 at the
+# layers' minimum width instead of twice it.
 #
 # The trunk's non-default rule (flow/cts.tcl) doubles the width on M6 and M7,
-# to 64 nm. The kit's rules forbid a width of an even multiple of the minimum
+# to 64 nm. The kit's deck forbids a width of an even multiple of the minimum
 # on these layers (M6.W.3, M7.W.3), and sign-off's drc found the end of such a
-# segment (run 14). The rule's widths become 96 nm, and its spacing on the two
-# layers shrinks by the 16 nm that each edge moves out, so that every
-# neighbour the router kept at the old spacing (64 nm) stays 48 nm away, above
-# the layers' 32 nm. No wire is routed again, and no cell changes. The router's
-# checker (drt::check_drc) was tried on this change and reported nothing even
-# for a width of 1,000 nm, so it does not stand as a check here: sign-off's
-# drc judges the widened wires. Then the views and the extraction are written
-# as the kit update's stage does.
+# segment (run 14). The technology LEF's width table allows 32, 160, 288, 416
+# and 544 nm there, and wires wider than 33 nm need 72 nm of spacing: a first
+# try at 96 nm broke that spacing at 26 places (sign-off's routing check, run
+# 14). At 32 nm every edge moves 16 nm away from its neighbours, so the rule
+# keeps its spacing. No wire is routed again, and no cell changes. The
+# router's checker (drt::check_drc) was tried on such a change and reported
+# nothing even for a width of 1,000 nm, so it does not stand as a check here:
+# sign-off's routing and drc checks judge the wires. Then the views and the
+# extraction are written as the kit update's stage does.
 #
 # ECO_START is the kit update's folder (its 6_final.odb), BUILD_DIR this
 # stage's.
@@ -36,19 +37,12 @@ foreach name {M6 M7} {
   }
   set minimum [$layer getWidth]
   set width [$layer_rule getWidth]
-  set spacing [$layer_rule getSpacing]
-  if { $width % $minimum != 0 || ($width / $minimum) % 2 != 0 } {
-    utl::report "clock_trunk on $name: width $width of minimum $minimum is not an even multiple, left as it is"
+  if { $width == $minimum } {
+    utl::report "clock_trunk on $name: already at the minimum width $minimum"
     continue
   }
-  set new_width [expr { $width + $minimum }]
-  set new_spacing [expr { $spacing - $minimum / 2 }]
-  if { $new_spacing < [$layer getSpacing] } {
-    utl::error FLW 61 "clock_trunk on $name: spacing $new_spacing would fall below the layer's [$layer getSpacing]"
-  }
-  $layer_rule setWidth $new_width
-  $layer_rule setSpacing $new_spacing
-  utl::report "clock_trunk on $name: width $width -> $new_width, spacing $spacing -> $new_spacing (dbu $dbu)"
+  $layer_rule setWidth $minimum
+  utl::report "clock_trunk on $name: width $width -> $minimum, spacing [$layer_rule getSpacing] kept (dbu $dbu)"
   incr changed
 }
 if { $changed != 2 } {
