@@ -445,7 +445,14 @@ therefore three buffers from the clock pin. The top's registers form five branch
 by ``BUFx12_ASAP7_75t_L`` buffers beside the pins of pairs 0, 1, 4 and 5 and at the root for
 the row engine. Each register and clock gate hangs from the tap nearest in x, and a lockup
 latch takes the clock of the register that drives it. The trunk's nets are routed at double
-spacing on M4 to M7 and at double width on M6 and M7. Padding buffers balance the top's
+spacing on M4 to M7 and at double width on M6 and M7 (64 nm). The kit forbids that width
+there (its deck's M6.W.3 and M7.W.3 reject even multiples of the minimum, and the LEF's width
+table allows 32, 160, 288, 416 and 544 nm), which sign-off's drc found at one trunk segment
+end in run 14, so the top after the kit update takes these wires at the minimum width
+(32 nm, spacing 64 nm kept) in a stage of its own (``flow/trunk_width.tcl``) that routes
+nothing. The closed top keeps 64 nm until a rebuild of its tree stage. The extraction reads
+the trunk at the default width whatever the rule, so the timing figures of every run took
+it at 32 nm (run 14). Padding buffers balance the top's
 registers to the partitions' pin latency plus their internal insertion, first at the tree
 stage and again on global-route parasitics (152 buffers in 145 chains at run 9's global
 route). Since run 8 the partition's own tree uses SLVT buffers (``BUFx12_ASAP7_75t_SL``
@@ -711,8 +718,13 @@ workload run's measured stream (60 whole 67-cycle periods at 50 words in 67 cycl
 after the kit update draws 29.30 mW (22.44 mW over the whole run) and drops 0.478% on VDD
 and 0.360% on VSS, and the closed partition draws 29.04 mW (run 13, both whole sign-offs
 passed). The worst VDD point is an M1 rail point under two clock buffers beside lane slot
-0's south-west SRAM, which draw the same current in any window. The top has not yet been
-judged on the window; the figures below are over the whole run. Run 8's partition passed the static drop check of its whole
+0's south-west SRAM, which draw the same current in any window. On the same window the top
+after the kit update draws 215.29 mW with the six partitions (175.81 mW of it) and drops
+1.886% on VDD and 2.261% on VSS, the closed top 213.18 mW, 1.869% and 2.241% (run 14),
+both worst at ``u_pair4``'s supply pins; over the whole run release 1.0's top drew 159.65 mW
+and dropped 1.443% and 1.729%. VSS keeps 0.24 points of the top's 2.5%, and the sum of the
+two levels' worst points stays under 3% on both rails (2.36% on VDD, 2.62% on VSS, though
+the two worst points lie in different places). Earlier whole-run figures: run 8's partition passed the static drop check of its whole
 sign-off, with 0.470% on VDD and 0.355% on VSS. Run 9's top, with the partitions' current
 included, reads 1.43% on VDD and 1.72% on VSS, both worst at ``u_pair4``, as in run 8. The
 figures of run 6 below are kept as history.
@@ -1037,8 +1049,9 @@ Hand-off views
 
 ``make views`` writes the views of both levels into ``build/views/<level>/before`` from the
 closed builds (``build/liu_lane_pair``, ``build/liu_top``) and into
-``build/views/<level>/after`` from the ECO builds (``build/liu_lane_pair_eco``,
-``build/liu_top_eco``). ``make views-before`` and ``make views-after`` write one set, and
+``build/views/<level>/after`` from the ECO builds (``build/liu_lane_pair_eco``, and
+``build/liu_top_trunk``, the kit update's top from ``build/liu_top_eco`` with the trunk
+width stage). ``make views-before`` and ``make views-after`` write one set, and
 ``make eco-pair`` and ``make eco-top`` end with their level's ``after`` set.
 
 .. list-table:: Files of each level (``<level>`` is ``liu_lane_pair`` or ``liu_top``)

@@ -273,6 +273,23 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
      - 44,743 (partition)
      - 53.9% (partition)
 
+   * - 14
+     - 92dec8a, 549ea33 (``make signoff``, 10 threads; closed top's sign-off, 4)
+     - top judged on the measured stream; the clock trunk's M6 and M7 wires widened after
+       the kit update
+     - the top's kit-update ECO (two rounds) and trunk width stage; SIGNOFF PASS for the
+       partition after the kit update; the top after it failed ``drc`` (one M6.W.3 trunk
+       segment end) at 92dec8a and ``routing`` (26 M6 spacings, 96 nm trunk) at 549ea33, and
+       its sign-off at 6dff53e (32 nm) had not ended; the closed top failed only ``drc``
+     - +13.4 (updated partition), +11.1 (updated top), +46.4 (closed top), signoff
+     - 0.0
+     - +9.3 ps (updated partition), +6.2 ps (updated top), +5.9 ps (closed top) at FF,
+       signoff
+     - none in the routes
+     - updated levels clean (sampled windows); closed top 1 marker (M6.W.3)
+     - 44,743 (partition), 48,659 (top)
+     - 53.9% (partition)
+
 Run 4 is the first with clock trees and routing: hold is measured with propagated clocks at
 FF, and timing comes from signoff's own extraction. Its partition was built in a scratch
 folder without the later changes named in its record.
@@ -282,4 +299,5 @@ Records: :doc:`run1_first_synthesis_and_placement`, :doc:`run2_strip_and_channel
 :doc:`run5_outline_and_budgets`, :doc:`run6_repair_and_whole_signoff`,
 :doc:`run7_top_clock_trunk`, :doc:`run8_slvt_tree_and_rebuild`,
 :doc:`run9_view_margins_and_rounds`, :doc:`run10_release_signoff`, :doc:`run11_make_rounds`,
-:doc:`run12_power_window`, :doc:`run13_window_record_and_trunk`.
+:doc:`run12_power_window`, :doc:`run13_window_record_and_trunk`,
+:doc:`run14_top_window_and_trunk_width`.

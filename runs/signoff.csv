@@ -29,31 +29,35 @@ liu_lane_pair_eco,setup_slack_ns,0.013399
 liu_lane_pair_eco,synth_cells,44743
 liu_lane_pair_eco,timed_endpoints,31474
 liu_lane_pair_eco,wire_length_um,270429
+liu_top,bench_stream_end_ns,16834
 liu_top,bench_stream_gbps,609.07
-liu_top,cell_area_um2,9621.05
+liu_top,bench_stream_start_ns,13051.2
+liu_top,cell_area_um2,9614.8
 liu_top,core_area_um2,120385
 liu_top,die_area_um2,122389
 liu_top,excepted_endpoints,628
 liu_top,exceptions,18
-liu_top,hold_slack_ns,0.006812
+liu_top,hold_slack_ns,0.005938
 liu_top,max_delays_ns,0.941
 liu_top,period_ns,0.941
-liu_top,power_mw,158.647
-liu_top,setup_slack_ns,0.007639
+liu_top,power_mw,213.182
+liu_top,setup_slack_ns,0.046449
 liu_top,synth_cells,48659
 liu_top,timed_endpoints,48410
-liu_top,wire_length_um,797950
+liu_top,wire_length_um,798165
+liu_top_eco,bench_stream_end_ns,16834
 liu_top_eco,bench_stream_gbps,609.07
-liu_top_eco,cell_area_um2,9622.22
+liu_top_eco,bench_stream_start_ns,13051.2
+liu_top_eco,cell_area_um2,9615.32
 liu_top_eco,core_area_um2,120385
 liu_top_eco,die_area_um2,122389
 liu_top_eco,excepted_endpoints,628
 liu_top_eco,exceptions,18
-liu_top_eco,hold_slack_ns,0.00606
+liu_top_eco,hold_slack_ns,0.00618
 liu_top_eco,max_delays_ns,0.941
 liu_top_eco,period_ns,0.941
-liu_top_eco,power_mw,159.647
-liu_top_eco,setup_slack_ns,0.016207
+liu_top_eco,power_mw,215.288
+liu_top_eco,setup_slack_ns,0.011148
 liu_top_eco,synth_cells,48659
 liu_top_eco,timed_endpoints,48410
-liu_top_eco,wire_length_um,797872
+liu_top_eco,wire_length_um,798169
