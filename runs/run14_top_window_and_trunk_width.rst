@@ -42,8 +42,8 @@ The top's kit-update ECO (flow figures)
    6_final: SS setup +11.1 ps, hold +15.7 ps; FF setup +207.9 ps, hold +5.1 ps; 0 banned
    unmoved: 100.00% of 72,777 closed instances (1 moved, 20 resized in place, 2 added)
 
-Both rounds spent most of their time in the detailed router, which walks the whole die in
-its first pass however few nets changed. Not changed here.
+Both rounds spent most of their time in the detailed router, whose first pass took as long
+as a large reroute although few nets changed; not looked into further, and not changed.
 
 Sign-off at 92dec8a: both top levels fail drc on one marker
 -------------------------------------------------------------
@@ -85,7 +85,8 @@ Both top levels failed ``drc`` on the same marker, the only one in the 250 sampl
          its minimum width' at (226.83, 80.40) in liu_top; stock blocks have none
 
 Cause. The marker is the west end of a 0.5 um M6 jog of ``net13571``, a net of the clock
-trunk (``clk_tap_pair1`` and ``clk_trunk_pair2`` behind a repair buffer). The trunk's
+trunk driven by a repair buffer (``max_length13582``) and feeding ``clk_tap_pair1`` and
+``clk_trunk_pair2``. The trunk's
 non-default rule ``clock_trunk`` (``flow/cts.tcl``, since run 7) doubles the width on M6 and
 M7, to 64 nm, and the kit's deck forbids widths of an even multiple of the 32 nm minimum on
 these layers (M6.W.3, M7.W.3). Every end of a trunk segment on M6 or M7 therefore breaks the
@@ -110,13 +111,13 @@ SS setup +421.9 ps), but the top's ``routing`` check failed:
          and net9951 at 599.388 79.520 um, clk_trunk_west_net and net9737 at 170.404
          79.360 um, ... and 23 more
 
-The technology LEF was not read closely enough before that try: M6 and M7 allow only the
+The technology LEF gives the cause: M6 and M7 allow only the
 widths 32, 160, 288, 416 and 544 nm (``LEF58_WIDTHTABLE``), and a wire wider than 33 nm
 needs 72 nm of spacing (``SPACINGTABLE``). The 64 nm wires already had their neighbours at
 72 nm or more; 16 nm more on each side broke that at 26 places. The run was stopped during
 the top's drc.
 
-Second fix (this record's last commit): the same stage sets the rule's width on M6 and M7
+Second fix (6dff53e): the same stage sets the rule's width on M6 and M7
 to the layers' minimum, 32 nm, the only width of the table below 160 nm, and keeps its
 64 nm spacing. Every edge moves 16 nm away from its neighbours.
 

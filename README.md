@@ -97,7 +97,7 @@ Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
 * The repair stage's in-session retry after DRT-1231 has not yet run (no route stopped so
   in runs 13 and 14).
 * Each round of the top's kit-update ECO took 43 to 54 minutes for 2 to 22 changed cells
-  (run 14): the detailed router's first pass walks the whole die.
+  (run 14), most of it in the detailed router's first pass; not looked into.
 * `scripts/view_margins.sh` times the partition with the clock slew that run 9 took at its
   pin (50 ps at SS, 30 ps at FF), not the top's. Release 1.0's updated top gives `u_pair5`'s
   pin about 54 and 45 ps (the other five about 26 and 15 ps); the cause was the lockup
