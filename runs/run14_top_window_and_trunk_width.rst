@@ -144,8 +144,10 @@ Sign-off of the top at 6dff53e
 ``signoff run signoff/liu_top_eco.toml -j 14 --record`` on the 32 nm top was running when
 this record was written: at 1,875 s it had passed lock, size, design, structure, crossings,
 placement, frozen, parasitics, electrical, slack, corners, macros, grid, equiv, coverage,
-bench, gatesim, mutants, rtl, power, lvs, ir, exceptions, clocks, constrained and sdc, and
-its routing and drc checks had not reported. The top is not signed off in this run.
+bench, gatesim, mutants, rtl, power, lvs, ir, exceptions, clocks, constrained and sdc; its
+routing check then passed (5 of 5 items, 2,088 s), so the 32 nm trunk breaks no spacing
+that the router's rules hold. Its drc check had not reported when this was written. The
+top is not signed off in this run.
 
 Power and static drop, whole run against the measured stream
 -------------------------------------------------------------

@@ -18,7 +18,9 @@ Releases are named by commit.
 update with the clock trunk's M6 and M7 wires drawn at the minimum width, 32 nm, instead of
 the 64 nm of its routing rule (`flow/trunk_width.tcl`), since the kit forbids 64 nm there
 (M6.W.3, M7.W.3, and the LEF's width table) and sign-off's drc found one such trunk segment
-end in run 14. Its top's whole sign-off (`signoff run signoff/liu_top_eco.toml -j 14 --record`) was running when this was written and has not judged it. `make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` at 549ea33
+end in run 14. Its top's whole sign-off (`signoff run signoff/liu_top_eco.toml -j 14 --record`) had
+passed every check but drc, routing among them, when this was written; its drc had not
+reported. `make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` at 549ea33
 (a first try at 96 nm) gave SIGNOFF PASS for the partition after the kit update (29
 checks; 29.30 mW, drop 0.478% and 0.360%) and passed every own check, while its top failed
 sign-off's routing check on 26 M6 spacings that the 96 nm wires broke. On the measured
@@ -66,7 +68,7 @@ the row says otherwise.
 | clock slew at TT | 60 ps | partition 47.3 ps; top 34.7 ps | run 14 |
 | cells, whole unit | about 137,000 | 315,741 at synthesis (44,501 per partition, 48,735 top, run 2); 292,015 logic cells at sign-off, buffers and ties aside (run 10) | runs 2, 10 |
 | static IR drop, on the measured stream | 0.5% partition, 2.5% top | partition VDD 0.478%, VSS 0.360%; top VDD 1.886%, VSS 2.261% (whole run, release 1.0: 1.443%, 1.729%) | runs 13, 14 |
-| DRC and LVS | clean | partition clean; top after the update: one M6.W.3 marker with the 64 nm trunk (92dec8a) and 26 M6 spacing misses with a 96 nm trunk (549ea33), the 32 nm trunk not yet judged; closed top one M6.W.3 marker; LVS clean, 0 opens and shorts (the deck on sampled windows) | run 14 |
+| DRC and LVS | clean | partition clean; top after the update: one M6.W.3 marker with the 64 nm trunk (92dec8a) and 26 M6 spacing misses with a 96 nm trunk (549ea33), the 32 nm trunk passed the routing check, its drc not yet reported; closed top one M6.W.3 marker; LVS clean, 0 opens and shorts (the deck on sampled windows) | run 14 |
 | partition clock insertion at SS | about 150 ps | 214.9 ps mean at the registers, 200.5 ps in the timing view (closed layout, which the ECO left unchanged) | run 8 |
 | top clock insertion at SS | balanced to the partitions | registers 435 to 490 ps, partition registers 456 to 488 ps (flow, closed layout) | run 9 |
 | power at TT, measured stream of the workload run | reported | partition 29.30 mW after the kit update, 29.04 mW closed; whole unit 215.29 mW after the kit update, 213.18 mW closed (whole run, release 1.0: 22.44 and 159.65 mW) | runs 13, 14 |
