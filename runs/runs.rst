@@ -280,13 +280,14 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
      - the top's kit-update ECO (two rounds) and trunk width stage; SIGNOFF PASS for the
        partition after the kit update; the top after it failed ``drc`` (one M6.W.3 trunk
        segment end) at 92dec8a and ``routing`` (26 M6 spacings, 96 nm trunk) at 549ea33, and
-       its sign-off at 6dff53e (32 nm) had not ended; the closed top failed only ``drc``
+       passed at 6dff53e (32 nm trunk, SIGNOFF PASS, 30 checks); the closed top failed only
+       ``drc``
      - +13.4 (updated partition), +11.1 (updated top), +46.4 (closed top), signoff
      - 0.0
      - +9.3 ps (updated partition), +6.2 ps (updated top), +5.9 ps (closed top) at FF,
        signoff
      - none in the routes
-     - updated levels clean (sampled windows); closed top 1 marker (M6.W.3)
+     - updated levels clean at 6dff53e (sampled windows); closed top 1 marker (M6.W.3)
      - 44,743 (partition), 48,659 (top)
      - 53.9% (partition)
 

@@ -57,7 +57,7 @@ liu_top_eco,hold_slack_ns,0.00618
 liu_top_eco,max_delays_ns,0.941
 liu_top_eco,period_ns,0.941
 liu_top_eco,power_mw,215.288
-liu_top_eco,setup_slack_ns,0.011148
+liu_top_eco,setup_slack_ns,0.011135
 liu_top_eco,synth_cells,48659
 liu_top_eco,timed_endpoints,48410
 liu_top_eco,wire_length_um,798169

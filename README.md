@@ -14,24 +14,30 @@ SRAM macros.
 
 Releases are named by commit.
 
-**Release 1.0.1 is not made.** Commit 6dff53e is its candidate: the top after the kit
-update with the clock trunk's M6 and M7 wires drawn at the minimum width, 32 nm, instead of
-the 64 nm of its routing rule (`flow/trunk_width.tcl`), since the kit forbids 64 nm there
-(M6.W.3, M7.W.3, and the LEF's width table) and sign-off's drc found one such trunk segment
-end in run 14. Its top's whole sign-off (`signoff run signoff/liu_top_eco.toml -j 14 --record`) had
-passed every check but drc, routing among them, when this was written; its drc had not
-reported. `make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` at 549ea33
-(a first try at 96 nm) gave SIGNOFF PASS for the partition after the kit update (29
-checks; 29.30 mW, drop 0.478% and 0.360%) and passed every own check, while its top failed
-sign-off's routing check on 26 M6 spacings that the 96 nm wires broke. On the measured
-stream the top after the kit update draws 215.29 mW for the whole unit and drops 1.886%
-on VDD and 2.261% on VSS (run 14, sign-off at 92dec8a, whose only failure was that drc
-marker). The closed top's whole sign-off failed `drc` on the same marker alone (28 checks
-passed); the miss stands in `signoff/pending`.
+**Commit 6dff53e is the candidate for release 1.0.1**, signed off level by level on the
+workload run's measured stream (run 14), though not yet by one `make signoff` at that
+commit. `signoff run signoff/liu_top_eco.toml -j 14 --record` at 6dff53e gave SIGNOFF PASS
+for the top after the kit update (30 checks; 215.29 mW for the whole unit, static
+drop 1.886% on VDD and 2.261% on VSS). `make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`
+at 549ea33, whose partition inputs 6dff53e keeps, gave SIGNOFF PASS for the partition after
+the kit update (29 checks; 29.30 mW, drop 0.478% and 0.360%), and every own check passed
+there: the reset simulation, the row loop, banned cells, the unmoved share, flat timing at
+SS and FF in both modes, the layout checks, the scan flush of both levels and the partition
+views' margins. Those own checks read the same top netlist and, but for 23 net totals
+within 0.072%, the same SPEF; they were not run again at 6dff53e. The partition is the
+layout of runs 8 to 13; the top is run 13's rebuild (the lockup latches behind pair 5
+clocked by a buffer of their own, the repair stage's in-session retry after DRT-1231), its
+kit-update ECO, and a stage that draws the clock trunk's M6 and M7 wires at the minimum
+width, 32 nm, instead of the 64 nm of its routing rule (`flow/trunk_width.tcl`): the kit
+forbids 64 nm there (M6.W.3, M7.W.3, and the LEF's width table), and sign-off's drc found
+one such trunk segment end in run 14. The closed top before the update keeps those wires;
+its whole sign-off on the window failed `drc` on that marker alone (28 checks passed), and
+the miss stands in `signoff/pending`, so `make signoff-frozen` fails on the closed top.
 
 Release 1.0 is commit 5d07351. Its top carried the same 64 nm trunk wires; its sampled
 drc windows held no segment end, so its sign-off passed (reasoning from the rule; its
-layout was not checked again). It remains the signed-off release until 1.0.1 is made.
+layout was not checked again). It remains the release until one `make signoff` at the
+1.0.1 candidate's commit has judged it.
 `make signoff NUM_CORES=10`
 (run 10) gave SIGNOFF PASS for both levels after the kit update (`liu_lane_pair_eco`, 30
 checks, and `liu_top_eco`, 31 checks), with power and drop over the whole workload run,
@@ -49,9 +55,8 @@ records are in `runs/`.
 
 ## Targets and results
 
-Figures are those of the 1.0.1 candidate after the kit update (run 14; the top's from its
-sign-off at 92dec8a, whose netlist it keeps and whose SPEF it matches within 0.072%), unless
-the row says otherwise.
+Figures are those of the 1.0.1 candidate after the kit update (run 14; the top's sign-off
+at 6dff53e, the partition's and the own checks' at 549ea33), unless the row says otherwise.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -68,7 +73,7 @@ the row says otherwise.
 | clock slew at TT | 60 ps | partition 47.3 ps; top 34.7 ps | run 14 |
 | cells, whole unit | about 137,000 | 315,741 at synthesis (44,501 per partition, 48,735 top, run 2); 292,015 logic cells at sign-off, buffers and ties aside (run 10) | runs 2, 10 |
 | static IR drop, on the measured stream | 0.5% partition, 2.5% top | partition VDD 0.478%, VSS 0.360%; top VDD 1.886%, VSS 2.261% (whole run, release 1.0: 1.443%, 1.729%) | runs 13, 14 |
-| DRC and LVS | clean | partition clean; top after the update: one M6.W.3 marker with the 64 nm trunk (92dec8a) and 26 M6 spacing misses with a 96 nm trunk (549ea33), the 32 nm trunk passed the routing check, its drc not yet reported; closed top one M6.W.3 marker; LVS clean, 0 opens and shorts (the deck on sampled windows) | run 14 |
+| DRC and LVS | clean | partition clean; top after the update: one M6.W.3 marker with the 64 nm trunk (92dec8a) and 26 M6 spacing misses with a 96 nm trunk (549ea33), clean with the 32 nm trunk (6dff53e); closed top one M6.W.3 marker; LVS clean, 0 opens and shorts (the deck on sampled windows) | run 14 |
 | partition clock insertion at SS | about 150 ps | 214.9 ps mean at the registers, 200.5 ps in the timing view (closed layout, which the ECO left unchanged) | run 8 |
 | top clock insertion at SS | balanced to the partitions | registers 435 to 490 ps, partition registers 456 to 488 ps (flow, closed layout) | run 9 |
 | power at TT, measured stream of the workload run | reported | partition 29.30 mW after the kit update, 29.04 mW closed; whole unit 215.29 mW after the kit update, 213.18 mW closed (whole run, release 1.0: 22.44 and 159.65 mW) | runs 13, 14 |
