@@ -323,7 +323,7 @@ endef
 $(eval $(call eco_level,liu_lane_pair,$(ECO_PAIR_DIR),$(ECO_PAIR_START),$(PAIR_SDC),$(SRAM_LIBS)))
 $(eval $(call eco_level,liu_top,$(ECO_TOP_KIT_DIR),$(ECO_TOP_START),$(TOP_SDC),$(addprefix $(ECO_PAIR_DIR)/liu_lane_pair,_slow.lib _fast.lib) $(ECO_TOP_KIT_DIR)/.pair_abstract))
 
-# The clock trunk's M6 and M7 wires at three times the minimum width, on the
+# The clock trunk's M6 and M7 wires at the layers' minimum width, on the
 # kit update's routed top (flow/trunk_width.tcl; no routing, no cell change).
 $(ECO_TOP_DIR)/.6_final.sha: private STAMP_SETTINGS = $(liu_top_ECO_ENV)
 $(ECO_TOP_DIR)/.6_final.sha: $(ECO_TOP_KIT_DIR)/6_final.odb $(KIT_UPDATE_FILES) $(TOP_SDC) \

@@ -88,19 +88,34 @@ proc pin_figure { pin property } {
   return $value
 }
 
-# library setup time on the worst path to a pin, from the path report
-proc setup_time { pin } {
+# worst path of a report_checks query: slack, startpoint and flop setup, or none
+proc worst_path { label args } {
   set report [exec mktemp]
-  report_checks -path_delay max -to [get_pins [esc $pin]] -digits 2 > $report
+  report_checks -path_delay max {*}$args -digits 2 > $report
   set handle [open $report]
   set text [read $handle]
   close $handle
   file delete $report
-  if { ![regexp -line {^\s*(-?[0-9.]+)\s+[-0-9.]+\s+library setup time} $text -> value] } {
-    problem "no library setup time in the path report to $pin"
+  if { [string trim $text] eq "No paths found." } {
+    return none
+  }
+  if { ![regexp -line {^\s*(-?[0-9.]+)\s+slack} $text -> slack]
+       || ![regexp -line {^Startpoint: (\S+)} $text -> start]
+       || ![regexp -line {^\s*(-?[0-9.]+)\s+[-0-9.]+\s+library setup time} $text -> setup] } {
+    problem "no path $label ([string length $text] characters of report: [string range $text 0 200])"
     return ""
   }
-  return [expr { -$value }]
+  return [list $slack $start [expr { -$setup }]]
+}
+
+# library setup time on the worst path to a pin
+proc setup_time { pin } {
+  set worst [worst_path "to $pin" -to [get_pins [esc $pin]]]
+  if { $worst eq "none" } {
+    problem "no path to $pin"
+    return ""
+  }
+  return [lindex $worst 2]
 }
 
 proc mean { values } {
@@ -195,26 +210,6 @@ if { [llength $depths] > 0 } {
     [tcl::mathfunc::min {*}$setups] [tcl::mathfunc::max {*}$setups]]
 }
 line ""
-
-# worst path of a report_checks query: slack, startpoint and flop setup, or none
-proc worst_path { label args } {
-  set report [exec mktemp]
-  report_checks -path_delay max {*}$args -digits 2 > $report
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  file delete $report
-  if { [string trim $text] eq "No paths found." } {
-    return none
-  }
-  if { ![regexp -line {^\s*(-?[0-9.]+)\s+slack} $text -> slack]
-       || ![regexp -line {^Startpoint: (\S+)} $text -> start]
-       || ![regexp -line {^\s*(-?[0-9.]+)\s+[-0-9.]+\s+library setup time} $text -> setup] } {
-    problem "no path $label ([string length $text] characters of report: [string range $text 0 200])"
-    return ""
-  }
-  return [list $slack $start [expr { -$setup }]]
-}
 
 # candidate registers
 set groups {}
