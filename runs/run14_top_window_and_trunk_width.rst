@@ -159,6 +159,12 @@ partition's SIGNOFF PASS and the own checks of the ``make signoff`` at 549ea33, 
 after the kit update are signed off on the measured stream, level by level; one ``make
 signoff`` at 6dff53e has not run.
 
+The signed-off top after the kit update (``build/liu_top_trunk/6_final.odb`` drawn by
+``flow/image.tcl`` with supply nets hidden, reduced to 900 px by ImageMagick's ``convert``):
+
+.. image:: liu_top_route_run14.png
+   :width: 900
+
 Power and static drop, whole run against the measured stream
 -------------------------------------------------------------
 

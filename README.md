@@ -8,7 +8,7 @@ twelve-word row per valid cycle (609 Gb/s of stream). It is implemented in the A
 1.0625 GHz as six lane-pair partitions (`liu_lane_pair`) and the top (`liu_top`), with 24
 SRAM macros.
 
-![Top of release 1.0.1 after routing, before the kit update (run 13)](runs/liu_top_route_run13.png)
+![Top of the 1.0.1 candidate after the kit update (run 14)](runs/liu_top_route_run14.png)
 
 ## Releases
 
