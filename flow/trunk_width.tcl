@@ -1,5 +1,6 @@
-# Top after the kit update: the clock trunk's wires on M6 and M7 at the
-# layers' minimum width instead of twice it.
+# The clock trunk's wires on M6 and M7 at the layers' minimum width instead
+# of twice it, on a routed top: the closed top and the top after the kit
+# update each have this stage.
 #
 # The trunk's non-default rule (flow/cts.tcl) doubles the width on M6 and M7,
 # to 64 nm. The kit's deck forbids a width of an even multiple of the minimum
@@ -12,14 +13,33 @@
 # router's checker (drt::check_drc) was tried on such a change and reported
 # nothing even for a width of 1,000 nm, so it does not stand as a check here:
 # sign-off's routing and drc checks judge the wires. Then the views and the
-# extraction are written as the kit update's stage does.
+# extraction are written as the level's final stage does. The extraction reads
+# a wire of a non-default rule at the layer's default width (run 14), so the
+# parasitics and the netlist come out as the start's.
 #
-# ECO_START is the kit update's folder (its 6_final.odb), BUILD_DIR this
-# stage's.
+# ECO_START is the routed top's folder (its 6_final.odb), BUILD_DIR this
+# stage's. TRUNK_KIT is closed (the closed top, on the closed kit) or update
+# (the kit update's top, on the updated kit's Liberty and extraction rules).
 
-source $::env(FLOW_DIR)/eco_load.tcl
-
-load_closed $closed_dir/6_final.odb
+set trunk_kit $::env(TRUNK_KIT)
+if { $trunk_kit eq "update" } {
+  source $::env(FLOW_DIR)/eco_load.tcl
+  load_closed $closed_dir/6_final.odb
+  set rules $kit_update/rcx_patterns.rules
+} elseif { $trunk_kit eq "closed" } {
+  source $::env(FLOW_DIR)/load.tcl
+  source $::env(FLOW_DIR)/built.tcl
+  set closed_dir $::env(ECO_START)
+  file mkdir $build_dir/reports
+  set ::clock_tree_built 1
+  read_kit_corners
+  read_db $closed_dir/6_final.odb
+  read_constraints
+  define_process_corner -ext_model_index 0 X
+  set rules ""
+} else {
+  utl::error FLW 70 "TRUNK_KIT is $trunk_kit, not closed or update"
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,7 +48,6 @@ set rule [$block findNonDefaultRule clock_trunk]
 if { $rule eq "NULL" } {
   utl::error FLW 60 "no non-default rule clock_trunk in $closed_dir/6_final.odb"
 }
-set changed 0
 foreach name {M6 M7} {
   set layer [$tech findLayer $name]
   set layer_rule [$rule getLayerRule $layer]
@@ -38,15 +57,10 @@ foreach name {M6 M7} {
   set minimum [$layer getWidth]
   set width [$layer_rule getWidth]
   if { $width == $minimum } {
-    utl::report "clock_trunk on $name: already at the minimum width $minimum"
-    continue
+    utl::error FLW 62 "clock_trunk on $name is already at the minimum width $minimum"
   }
   $layer_rule setWidth $minimum
   utl::report "clock_trunk on $name: width $width -> $minimum, spacing [$layer_rule getSpacing] kept (dbu $dbu)"
-  incr changed
-}
-if { $changed != 2 } {
-  utl::error FLW 62 "clock_trunk: $changed of the layers M6 and M7 changed, expected 2"
 }
 
 set nets 0
@@ -81,11 +95,13 @@ foreach name {M6 M7} {
   }
 }
 
-read_extracted 6_final $kit_update/rcx_patterns.rules
+read_extracted 6_final $rules
 report_built_stage 6_final
-report_kit_figures 6_final
 report_clock_skew -scenes slow > $build_dir/reports/6_final_skew.rpt
 report_clock_skew -scenes fast >> $build_dir/reports/6_final_skew.rpt
-if { [report_banned final] > 0 } {
-  utl::error FLW 66 "banned instances remain"
+if { $trunk_kit eq "update" } {
+  report_kit_figures 6_final
+  if { [report_banned final] > 0 } {
+    utl::error FLW 66 "banned instances remain"
+  }
 }

@@ -111,16 +111,20 @@ row_loop_checks() {
     --top build/liu_top/1_2_yosys.v --pair build/liu_lane_pair/1_2_yosys.v
 }
 
-# flat timing and the routed layout targets read the final databases, which CI doesn't build
+# flat timing and the routed layout targets read the final databases, which
+# CI doesn't build: the partition's, and the closed top's after its trunk
+# width stage
+closed_top=${CLOSED_TOP_DIR:-build/liu_top_closed}
 flat_timing_checks() {
-  step flat_timing env OUT_ROOT="$out/flat_timing" JOBS=2 bash scripts/flat_timing.sh
+  step flat_timing env OUT_ROOT="$out/flat_timing" JOBS=2 \
+    TOP_NETLIST="$closed_top/6_final.v" TOP_SPEF="$closed_top/6_final.spef" bash scripts/flat_timing.sh
 }
 
 layout_checks() {
-  for level in liu_lane_pair liu_top; do
-    step "$level.layout" env DESIGN_NAME=$level DATABASE=build/$level/6_final.odb \
-      openroad -exit -no_init -no_splash scripts/check_layout.tcl
-  done
+  step liu_lane_pair.layout env DESIGN_NAME=liu_lane_pair DATABASE=build/liu_lane_pair/6_final.odb \
+    openroad -exit -no_init -no_splash scripts/check_layout.tcl
+  step liu_top.layout env DESIGN_NAME=liu_top DATABASE="$closed_top/6_final.odb" \
+    openroad -exit -no_init -no_splash scripts/check_layout.tcl
 }
 
 # each own check fails on its bad case
