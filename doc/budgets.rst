@@ -1,5 +1,5 @@
-Timing budgets
-==============
+Timing and area budgets
+=======================
 
 Both levels run ``clk_core`` at 941 ps. With 30 ps of setup uncertainty, a path from
 one register to the next has 911 ps, before the 5% derates on cells and nets. Every
@@ -145,3 +145,155 @@ Cells and nets are derated by 5% early and late. The SRAM macros have only a typ
 Liberty view, taken with a 10% derate on their delays and checks (about 218 ps from
 clock to output, 50 ps of setup and hold), so every figure that rests on an SRAM path is
 an estimate.
+
+Clock gate enables
+------------------
+
+A clock gate (``ICGx1``) samples its enable before the rising edge at its own clock pin and
+passes the edge to its registers one gate stage later. Its enable therefore has to settle one
+gate stage earlier than a D input of those registers would, and the gate's setup takes the
+place of the flop's. In run 14 the gates in place took 34.3 to 38.9 ps from clock to gated
+clock in the partition and 28.6 to 31.3 ps at the top, with a setup of 64.2 to 68.0 ps and
+61.6 to 64.2 ps, against 17 to 24 ps for the flops. A gate that stands at the leaf of its
+registers and takes its enable from a register of the same clock arrival leaves the enable
+path
+
+* 941 - 30 - 38.9 - 68.0 = 804.1 ps in the partition,
+* 941 - 30 - 31.3 - 64.2 = 815.5 ps at the top,
+
+against 911 - 24 = 887 ps to a D pin, so a gate costs 66 to 90 ps of the cycle. A gate that
+drives a tree of its own stands higher, and the depth from its clock pin to its registers
+takes the place of the gate stage. The gates in place stand 94.8 to 120.7 ps above their
+registers in the partition and 109.7 to 160.8 ps at the top, which leaves
+911 - 120.7 - 68.0 = 722 ps and 911 - 160.8 - 64.2 = 686 ps. An enable fed from a port loses
+the port's outside delay as well, counted from the mean clock arrival like the port budgets
+above. These budgets are before the 5% derates, which then take their share of the enable
+path and of the clock branches that the source and the gate do not share, as on any other
+path.
+
+The figures of run 14 below come from the gate cost report (``make gate-cost``) on the
+layout of release 1.0.1 at SS, with propagated clocks, the flow's extraction and the
+derates. They estimate the slack that each enable would keep, and they err low, because the
+report does not count the multiplexer that a gate takes out of a path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 12 46
+
+   * - Gates
+     - Enable from
+     - Budget (ps)
+     - Run 14
+   * - delay-line flag blocks (partition, leaf)
+     - ``write_address`` (``write_pointer``, ``delay_write``) and ``row_valid``
+     - 804
+     - 243.1 ps of slack at the flag D pins from ``write_pointer``, about 156.7 ps as the
+       enable of a leaf gate
+   * - ``rst_n`` in the delay line's write enable
+     - ``rst_n`` port, 300 ps outside
+     - 804 - 300 = 504
+     - 41.6 ps at the D pins, about -39.0 ps at a leaf gate and -108.0 ps at the height of
+       the gates in place, so ``rst_n`` stays out of every enable
+   * - FIFO flag blocks (partition, leaf)
+     - ``write`` (``write_pointer``, ``waiting``, ``writing``, ``unread_count``)
+     - 804
+     - 288.9 ps at the D pins, about 201.8 ps at a leaf gate
+   * - data stages of the lanes (partition, with a tree)
+     - the valid register of the stage before
+     - 722
+     - ``rx_valid_q`` and ``row_in_valid_q`` out at 288.2 to 335.7 ps. They leave 682.6 to
+       732.4 ps for the buffering to a leaf gate, about 600 to 650 ps at the height of
+       the gates in place
+   * - ``rx_data_q`` (partition, with a tree)
+     - ``rx_a_valid``, ``rx_b_valid`` ports, 360 ps outside
+     - 722 - 360 = 362
+     - not timed
+   * - register port (partition, three leaf gates)
+     - ``reg_sel`` port, 711 ps outside
+     - 804 - 711 = 93
+     - not timed
+   * - ``reg_rdata``, ``MF_LEN``, hunting offset (partition)
+     - registers of the module (``access_read``, ``reg_rvalid``, the write decode,
+       ``block_lock``)
+     - 722
+     - not timed
+   * - row engine T2 to T6 (top, with a tree)
+     - ``t1_gate_enable``, ``t2_valid`` to ``t5_valid``
+     - 686
+     - ``t1_valid`` to ``t5_valid`` and ``out_valid`` out at 544.8 to 557.5 ps. They leave
+       739.9 to 751.5 ps at a leaf gate, about 610 to 620 ps at the height of the gates in
+       place
+   * - row engine T1 (top, with a tree)
+     - ``row_out_valid`` of the six partitions over the row bus
+     - 711 - 160.8 - (64.2 - 17) = 503
+     - not timed. The row-bus route takes about 100 ps
+   * - channel ``u_data`` (top, with a tree)
+     - ``reg_sel[p]`` of ``liu_reg_master``
+     - 686
+     - not timed. The enable runs beside the address and data that the stage captures, so
+       it keeps the slack of their D path less 66 to 79 ps at a leaf gate and up to 208 ps
+       at the height of the gates in place
+   * - read data of pair p (top, in the channel)
+     - ``reg_rvalid`` port of the partition and ``reg_rvalid[p]``
+     - 711 - 160.8 - (64.2 - 17) = 503
+     - not timed. The route from the partition pin is a few um
+   * - ``top_rdata``, ``answer_data_q`` and the configuration path (top)
+     - registers of ``liu_top_regs``, ``liu_reg_master`` and ``liu_cfg_cdc``
+     - 686
+     - not timed. The 20 gates in place, fed the same way, keep 58.7 to 167.3 ps
+
+Every new gate also takes its reset input into the enable. In a partition that input is the
+module's ``local_rst_n``, a register beside the gate with the budget of 722 ps. At the top
+it is ``top_rst_n``, with the budget of the gate that it feeds.
+
+The register port of the partition has the tightest enable. Its 93 ps hold the input
+buffer of ``reg_sel``, the route to the three gates and the gates' share of the derates,
+about 9 ps on a leaf clock branch of about 180 ps. Its gates therefore stand beside the
+register-bus pins, and each drives its flops directly. ``row_in_q`` would have the same
+93 ps and stays ungated.
+
+Partition area window
+---------------------
+
+The partition's outline, pins and macros are frozen, so its utilisation moves only with its
+cells. The layout check holds the routed partition at 54%, rounded to the nearest percent,
+of its core of 98.712 x 147.96 um (14,605.4 um2). Standard cells with taps, without fill and
+decap, plus the four SRAMs (1,030.0 um2) must therefore come to between 7,814 and 7,959 um2.
+Release 1.0.1 holds about 7,870 um2 (53.9% in the layout check of run 10, whose partition
+runs 12 to 14 measured, and 53.88% in run 6), which leaves about 89 um2 above it and 56 um2
+below.
+
+.. list-table:: Area of the partition's new cells, estimate
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Area (um2)
+   * - new gates, ``ICGx1`` of 0.972 x 0.27 um (0.262 um2)
+     - 86
+     - +22.5
+   * - ``local_rst_n`` flops, ``SDFHx1`` of 1.35 x 0.27 um (0.365 um2)
+     - 20
+     - +7.3
+   * - multiplexers of ``MF_LEN`` removed, an ``AO21x1`` and a ``NOR2x1`` a flop
+       (0.175 um2)
+     - 26 flops
+     - -4.5
+   * - total
+     -
+     - about +25
+
+A gate for every flag word would take 384 gates, about 101 um2, more than the room above
+release 1.0.1 by itself. Removing the multiplexers of the registers held by the word valid
+would take about 0.175 um2 a flop away, about 140 um2 for the 790 such flops of a
+partition, more than the room below. The cell sizes are those of the kit's LEF, and the
+multiplexer cells are those of the partition's netlist measured in run 12.
+
+Each measure's area is counted at the first synthesis of release 1.1. With the layout growth
+of 7.5% from the scan netlist that sized the outline, the synthesized cells with scan flops
+should come to between (7,814 - 1,030) / 1.075 = 6,311 um2 and (7,959 - 1,030) / 1.075 =
+6,446 um2. Release 1.1 is synthesized on the updated kit, whose banned cells and wire
+capacitance move the area by an amount not yet measured, and the routed repair's downsizing
+takes area away. The downsizing stops where the partition would fall below the window, and
+the block size of the flag memories is the second setting. Nothing is added only to fill the
+window, and the routed layout check decides.

@@ -172,3 +172,87 @@ changed where the case held.
        processor's endpoints abandon partial packets with the unit. The RTL already
        started a new packet in each direction.
      - Bench run ``test=reset_cfg``.
+
+Power recovery review
+---------------------
+
+A review read the plan of release 1.1 against the requirements, the RTL of release 1.0.1,
+the locked testbench and the power tables of runs 12 and 14. It looked for faults between the
+new clock gates and the existing design in operation, at resets and mode changes, and
+against the budgets. The five cases below are fixed in the specification (section
+*Power design*).
+No RTL of release 1.1 exists yet and none of the covering runs has been made, so every row
+is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - An idle cycle passes T1 to T6 as an empty row, and ``carried`` in
+       ``liu_crc24_state``, ``liu_rule_mode``, the event registers and ``sync_row`` read
+       the stages without a valid. Once the stages hold, a data row followed by an idle
+       cycle advances ``carried`` twice and the next rebuilt control word leaves with a
+       wrong CRC24. Errors and rule hits are counted twice, an every-Nth rule steps twice
+       and Sync misses are counted twice.
+     - serious
+     - Every reader of a stage other than the next stage takes the stage's valid before
+       the stage is gated, ``liu_row_closers`` included, and ``sync_row`` stays on the free
+       clock. For each reader the specification shows that an empty row leaves it
+       unchanged in both forms.
+     - Open: the locked workload and rule bench runs (``test=workload``,
+       ``test=rules``) after the change, and the table of readers in the specification
+       (section *Idle rows*).
+   * - P2
+     - A rule written in an idle cycle. A gated ``t2_commit`` loses the commit or repeats
+       it after the next valid edge, so a once rule is never armed or is armed again after
+       it fired. A free commit beside a gated ``t2_nth`` restarts the rule from the old
+       period, and R8 fails.
+     - serious
+     - ``t2_commit``, ``t2_mode``, ``t2_nth`` and their T3 copies (``t3_mode``,
+       ``t3_period_last``, ``t3_divisor``) stay on the free clock.
+     - Open: the locked rule run (``test=rules``), which writes ``RULE_CTRL`` 14 times
+       under traffic. The run does not force a write into a cycle without a row at T1, so
+       its record is to say whether one fell there.
+   * - P3
+     - ``liu_clock_gate`` ORs the domain reset into the enable, and in a partition that is
+       the ``rst_n`` port. As the enable of a leaf gate it misses by about 39 ps, and by
+       108 ps at the height of the gates in place (run 14). A gate opened by a delayed
+       copy while its registers read the undelayed port loads them once after reset ends.
+     - serious
+     - The flag-memory gates take no reset, because the words have no reset and are
+       written before they are read. Every other new partition gate and its registers take
+       one registered copy of ``rst_n`` (``local_rst_n``) from a flop beside them.
+       ``tx_data`` keeps ``rst_n``, because the reset testbench reads it during reset.
+     - Open: partition timing at SS on the placed database, the locked reset bench run
+       (``test=reset_core``) and the four-state reset simulation
+       (``scripts/reset_sim.sh``).
+   * - P4
+     - Valid gating saves clock-pin power only in the 17 idle cycles of 67, at most
+       1.46 mW a partition and about 3 mW in the row engine, because the testbench changes
+       lane data only in valid slots. The channel registers are the register bus and the
+       alignment pulses, which have no row valid. At the low ends of the first estimates
+       the unit would save 25.2 mW against the 32.3 mW that 15% needs.
+     - serious
+     - Gains recosted from the per-register tables (10% to 21% of the unit, about 3.0 mW
+       a partition and 4.5 mW at the top from the gates alone). The register bus is gated
+       on the bus strobe, the alignment pulses stay free, and each measure is judged on the
+       placed partition before routing.
+     - Open: power of the placed, clock-tree-built partition on the measured stream
+       against the target, and the power tables of the release run
+       (``scripts/power_table.py``) against those of runs 12 and 14.
+   * - P5
+     - The layout check holds the routed partition at 54% on a frozen core, a window of
+       7,814 to 7,959 um2 of cells and macros (about 7,870 um2 in release 1.0.1). 384 word
+       gates add about 101 um2, and removed enable logic and downsizing take area away,
+       which nothing may be added to replace.
+     - serious
+     - The flag memories are gated in blocks of eight words (48 gates, 12.6 um2), the
+       registers held by the word valid keep their multiplexers, each measure's area is
+       counted at the first synthesis, and the downsizing stops at the window's lower edge.
+     - Open: the layout check (``scripts/check_layout.tcl``) on the routed partition.

@@ -1195,10 +1195,12 @@ Clock gates
 ~~~~~~~~~~~
 
 Clock gates are instantiated in the RTL only through ``liu_clock_gate``, an ``ICGx1`` with
-SE on ``scan_en``. The wrapper ORs its domain's synchronised reset into the enable, so every
-gated register sees the synchronous reset. The gates serve the shadow and active fields of
+SE on ``scan_en``. The wrapper ORs its reset input into the enable, so every gated register
+sees the synchronous reset. In release 1.0.1 the gates serve the shadow and active fields of
 the corruption rules (20 gates in the top) and of the framing rules (18 gates in each
-partition), which change only on register writes.
+partition), which change only on register writes, and take their domain's synchronised
+reset. Release 1.1 adds the gates of `Power design`_, whose reset inputs are given under
+`Gate resets`_.
 
 Scan
 ~~~~
@@ -1211,6 +1213,733 @@ stitched in the layout. The top's part of each chain takes one eighth of the str
 and runs from pair 5 west to the west edge. A lockup latch (``DLLx1``, open while the clock
 is low) follows pair 5 and each change between the top's clock branches. SRAMs, clock gates
 and synchronisers are reached only through their wrappers.
+
+Power design
+------------
+
+Release 1.1 draws less power than release 1.0.1 on the measured stream of the workload run,
+with nothing changed at the ports. Clock gates are added in front of registers that hold or
+discard their value in most stream cycles. Function, ports, port timing, the outline, pins
+and macros, clocks, modes and every other target stay as in release 1.0.1, and the
+testbench and the reference model are those of release 1.0.1. Release 1.1 is built on the
+updated kit from synthesis on.
+
+.. list-table:: Power on the measured stream at TT
+   :header-rows: 1
+
+   * - Level
+     - Release 1.0.1
+     - Release 1.1, at most
+   * - partition ``liu_lane_pair``, its four SRAMs at 1.5 mW included
+     - 29.30 mW (run 12)
+     - 24.9 mW
+   * - whole unit, six partitions and the top
+     - 215.29 mW (run 14)
+     - 183.0 mW
+
+The window is the one that sign-off reads, from ``FIGURE stream_start_ns`` to
+``FIGURE stream_end_ns`` of the workload run, 60 whole periods of 67 cycles. Only the design
+may lower the figure. The activity, the window, the corner and the SRAM figure stay as they
+are, no reset that the reset testbench reads is removed and no pipeline stage is taken out.
+
+In a partition the flip-flops draw 10.85 mW, 9.55 mW of it internal and nearly all of that
+at the clock pins, and the clock tree 4.47 mW in 494 buffers (run 12). At the top the row
+engine draws 20.90 mW, 13.27 mW of it in 6,840 registers that load in every cycle, and the
+clock tree 10.26 mW in 1,214 buffers (run 14). Rows arrive in 50 of every 67 cycles and no
+register is written during the stream, so many of these clock edges load a value that is
+never used.
+
+Gate groups
+~~~~~~~~~~~
+
+Every new gate is a ``liu_clock_gate``. A gate holds its registers in the cycles in which
+its enable is low, and the tables below give, for each group, the enable and the cycles in
+which holding is safe.
+
+.. list-table:: New gates
+   :header-rows: 1
+
+   * - Group
+     - Level
+     - Flops
+     - Gates
+     - Enable
+     - Gate reset input
+   * - framing flag memories
+     - partition
+     - 1,152
+     - 48
+     - write of a word of the block
+     - tied low
+   * - data stages of the lanes
+     - partition
+     - 2,452
+     - 30
+     - valid of the stage before
+     - ``local_rst_n`` of the module
+   * - register port and read data
+     - partition
+     - 140
+     - 4
+     - bus strobe
+     - ``local_rst_n`` of the module
+   * - hunting offset and ``MF_LEN``
+     - partition
+     - 174
+     - 4
+     - load condition of release 1.0.1
+     - ``local_rst_n`` of the module
+   * - row engine stages T1 to T6
+     - top
+     - 6,546
+     - 77
+     - valid of the stage before
+     - ``top_rst_n``
+   * - register bus and read data
+     - top
+     - 968
+     - 14
+     - bus strobe or answer valid
+     - ``top_rst_n``
+   * - configuration path
+     - top
+     - 364
+     - 5
+     - load condition of release 1.0.1
+     - ``top_rst_n``
+
+A partition then holds 104 gates (18 in place and 86 new) and the top 116 (20 and 96).
+
+Framing flag memories
+~~~~~~~~~~~~~~~~~~~~~
+
+The framing flags and headers (bits 66:64) of ``liu_tx_delay`` (128 words of 3 bits per
+lane) and ``liu_rx_align_fifo`` (64 words) are flops. A word is written once in 128 or 64
+writes, so these flops hold in nearly every cycle. One gate serves a block of eight
+consecutive words (24 flops), and its enable is the write strobe of the block. Within the
+block each word keeps its own write enable in front of its flops, because only one of the
+eight words is written at a time. Reads need no clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Gates per lane
+     - Enable of block b
+     - Holds in
+   * - ``flag_memory`` of ``liu_tx_delay``
+     - 16
+     - ``row_valid`` and ``write_address[6:3]`` equal to b
+     - every cycle without a write to the block
+   * - ``flag_memory`` of ``liu_rx_align_fifo``
+     - 8
+     - ``write`` and ``write_pointer[5:3]`` equal to b
+     - every cycle without a write to the block
+
+The delay line's gates take ``row_valid`` and not ``accept``, so that ``rst_n`` stays out of
+their enable, and the word enable inside the block stays ``accept`` with the word's address
+as today. These gates take no reset, because the flag words have no reset and every word is
+written before it is read. The delay line reads only words of the current period, and the
+FIFO reads only entries written since its last restart.
+
+The block size is chosen from the gates' own clock power and area. A gate whose clock runs
+draws about 0.4 uW (the 18 gates in place draw 0.007 mW together in run 12). The 24 flops
+of a block clock in one of 16 writes of the delay line or one of 8 writes of the FIFO. At the
+stream's 50 writes in 67 cycles the flag flops then keep about 0.1 mW of the 1.5 mW that
+their clock pins draw in run 12, and the 48 gates add 0.02 mW and 12.6 um2. A gate for every
+word would need 384 gates, about 101 um2 and 0.15 mW of their own clock, which is more than
+the 0.09 mW of flop clock power that it would save over blocks of eight. Blocks of four words
+would save about 0.03 mW more for another 12.6 um2. Eight words also fit in one leaf cluster
+of the partition tree, whose flow settings cluster 30 sinks, so each gate drives its flops
+directly.
+
+Data stages of the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A data stage of a lane loads in every cycle in release 1.0.1, whether or not its word is
+valid. In release 1.1 its clock is gated by the valid of the stage before, so it loads a
+valid word and holds in every cycle without one. Each lane has one gate for each stage in
+the table. The valid flags themselves stay on the free clock with their resets, so a valid
+still drops in the cycle after its word has passed.
+
+.. list-table:: Gated stages of each lane
+   :header-rows: 1
+
+   * - Module
+     - Registers
+     - Flops
+     - Enable
+     - Reset today
+   * - ``liu_lane_pair``
+     - ``rx_data_q`` of the slot
+     - 67
+     - ``rx_a_valid`` or ``rx_b_valid`` (port)
+     - none
+   * - ``liu_rx_block_lock``
+     - ``coarse_word``, ``fine_offset``
+     - 77
+     - ``rx_valid``
+     - ``rst_n``
+   * - ``liu_rx_block_lock``
+     - ``word``
+     - 67
+     - ``coarse_valid``
+     - ``rst_n``
+   * - ``liu_rx_descrambler``
+     - ``stage_payload``, ``stage_header``, ``stage_sync``, ``stage_state``
+     - 68
+     - ``word_valid``
+     - ``rst_n``
+   * - ``liu_rx_descrambler``
+     - ``plain_header``, ``plain_payload``, ``sync_word``, ``state_word``, ``state_mismatch``
+     - 69
+     - ``stage_valid``
+     - ``rst_n``
+   * - ``liu_rx_metaframe``
+     - ``row_word``
+     - 67
+     - ``plain_valid``
+     - ``rst_n``
+   * - ``liu_rx_crc32``
+     - ``term``, ``term_field``, ``term_diagnostic``
+     - 65
+     - ``plain_valid``
+     - ``rst_n``
+   * - ``liu_tx_delay``
+     - ``stage_bypass``, ``stage_flags``
+     - 67
+     - ``row_valid``
+     - none
+   * - ``liu_tx_delay``
+     - ``delayed_word``, ``delayed_kind``
+     - 69
+     - ``stage_valid``
+     - none
+   * - ``liu_tx_framing``
+     - ``word_out``, ``kind_out``, ``side_out``
+     - 127
+     - ``valid_in``
+     - none
+   * - ``liu_tx_crc32``
+     - ``term``, ``stage_word``, ``stage_kind``, ``stage_side``
+     - 159
+     - ``valid_in``
+     - none
+   * - ``liu_tx_scrambler``
+     - ``word_out``
+     - 66
+     - ``valid_in``
+     - none
+   * - ``liu_tx_disparity``
+     - ``count_word``, ``byte_ones``, ``count_header_ones``
+     - 100
+     - ``valid_in``
+     - none
+   * - ``liu_tx_disparity``
+     - ``sum_word``, ``sum_payload_ones``, ``sum_header_ones``
+     - 75
+     - ``count_valid``
+     - none
+   * - ``liu_tx_disparity``
+     - ``change_word``, ``change_positive``, ``plain_change``, ``inverted_change``
+     - 83
+     - ``sum_valid``
+     - none
+
+A held stage changes nothing, because every reader in the partition already takes the
+stage's valid. Block and metaframe lock, the descrambler and scrambler states, the CRC32
+registers, the FIFO write, the framing rules, the delay line's pointers and flag writes and
+the running disparity all load only on a valid word, and every other reader is the next
+stage.
+
+Two registers of the lanes that load in every cycle or on the valid stay as they are. The
+enable of ``row_in_q`` would come from the ``row_in_valid`` pin, whose 711 ps outside leave a
+gate 93 ps, for a gain of about 0.06 mW. The transmit output register ``tx_data`` keeps its
+reset timing for the reset testbench, as described under `Gate resets`_. In
+``liu_tx_delay`` the flags ``stage_valid``, ``stage_memory`` and ``stage_filler`` also stay
+free.
+
+Row engine stages
+~~~~~~~~~~~~~~~~~
+
+Each stage of the row engine is gated by the valid of the stage before. Each stage has one
+gate for the fields of each lane and, from T2 on, one gate for the fields of the whole row.
+
+.. list-table:: Gated stages of ``liu_row_engine``
+   :header-rows: 1
+
+   * - Stage
+     - Enable
+     - Fields of lane i (flops)
+     - Fields of the row (flops)
+   * - T1
+     - ``row_valid`` (all six ``row_out_valid`` high)
+     - ``t1_words`` (67)
+     - none
+   * - T2
+     - ``t1_valid``, from its copy ``t1_gate_enable``
+     - ``t2_inverted_words``, ``t2_control``, ``t2_data``, ``t2_weighted``,
+       ``t2_win_valid``, ``t2_win_rule`` (96)
+     - ``t2_partial``, ``t2_xor_high``, ``t2_adjust`` (257)
+   * - T3
+     - ``t2_valid``
+     - ``t3_words``, ``t3_segment``, ``t3_first_control``, ``t3_lone_control``,
+       ``t3_later_burst_end``, ``t3_room``, ``t3_room_after_first``, ``t3_win_valid``,
+       ``t3_win_rule``, ``t3_rank`` (103)
+     - ``t3_partial``, ``t3_row_last``, ``t3_any_control``, ``t3_any_data``,
+       ``t3_data_tail``, ``t3_data_before_first``, ``t3_count``,
+       ``t3_inverted_xor_high``, ``t3_inverted_adjust`` (301)
+   * - T4
+     - ``t3_valid``
+     - ``t4_inverted_words``, ``t4_mismatch``, ``t4_rebuilt``, ``t4_exceeded``,
+       ``t4_applied``, ``t4_win_rule`` (73)
+     - ``t4_xor_high``, ``t4_adjust`` (256)
+   * - T5
+     - ``t4_valid``
+     - ``t5_words`` (67)
+     - ``t5_errors``, ``t5_closers_exceeded``, ``t5_rule_hits``, ``t5_rebuilt_count`` (28)
+   * - T6
+     - ``t5_valid``
+     - ``t6_inverted_words`` (67)
+     - ``t6_errors``, ``t6_closers_exceeded``, ``t6_rule_hits``, ``t6_rebuilt_count`` (28)
+
+``t1_gate_enable`` is a second register loaded and reset like ``t1_valid``. It drives only
+the T2 gates, because ``t1_valid`` feeds the word classes and its paths keep only 57.1 ps
+at SS (run 14).
+
+The valid flags ``t1_valid`` to ``t5_valid`` and ``out_valid``, the start marks
+``t1_start`` to ``t3_start``, the commit and the rule-mode fields, ``sync_row`` and
+``sync_lanes``, and the event registers stay on the free clock.
+
+Idle rows
+~~~~~~~~~
+
+In release 1.0.1 a cycle without a row passes through T1 to T6 as an empty row, because
+``liu_row_classify`` ANDs every word class with ``t1_valid``. An empty row has no framing,
+control or data word, so it has no match, winner, closer, rebuilt or compared word. Once the
+stages hold, the registers after an idle cycle still carry the last valid row, so every
+reader of a stage that is not the next stage takes the stage's valid first. The table shows
+that in both forms an empty row leaves each of them unchanged.
+
+.. list-table:: Readers of the gated stages
+   :header-rows: 1
+   :widths: 20 22 30 28
+
+   * - Reader
+     - Reads
+     - On an empty row in release 1.0.1
+     - Release 1.1
+   * - ``carried`` in ``liu_crc24_state``
+     - ``t3_row_last``, ``t3_any_control``, ``t3_any_data``
+     - both flags are 0, so ``carried`` holds
+     - loads only when ``t3_valid`` is high and either flag is set, from a new valid input
+       of the module
+   * - ``distance``, ``near`` and ``armed`` of each rule in ``liu_rule_mode``
+     - ``t3_count``, ``t3_win_valid``, ``t3_win_rule``, ``t3_rank``
+     - every count is 0, so no winner passes. ``distance`` keeps its value, ``near`` stays
+       equal to ``distance`` below 16 and 15 otherwise, and ``armed`` is kept
+     - the step, the branch without a commit, is taken only when ``t3_valid`` is high. The
+       commit is taken in any cycle
+   * - ``start_pending`` and ``data_pending`` in ``liu_row_closers``
+     - ``t3_partial``, ``t3_any_control``, ``t3_any_data``, ``t3_data_tail``
+     - with ``t3_start`` also 0, both bits keep their values
+     - both update only when ``t3_valid`` is high
+   * - ``ev_crc24_errors``, ``ev_closers_exceeded``, ``ev_rule_hits``, ``ev_rebuilt``
+     - the T6 counts
+     - every count is 0
+     - each takes its T6 count when ``out_valid`` is high and 0 otherwise. ``ev_row``
+       stays ``out_valid``
+   * - ``sync_row`` and ``sync_lanes``, read by ``liu_align_ctrl``
+     - ``t1_words`` through ``liu_row_classify``
+     - 0, because every class is ANDed with ``t1_valid``
+     - unchanged. Both stay on the free clock with their reset
+
+Without these qualifiers a data row followed by an idle cycle would advance ``carried``
+twice, and the next rebuilt control word would leave with a wrong CRC24. Errors, closers and
+rule hits would be counted twice, an every-Nth rule would step twice, and a held
+``sync_row`` would count a second Sync row and a second miss for each lane missing from it.
+The update of ``liu_row_closers`` happens to give the same bits on a repeated row, but it
+takes the valid as well, so that no state depends on that. The mark ``row_start`` enters as
+``t1_start`` only with a valid row and is not affected.
+
+Rule commit
+~~~~~~~~~~~
+
+The rule commit and the rule fields that ``liu_rule_mode`` reads stay on the free clock:
+
+* ``t2_commit``, ``t2_mode`` and ``t2_nth``,
+* ``t3_mode``, ``t3_period_last`` and ``t3_divisor``.
+
+A ``RULE_CTRL`` write in a cycle without a row at T1 then still reaches T2 as a one-cycle
+commit beside the new N, and ``liu_rule_mode`` restarts from the period of that write. A
+gated ``t2_commit`` would lose such a commit or repeat it after the next valid edge, which
+leaves a once rule unarmed or arms it again after it has fired. A free ``t2_commit`` beside
+a gated ``t2_nth`` would restart the rule from the old period. With these fields free, a
+rule write keeps the behaviour of the design review's row R8 in idle cycles too. Each row
+uses the set in force at its T1, from the match to the CRC flips, and the restarted count
+begins with the first row matched under the new set. The T3 copies stay free as well, so
+that ``liu_rule_mode`` sees the same inputs in every cycle as in release 1.0.1 and only its
+step takes the valid. The fields that travel with the row for its CRC flips and rule term
+(``t2_xor_high``, ``t2_adjust`` and their copies to T4) load with their row and are gated
+with their stages.
+
+Register bus gates
+~~~~~~~~~~~~~~~~~~
+
+No register transaction runs during the measured stream, and a transaction occupies the bus
+for a few cycles. The address, data and read-data registers of the bus are therefore gated
+on the bus strobe. The strobes themselves (``reg_sel``, ``reg_write``, ``reg_read``,
+``reg_rvalid``, ``top_sel``, ``top_rvalid``) and the alignment pulses that share the channel
+stages (``aln_restart``, ``aln_read`` in ``u_control``, and the push, epoch, lock and
+overflow stages) have no row valid and stay on the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Flops
+     - Gates
+     - Enable
+     - Holds in
+   * - partition
+     - ``reg_addr_q``, ``reg_wdata_q`` of ``liu_lane_pair``
+     - 76
+     - 3
+     - ``reg_sel`` (port)
+     - every cycle without ``reg_sel``. Their readers take ``reg_write_q`` or
+       ``reg_read_q``, set only in the cycle after ``reg_sel``
+   * - partition
+     - ``reg_rdata`` of ``liu_pair_regs``
+     - 64
+     - 1
+     - ``access_read`` or ``reg_rvalid``
+     - all other cycles, holding 0
+   * - top
+     - ``u_data`` of ``g_channel[p]`` (``pair_reg_addr``, ``pair_reg_wdata``)
+     - 76 each
+     - 1 each
+     - ``reg_sel[p]``
+     - every cycle without a request to pair p. The partition samples the stage only with
+       its ``reg_sel``, which ``u_control`` carries beside it in the same cycle
+   * - top
+     - ``reg_rdata`` of pair p
+     - 64 each
+     - 1 each
+     - ``pair_reg_rvalid[p]`` or ``reg_rvalid[p]``
+     - all other cycles, holding 0
+   * - top
+     - ``top_rdata`` of ``liu_top_regs``
+     - 64
+     - 1
+     - ``access_read`` or ``top_rvalid``
+     - all other cycles, holding 0
+   * - top
+     - ``answer_data_q`` of ``liu_reg_master``
+     - 64
+     - 1
+     - any bit of ``answer_valid`` or ``answer_valid_q``
+     - all other cycles, holding 0
+
+The read-data registers load the answer and then the zero of the cycle after it, so they
+carry the same value as in release 1.0.1 in every cycle. A partition's ``reg_rdata`` is
+therefore still 0 whenever ``reg_rvalid`` is low. The three gates of the partition's register
+port serve at most 26 flops each and stand beside the register-bus pins, because their
+enable comes from the ``reg_sel`` pin and has the tightest budget of the partition (timing
+and area budgets, section *Clock gate enables*).
+
+Enable-held registers
+~~~~~~~~~~~~~~~~~~~~~
+
+A register that already holds through an enable multiplexer is gated only where its enable
+is low in nearly every stream cycle, and only in groups of at least eight flops. The gate's
+enable is the condition under which the register loads today, so the group holds in the
+same cycles as in release 1.0.1. Where that condition is late, the enable may be widened to
+a condition read from registers, and the multiplexer then stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Flops
+     - Enable
+   * - partition
+     - ``offset_select``, ``bit_offset`` of ``liu_rx_block_lock``
+     - 74 per lane
+     - ``block_lock`` low (hunting), with the slip logic left in front of the flops
+   * - partition
+     - ``lane_metaframe_length`` of each slot in ``liu_pair_regs``
+     - 13 per slot
+     - write of ``MF_LEN`` to the slot
+   * - top
+     - ``access_clear``, ``access_address``, ``access_wdata`` of ``liu_top_regs``
+     - 73
+     - ``top_sel``
+   * - top
+     - ``reg_addr``, ``reg_wdata`` of ``liu_reg_master``
+     - 76
+     - ``transaction_start`` with a valid address
+   * - top
+     - ``transaction_status``, ``transaction_rdata`` of ``liu_reg_master``
+     - 66
+     - the cycle in which a transaction ends
+   * - top
+     - ``transaction_op``, ``transaction_address``, ``transaction_wdata``,
+       ``transaction_clear`` of ``liu_cfg_cdc``
+     - 83
+     - a new request taken in ``CORE_IDLE``
+   * - top
+     - ``held_status``, ``held_rdata`` of ``liu_cfg_cdc``
+     - 66
+     - ``transaction_done`` in ``CORE_BUSY``
+
+Registers whose enable is the word valid stay under their multiplexers. These are the
+previous word of ``liu_rx_block_lock``, the scrambler states of ``liu_rx_descrambler`` and
+``liu_tx_scrambler``, the FIFO's ``row_word`` and ``read_flags``, the CRC32 registers, the
+running disparity and ``tx_data``. A gate would save about a quarter of their clock-pin power,
+about 0.4 uW a flop, while removing the multiplexer takes about 0.175 um2 a flop (an
+``AO21x1`` and a ``NOR2x1`` in the netlist of the partition measured in run 12). The
+partition's area window lies about 56 um2 below release 1.0.1, as described in the timing and
+area budgets (section *Partition area window*). ``TX_DELAY`` (7 flops) stays as it is, being
+below eight. The choice rests on the function, because the lanes stay in lock and no
+register is written in the window, and the activity of the workload run on the window is to
+confirm it when the power table of release 1.1 is made.
+
+Free-running registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+These registers stay on the free clock, with their enables and resets as in release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Registers
+   * - counters and events
+     - ``liu_counter`` in both register blocks, ``event_increment``, every ``ev_*`` pulse
+   * - alignment
+     - ``liu_align_ctrl``, the channel push, epoch, lock and overflow stages, ``align_*``,
+       ``u_control`` of every channel, the partition's ``aln_*`` registers and ``epoch``,
+       the FIFO's pointers, count, ``waiting``, ``writing``, ``read_pending``, ``row_valid``
+   * - running state
+     - ``carried``, ``start_pending``, ``data_pending``, the rule-mode state, the CRC32
+       registers and ``armed``, the descrambler and scrambler states, the running disparity,
+       block and metaframe lock with their counts, the framing rules' ``armed`` and
+       ``remaining``, the delay line's pointers and ``received``
+   * - valid flags and marks
+     - the valid flag of every stage (``t1_valid`` to ``t5_valid``, ``out_valid``,
+       ``stage_valid``, ``plain_valid``, ``change_valid`` and the others), ``t1_gate_enable``,
+       ``t1_start`` to ``t3_start``, ``frame_start``, ``word_in_lock``, ``sync_row``,
+       ``sync_lanes``
+   * - rule commit
+     - ``t2_commit``, ``t2_mode``, ``t2_nth``, ``t3_mode``, ``t3_period_last``,
+       ``t3_divisor``, ``rule_commit``, ``frame_commit``
+   * - resets
+     - ``liu_reset_sync``, ``core_rst_stage_n``, ``top_rst_n``, the reset channel stages,
+       every ``local_rst_n``
+   * - ports
+     - ``row_in_q``, ``tx_data``, the port strobes ``reg_write_q``, ``reg_read_q``,
+       ``aln_restart_q``, ``aln_read_q``
+   * - configuration clock
+     - every ``clk_cfg`` register
+
+Gate resets
+~~~~~~~~~~~
+
+``liu_clock_gate`` ORs its reset input into the enable, so that registers with a
+synchronous reset sample it behind a closed gate (design review, row R7). In a partition the
+domain reset is the ``rst_n`` port, which arrives 300 ps after the edge and fans out to every
+register. The gate cost estimate of run 14 puts it about 39 ps short as the enable of a
+leaf gate, and about 108 ps short at the height of the gates in place. The new gates
+therefore take their reset as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Reset input
+     - Reset of the registers behind the gate
+   * - flag memories of ``liu_tx_delay`` and ``liu_rx_align_fifo``
+     - tied low
+     - none, as today
+   * - every other new gate of the partition
+     - ``~local_rst_n`` of the module that holds the gate
+     - ``local_rst_n`` in place of ``rst_n``, where they have a reset
+   * - every new gate of the top
+     - ``~top_rst_n``, the top's reset (``rst_core_n`` in ``liu_cfg_cdc``)
+     - the same ``top_rst_n``, as today
+   * - gates in place
+     - as in release 1.0.1
+     - as in release 1.0.1
+
+``local_rst_n`` is one flop in each module that holds new gates, placed beside them. It
+samples ``rst_n`` in every cycle on the free clock and has no reset of its own. Its gates and
+their registers take the same copy, so a gate is open in exactly the cycles in which its
+registers see reset. A gate opened by a delayed copy while its registers still read the
+undelayed ``rst_n`` would be open in the first cycle after ``rst_n`` has risen, and its
+registers would load once then, whatever their enable. A scrambler state, for example, would
+advance without a word. Gates over registers without a reset open in reset as well, so
+those registers load in reset as they do today.
+
+The registers behind these gates enter and leave reset one cycle after the rest of the
+partition. A reset lasts at least 8 cycles, so they still see at least 8 cycles of it. In
+the first cycle after ``rst_n`` rises, every valid flag and strobe that enables these groups
+still holds its reset value, so no word or write reaches a group that is still in reset. The
+top's gates need no copy, because ``top_rst_n`` is a register of the top and not a port, and
+the 20 gates in place meet their enables with it (58.7 to 167.3 ps of slack in run 14).
+
+``tx_data`` keeps ``rst_n`` and stays under its multiplexer on the free clock. The reset
+testbench reads the transmit ports as 0 from the fifth clock edge after ``rst_core_n``
+falls. That is the edge at which the partition's registers first sample ``rst_n`` low, after
+the two synchroniser flops, the common stage and the channel stage, and a registered copy
+would reset ``tx_data`` one edge later.
+
+Gates in scan shift
+~~~~~~~~~~~~~~~~~~~
+
+Every new gate takes ``scan_en`` on its SE pin through ``liu_clock_gate``, so every gate is
+open in the shift mode and every flop shifts. The scan flush through every chain therefore
+covers the gated registers, and the ``local_rst_n`` flops and ``t1_gate_enable`` are scan
+flops on the chains like any other. Gated and free registers on one chain are timed in the
+shift mode by sign-off, as the gates in place are.
+
+Names kept
+~~~~~~~~~~
+
+The reset testbench and the alignment assertions read internal names, so these names keep
+their meaning in release 1.1. Five of them come to lie behind new gates (``sync_word``,
+``state_word``, ``state_mismatch``, ``bit_offset`` and ``metaframe_length``). They are reset
+through ``local_rst_n`` and hold their reset values by the time the testbench first reads
+them. Only the transmit and configuration ports are read during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Scope
+     - Names read
+   * - ``liu_top``, reset and alignment
+     - ``u_core_reset.rst_n``, ``u_cfg_reset.rst_n``, ``core_rst_stage_n``, ``top_rst_n``,
+       ``pair_rst_n``, ``u_align`` (``active``, ``aligned``, ``current_epoch``, ``pending``,
+       ``first``, ``armed``, ``holdoff``, ``started``, ``filled``, ``mark``, ``arm``,
+       ``miss[0]`` to ``miss[11]``, ``ev_alignment_loss``, ``ev_alignment_start``),
+       ``aln_restart``, ``aln_read``, ``row_start``, ``aligned``, ``lanes_started``,
+       ``align_enable``, ``align_restart_request``, ``channel_push``, ``channel_epoch``,
+       ``channel_lock``, ``channel_overflow``, ``align_push``, ``align_epoch``,
+       ``align_lock``, ``align_overflow``
+   * - ``liu_top``, row engine
+     - ``row_valid``, ``u_row_engine.t1_valid`` to ``t5_valid``, ``engine_valid``,
+       ``pair_row_in_valid``, ``ev_crc24_errors``, ``ev_closers_exceeded``, ``ev_rule_hits``,
+       ``ev_rebuilt``, ``ev_row``, ``sync_row``, ``sync_lanes``
+   * - ``liu_top``, register path and registers
+     - ``transaction_start``, ``transaction_done``, ``u_reg_master`` (``waiting``,
+       ``wait_count``, ``expected``, ``answer_valid_q``), ``reg_sel``, ``reg_write``,
+       ``reg_read``, ``top_sel``, ``top_rvalid``, ``reg_rvalid``, ``pair_restart``,
+       ``pair_read``, ``pair_reg_sel``, ``pair_reg_write``, ``pair_reg_read``,
+       ``rule_match_mask``, ``rule_match_value``, ``rule_lane_mask``, ``rule_xor_mask``,
+       ``rule_mode``, ``rule_nth``, ``rule_commit``, ``rule_armed``, ``rule_term``,
+       ``u_top_regs.counter_value[0]`` to ``[9]``
+   * - ``liu_top``, crossing and stream
+     - ``u_cfg_cdc`` (``core_down``, ``core_seen``, ``core_up``, ``cfg_down_sync``,
+       ``cfg_seen_sync``, ``request_sync``, ``acknowledge_toggle``, ``core_state``,
+       ``core_confirm_count``, ``core_dropped``, ``cfg_down``, ``cfg_seen``, ``cfg_up``,
+       ``core_down_sync``, ``core_seen_sync``, ``acknowledge_sync``, ``request_toggle``,
+       ``cfg_state``, ``cfg_confirm_count``, ``response_valid``), ``link_up``,
+       ``request_ready``, ``request_valid``, ``u_cfg_stream`` (``state``, ``words``,
+       ``cut``, ``index``)
+   * - ``u_pair0`` to ``u_pair5``
+     - ``rx_valid_q``, ``row_in_valid_q``, ``aln_restart_q``, ``aln_read_q``,
+       ``reg_write_q``, ``reg_read_q``, ``epoch``, ``aln_push``, ``aln_epoch``, ``aln_lock``,
+       ``aln_overflow``, ``row_out_valid``, ``reg_rvalid``, ``tx_a_valid``, ``tx_b_valid``,
+       ``tx_delay_write``, and for each slot ``metaframe_length``, ``tx_delay``,
+       ``frame_mask``, ``frame_value``, ``frame_overwrite``, ``frame_header_flip``,
+       ``frame_mode``, ``frame_nth``, ``frame_commit``, ``frame_armed``,
+       ``u_regs.g_slot[slot].counter_value``
+   * - ``g_lane[slot].u_rx``
+     - ``block_lock``, ``bit_offset``, ``aligned_valid``, ``aligned_lock_loss``,
+       ``plain_valid``, ``plain_lock_loss``, ``sync_word``, ``state_word``,
+       ``state_mismatch``, ``next_in_lock``, ``metaframe_lock``, ``lane_valid``,
+       ``frame_start``, ``word_in_lock``, ``ev_invalid_header``, ``ev_block_lock_loss``,
+       ``ev_metaframe_lock_loss``, ``ev_crc32_error``, ``u_block_lock`` (``good_count``,
+       ``window_count``, ``invalid_count``), ``u_metaframe`` (``sync_found``,
+       ``until_sync``, ``good_sync_count``, ``bad_sync_count``, ``bad_state_count``),
+       ``u_crc32.armed``, ``u_align_fifo`` (``waiting``, ``writing``, ``write_pointer``,
+       ``read_pointer``, ``unread_count``, ``empty``, ``full``, ``read_pending``,
+       ``row_valid``, ``aln_push``, ``aln_overflow``)
+   * - ``g_lane[slot].u_tx``
+     - ``delayed_valid``, ``framed_valid``, ``checked_valid``, ``scrambled_valid``,
+       ``line_valid``, ``frame_armed``, ``ev_word_sent``, ``ev_frame_hits``, ``u_delay``
+       (``write_pointer``, ``read_pointer``, ``received``, ``filled``, ``stage_valid``,
+       ``stage_memory``, ``stage_filler``), ``u_crc32.crc``,
+       ``u_scrambler.scrambler_state``, ``u_disparity.running``
+   * - top ports
+     - ``tx_lane0_data`` to ``tx_lane11_data`` and their valids, read as 0 during reset,
+       the ``cfg_out`` and ``cfg_in_tready`` ports, ``scan_out``
+   * - alignment assertions
+     - modules ``liu_rx_align_fifo`` (``clk``, ``rst_n``, ``aln_restart``, ``aln_read``,
+       ``write_pointer``, ``read_pointer``, ``unread_count``) and ``liu_align_ctrl``
+       (``clk``, ``aln_restart``, ``aln_read``), bound by module name
+
+The ``clk`` and ``rst_n`` ports of both bound modules stay the free clock and the partition
+or top reset, and a gated clock inside them takes a new name. The instance names of the
+units also stay, so that the power tables of release 1.1 compare with those of release 1.0.1
+unit by unit, and the flag memories and valid registers keep the names that the gate cost
+report reads.
+
+Gated clock tree and sizing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers of each gate form leaf clusters of their own, and the tree is balanced through
+the gates, so that gated and free registers that talk to each other see the same arrival.
+The partition's insertion is brought back towards the planned 150 ps. Its registers are
+clocked 214.9 ps after its pin on average at SS in the layout of run 8, which release 1.0.1
+keeps, and the top balances its registers to that (about 480 ps in the row engine, run 14),
+so a shorter partition tree also takes balancing delay out of the top. Once timing is met,
+the routed repair's power recovery downsizes cells on paths with slack, keeping the setup
+margin at SS, the 320 ps slew limit and the partition's area window. The skew between gated
+and free branches and the hold buffers that it calls for are the costs to watch.
+
+Expected gains
+~~~~~~~~~~~~~~
+
+The gains of the gates are estimates from the power tables of runs 12 and 14. Each group's
+flops are taken at the mean clock-pin power of their class and unit in those tables, times
+the share of stream cycles in which the enable is low, less about 0.4 uW for each gate. The
+tree buffers that stop below a gate are not counted.
+
+.. list-table:: Estimated gains on the measured stream
+   :header-rows: 1
+
+   * - Group
+     - Level
+     - Gain (mW)
+   * - framing flag memories
+     - partition
+     - 1.4
+   * - data stages of the lanes
+     - partition
+     - 1.0 to 1.1
+   * - register port and read data
+     - partition
+     - 0.25
+   * - hunting offset and ``MF_LEN``
+     - partition
+     - 0.25
+   * - row engine stages
+     - top
+     - 2.8
+   * - register bus and read data
+     - top
+     - 1.3
+   * - configuration path
+     - top
+     - 0.4
+
+The gates save about 3.0 mW a partition and 4.5 mW at the top, 22.5 mW over the unit. The
+partition needs 4.4 mW and the unit 32.3 mW, so the rest must come from the gated clock tree
+(0.5 to 2 mW a level) and the downsizing (0.2 to 0.5 mW a level). Each measure is therefore
+judged on the placed, clock-tree-built partition before routing.
 
 Floorplan
 ---------
