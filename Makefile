@@ -7,7 +7,7 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_DIR := build/bench
 BENCH_FILES = $(shell python3 scripts/design_files.py designs/liu_top.json)
 
-.PHONY: all lint bench bench-build gate-cost model place final signoff ci scan-flush reset-sim align-assert check-floorplan check-row-loop check-cases clean-bench
+.PHONY: all lint bench bench-build gate-cost model place final signoff ci scan-flush reset-sim align-assert check-floorplan check-row-loop check-cases activity clean-bench
 
 all: final
 
@@ -133,6 +133,10 @@ align-assert:
 
 check-cases:
 	bash scripts/ci_checks.sh cases
+
+# register activity of the workload run's measured stream, by register group
+activity:
+	bash scripts/activity.sh
 
 ci:
 	bash scripts/ci_checks.sh

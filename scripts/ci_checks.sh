@@ -178,6 +178,10 @@ case_checks() {
     "bash scripts/align_assert.sh -o $out/align_restart_spacing -t align,lock $cases/align_restart_spacing/liu_align_ctrl.sv" \
     "u_align: restart 6 cycles after the previous one" "restarts closer than 16 cycles" "FAIL align assertions"
 
+  step activity_misspelt expect_failure "$out/activity_misspelt.run.log" \
+    "bash scripts/activity.sh -o $out/activity_misspelt -g $cases/activity_misspelt/groups.txt" \
+    "no signal write_adress in u_pair0.g_lane\[0\].u_tx.u_delay" "FAIL activity"
+
   # kit update ECO: banned cells in a final netlist, and instances the ECO moved
   step banned_cell expect_failure "$out/banned_cell.run.log" \
     "python3 scripts/check_banned.py $cases/banned_cell/liu_lane_pair.v" \
