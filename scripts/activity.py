@@ -967,7 +967,7 @@ def report(manifest, counts, stream, header):
 
 def format_table(rows):
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
-    numeric = [column > 0 and all(re.fullmatch(r"[\d.]+%?( \*)?", row[column]) for row in rows[1:])
+    numeric = [column > 0 and all(re.fullmatch(r"[\d.]+%?( \*)?|-", row[column]) for row in rows[1:])
                for column in range(len(widths))]
     lines = []
     for number, row in enumerate(rows):
