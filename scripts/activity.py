@@ -77,7 +77,7 @@ class Design:
             dtype = self.nodes[dtype["refDTypep"]]
         return self.width(dtype["addr"]), ranges
 
-    # scopes, cells and flops of one module, shared by its instances
+    # scopes, cells and flops of one module, common to its instances
     def template(self, module_addr):
         if module_addr in self.templates:
             return self.templates[module_addr]
@@ -296,7 +296,7 @@ def level_of(instance):
 
 # Group file lines hold a group, its level, a register pattern from the level's root
 # and an enable. In a pattern * stays within one name, ** spans names, {a,b} chooses,
-# a leading ! drops registers from the group's earlier lines and /N splits a vector
+# a ! in front drops registers from the group's earlier lines and /N splits a vector
 # into words of N bits. Enable names are looked up from the register's scope
 # outwards, a genvar gives its block's index, {word} is the word or array index,
 # and change marks a register without a load enable (low while it holds).
