@@ -1337,10 +1337,18 @@ eight words is written at a time. Reads need no clock.
      - every cycle without a write to the block
 
 The delay line's gates take ``row_valid`` and not ``accept``, so that ``rst_n`` stays out of
-their enable, and the word enable inside the block stays ``accept`` with the word's address
-as today. These gates take no reset, because the flag words have no reset and every word is
+their enable, and the word enable inside the block stays ``accept`` with the word's whole
+address as today (``write`` and the address in the FIFO). The gate therefore never decides
+what is written, whether it opens for a write or for ``scan_en``, and it saves only clock
+power. These gates take no reset, because the flag words have no reset and every word is
 written before it is read. The delay line reads only words of the current period, and the
 FIFO reads only entries written since its last restart.
+
+Each block is a generate scope named ``flag_memory`` that holds its gate and its eight words
+(``flag_memory[b].word``). One array is not clocked by several gates, because synthesis does
+not map an array written on several clocks to flops, and the scope keeps the ``flag_memory``
+prefix of the register names that the gate cost report reads. The words are read through
+``flag_words``, a wire array of all 128 or 64 words.
 
 The block size is chosen from the gates' own clock power and area. A gate whose clock runs
 draws about 0.4 uW (the 18 gates in place draw 0.007 mW together in run 12). The 24 flops

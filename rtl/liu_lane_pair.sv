@@ -126,6 +126,7 @@ module liu_lane_pair (
     liu_rx_lane u_rx (
       .clk(clk_core),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .rx_data(rx_data_q[slot]),
       .rx_valid(rx_valid_q[slot]),
       .metaframe_length(metaframe_length[slot]),
@@ -150,6 +151,7 @@ module liu_lane_pair (
     liu_tx_lane u_tx (
       .clk(clk_core),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .row_word(row_in_q[slot]),
       .row_valid(row_in_valid_q),
       .delay(tx_delay[slot]),

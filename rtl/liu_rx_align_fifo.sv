@@ -1,6 +1,7 @@
 module liu_rx_align_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [66:0] write_word,
   input  logic        write_valid,
   input  logic        frame_start,
@@ -96,12 +97,37 @@ module liu_rx_align_fifo (
   );
 
   // framing flag and header in flops, read beside the macro
-  logic [2:0] flag_memory [64];
+  logic [2:0] flag_words [64];
   logic [2:0] read_flags;
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      flag_memory[write_pointer] <= write_word[66:64];
+  // the block gates have no reset, because no entry is read before it is written
+  for (genvar block = 0; block < 8; block++) begin : flag_memory
+    logic            block_write;
+    logic            block_clock;
+    logic [7:0][2:0] word;
+
+    assign block_write = write && write_pointer[5:3] == 3'(block);
+
+    liu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (block_write),
+      .reset     (1'b0),
+      .scan_en   (scan_en),
+      .gated_clk (block_clock)
+    );
+
+    // each word still decodes its whole address, so that the gate never decides what is
+    // written
+    always_ff @(posedge block_clock) begin
+      for (int index = 0; index < 8; index++) begin
+        if (write && write_pointer == 6'(8*block + index)) begin
+          word[index] <= write_word[66:64];
+        end
+      end
+    end
+
+    for (genvar index = 0; index < 8; index++) begin : g_word
+      assign flag_words[8*block + index] = word[index];
     end
   end
 
@@ -109,7 +135,7 @@ module liu_rx_align_fifo (
     if (!rst_n) begin
       read_flags <= '0;
     end else if (read) begin
-      read_flags <= flag_memory[read_pointer];
+      read_flags <= flag_words[read_pointer];
     end
   end
 

@@ -1,6 +1,7 @@
 module liu_rx_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [66:0] rx_data,
   input  logic        rx_valid,
   input  logic [12:0] metaframe_length,
@@ -112,6 +113,7 @@ module liu_rx_lane (
   liu_rx_align_fifo u_align_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .write_word(lane_word),
     .write_valid(lane_valid),
     .frame_start(frame_start),

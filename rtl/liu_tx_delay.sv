@@ -3,6 +3,7 @@ module liu_tx_delay
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [66:0] row_word,
   input  logic        row_valid,
   input  logic [6:0]  delay,
@@ -64,11 +65,37 @@ module liu_tx_delay
   );
 
   // framing flag and header in flops, read beside the macro
-  logic [2:0] flag_memory [128];
+  logic [2:0] flag_words [128];
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      flag_memory[write_address] <= row_word[66:64];
+  // the block gates take row_valid rather than accept and have no reset, because rst_n
+  // comes too late for a gate enable and no word is read before it is written
+  for (genvar block = 0; block < 16; block++) begin : flag_memory
+    logic            block_write;
+    logic            block_clock;
+    logic [7:0][2:0] word;
+
+    assign block_write = row_valid && write_address[6:3] == 4'(block);
+
+    liu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (block_write),
+      .reset     (1'b0),
+      .scan_en   (scan_en),
+      .gated_clk (block_clock)
+    );
+
+    // each word still decodes its whole address, so that the gate never decides what is
+    // written
+    always_ff @(posedge block_clock) begin
+      for (int index = 0; index < 8; index++) begin
+        if (accept && write_address == 7'(8*block + index)) begin
+          word[index] <= row_word[66:64];
+        end
+      end
+    end
+
+    for (genvar index = 0; index < 8; index++) begin : g_word
+      assign flag_words[8*block + index] = word[index];
     end
   end
 
@@ -91,7 +118,7 @@ module liu_tx_delay
     stage_memory <= take_memory;
     stage_filler <= take_filler;
     if (take_memory) begin
-      stage_flags <= flag_memory[read_pointer];
+      stage_flags <= flag_words[read_pointer];
     end else if (take_filler) begin
       stage_flags <= FILLER_FLAGS;
     end else begin

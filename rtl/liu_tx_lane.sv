@@ -1,6 +1,7 @@
 module liu_tx_lane (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [66:0]     row_word,
   input  logic            row_valid,
   input  logic [6:0]      delay,
@@ -27,6 +28,7 @@ module liu_tx_lane (
   liu_tx_delay u_delay (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .row_word(row_word),
     .row_valid(row_valid),
     .delay(delay),
