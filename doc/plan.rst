@@ -1467,6 +1467,10 @@ reset timing for the reset testbench, as described under `Gate resets`_. In
 ``liu_tx_delay`` the flags ``stage_valid``, ``stage_memory`` and ``stage_filler`` also stay
 free.
 
+The receive port register of each slot stands in the slot's generate scope
+(``g_lane[slot].rx_data_q``) beside its gate, because one array behind two gates is not
+mapped to flops, as described under `Framing flag memories`_.
+
 Row engine stages
 ~~~~~~~~~~~~~~~~~
 

@@ -40,7 +40,6 @@ module liu_lane_pair (
 );
 
   // port input registers
-  logic [66:0] rx_data_q [2];
   logic [1:0]  rx_valid_q;
   logic [66:0] row_in_q [2];
   logic        row_in_valid_q;
@@ -70,13 +69,27 @@ module liu_lane_pair (
   end
 
   always_ff @(posedge clk_core) begin
-    rx_data_q[0] <= rx_a_data;
-    rx_data_q[1] <= rx_b_data;
     row_in_q[0] <= row_in_a;
     row_in_q[1] <= row_in_b;
     reg_addr_q <= reg_addr;
     reg_wdata_q <= reg_wdata;
   end
+
+  // gates open in reset on a registered copy of rst_n, which comes too late for a gate
+  // enable
+  logic local_rst_n;
+
+  always_ff @(posedge clk_core) begin
+    local_rst_n <= rst_n;
+  end
+
+  // receive data, loaded with valid words only
+  logic [66:0] rx_port_data [2];
+  logic [1:0]  rx_port_valid;
+
+  assign rx_port_data[0] = rx_a_data;
+  assign rx_port_data[1] = rx_b_data;
+  assign rx_port_valid = {rx_b_valid, rx_a_valid};
 
   // alignment epoch, toggled by every restart
   logic epoch;
@@ -123,11 +136,26 @@ module liu_lane_pair (
   logic [1:0]  lane_tx_valid;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_lane
+    logic        rx_clock;
+    logic [66:0] rx_data_q;
+
+    liu_clock_gate u_gate_rx (
+      .clk       (clk_core),
+      .enable    (rx_port_valid[slot]),
+      .reset     (~local_rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (rx_clock)
+    );
+
+    always_ff @(posedge rx_clock) begin
+      rx_data_q <= rx_port_data[slot];
+    end
+
     liu_rx_lane u_rx (
       .clk(clk_core),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .rx_data(rx_data_q[slot]),
+      .rx_data(rx_data_q),
       .rx_valid(rx_valid_q[slot]),
       .metaframe_length(metaframe_length[slot]),
       .aln_restart(aln_restart_q),

@@ -1,6 +1,7 @@
 module liu_rx_block_lock (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [66:0] rx_data,
   input  logic        rx_valid,
   output logic [66:0] word,
@@ -88,9 +89,18 @@ module liu_rx_block_lock (
     end
   end
 
+  // gates and the registers behind them take a registered copy of rst_n, which comes too
+  // late for a gate enable
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // coarse shift by multiples of eight
   logic [137:0] pair_padded;
   logic [73:0]  coarse_shifted;
+  logic         coarse_clock;
   logic [73:0]  coarse_word;
   logic [2:0]   fine_offset;
   logic         coarse_valid;
@@ -99,15 +109,29 @@ module liu_rx_block_lock (
   assign pair_padded = {word_pair, 4'd0};
   assign coarse_shifted = 74'((pair_padded << {bit_offset[6:3], 3'd0}) >> 64);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  liu_clock_gate u_gate_coarse (
+    .clk       (clk),
+    .enable    (rx_valid),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (coarse_clock)
+  );
+
+  always_ff @(posedge coarse_clock) begin
+    if (!local_rst_n) begin
       coarse_word <= '0;
       fine_offset <= '0;
-      coarse_valid <= 1'b0;
-      coarse_invalid <= 1'b0;
     end else begin
       coarse_word <= coarse_shifted;
       fine_offset <= bit_offset[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coarse_valid <= 1'b0;
+      coarse_invalid <= 1'b0;
+    end else begin
       coarse_valid <= rx_valid & block_lock;
       coarse_invalid <= rx_valid & block_lock & ~header_valid;
     end
@@ -115,17 +139,32 @@ module liu_rx_block_lock (
 
   // fine shift
   logic [66:0] fine_shifted;
+  logic        fine_clock;
 
   assign fine_shifted = 67'((coarse_word << fine_offset) >> 7);
 
+  liu_clock_gate u_gate_fine (
+    .clk       (clk),
+    .enable    (coarse_valid),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (fine_clock)
+  );
+
+  always_ff @(posedge fine_clock) begin
+    if (!local_rst_n) begin
+      word <= '0;
+    end else begin
+      word <= fine_shifted;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word <= '0;
       word_valid <= 1'b0;
       ev_invalid_header <= 1'b0;
       ev_block_lock_loss <= 1'b0;
     end else begin
-      word <= fine_shifted;
       word_valid <= coarse_valid;
       ev_invalid_header <= coarse_invalid;
       ev_block_lock_loss <= lock_loss;

@@ -3,6 +3,7 @@ module liu_rx_crc32
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  plain_header,
   input  logic [63:0] plain_payload,
   input  logic        plain_valid,
@@ -38,22 +39,45 @@ module liu_rx_crc32
                      (state_type ? 32'd0 : middle_term) ^
                      ((state_type | diagnostic_type) ? 32'd0 : low_term);
 
+  // gates and the registers behind them take a registered copy of rst_n, which comes too
+  // late for a gate enable
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  logic        term_clock;
   logic [31:0] term;
   logic [31:0] term_field;
   logic        term_valid;
   logic        term_diagnostic;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  liu_clock_gate u_gate_term (
+    .clk       (clk),
+    .enable    (plain_valid),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (term_clock)
+  );
+
+  always_ff @(posedge term_clock) begin
+    if (!local_rst_n) begin
       term <= '0;
       term_field <= '0;
-      term_valid <= 1'b0;
       term_diagnostic <= 1'b0;
     end else begin
       term <= word_term;
       term_field <= plain_payload[31:0];
-      term_valid <= plain_valid;
       term_diagnostic <= diagnostic_type;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= plain_valid;
     end
   end
 

@@ -3,6 +3,7 @@ module liu_rx_descrambler
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [66:0] word,
   input  logic        word_valid,
   input  logic        word_lock_loss,
@@ -30,6 +31,14 @@ module liu_rx_descrambler
     return result;
   endfunction
 
+  // gates and the registers behind them take a registered copy of rst_n, which comes too
+  // late for a gate enable
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // inversion undone, raw framing words found
   logic [63:0] raw_payload;
   logic        raw_control;
@@ -37,6 +46,7 @@ module liu_rx_descrambler
   assign raw_payload = word[63:0] ^ {64{word[66]}};
   assign raw_control = word[65:64] == HEADER_CONTROL;
 
+  logic        stage_clock;
   logic [63:0] stage_payload;
   logic [1:0]  stage_header;
   logic        stage_valid;
@@ -44,21 +54,35 @@ module liu_rx_descrambler
   logic        stage_sync;
   logic        stage_state;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  liu_clock_gate u_gate_stage (
+    .clk       (clk),
+    .enable    (word_valid),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    if (!local_rst_n) begin
       stage_payload <= '0;
       stage_header <= '0;
-      stage_valid <= 1'b0;
-      stage_lock_loss <= 1'b0;
       stage_sync <= 1'b0;
       stage_state <= 1'b0;
     end else begin
       stage_payload <= raw_payload;
       stage_header <= word[65:64];
-      stage_valid <= word_valid;
-      stage_lock_loss <= word_lock_loss;
       stage_sync <= raw_control & (raw_payload == SYNC_PATTERN);
       stage_state <= raw_control & (raw_payload[63:58] == TYPE_SCRAMBLER_STATE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_lock_loss <= 1'b0;
+    end else begin
+      stage_valid <= word_valid;
+      stage_lock_loss <= word_lock_loss;
     end
   end
 
@@ -95,12 +119,21 @@ module liu_rx_descrambler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // plain word
+  logic plain_clock;
+
+  liu_clock_gate u_gate_plain (
+    .clk       (clk),
+    .enable    (stage_valid),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (plain_clock)
+  );
+
+  always_ff @(posedge plain_clock) begin
+    if (!local_rst_n) begin
       plain_header <= '0;
       plain_payload <= '0;
-      plain_valid <= 1'b0;
-      plain_lock_loss <= 1'b0;
       sync_word <= 1'b0;
       state_word <= 1'b0;
       state_mismatch <= 1'b0;
@@ -108,11 +141,19 @@ module liu_rx_descrambler
       plain_header <= stage_header;
       plain_payload[63:58] <= descrambled[63:58];
       plain_payload[57:0] <= state_kept ? scrambler_state : descrambled[57:0];
-      plain_valid <= stage_valid;
-      plain_lock_loss <= stage_lock_loss;
       sync_word <= stage_sync;
       state_word <= stage_state;
       state_mismatch <= stage_payload[57:0] != scrambler_state;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plain_valid <= 1'b0;
+      plain_lock_loss <= 1'b0;
+    end else begin
+      plain_valid <= stage_valid;
+      plain_lock_loss <= stage_lock_loss;
     end
   end
 

@@ -31,6 +31,7 @@ module liu_rx_lane (
   liu_rx_block_lock u_block_lock (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .rx_data(rx_data),
     .rx_valid(rx_valid),
     .word(aligned_word),
@@ -56,6 +57,7 @@ module liu_rx_lane (
   liu_rx_descrambler u_descrambler (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .word(aligned_word),
     .word_valid(aligned_valid),
     .word_lock_loss(aligned_lock_loss),
@@ -78,6 +80,7 @@ module liu_rx_lane (
   liu_rx_metaframe u_metaframe (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .metaframe_length(metaframe_length),
     .plain_header(plain_header),
     .plain_payload(plain_payload),
@@ -101,6 +104,7 @@ module liu_rx_lane (
   liu_rx_crc32 u_crc32 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .plain_header(plain_header),
     .plain_payload(plain_payload),
     .plain_valid(plain_valid),

@@ -3,6 +3,7 @@ module liu_rx_metaframe
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [12:0] metaframe_length,
   input  logic [1:0]  plain_header,
   input  logic [63:0] plain_payload,
@@ -104,6 +105,7 @@ module liu_rx_metaframe
   // row format
   logic plain_control;
   logic framing;
+  logic row_clock;
 
   assign plain_control = plain_header == HEADER_CONTROL;
   assign framing = plain_control &
@@ -112,14 +114,36 @@ module liu_rx_metaframe
                     plain_payload[63:58] == TYPE_SKIP ||
                     plain_payload[63:58] == TYPE_DIAGNOSTIC);
 
+  // gates and the registers behind them take a registered copy of rst_n, which comes too
+  // late for a gate enable
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  liu_clock_gate u_gate_row (
+    .clk       (clk),
+    .enable    (plain_valid),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    if (!local_rst_n) begin
+      row_word <= '0;
+    end else begin
+      row_word <= {framing, plain_header, plain_payload};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_word <= '0;
       row_valid <= 1'b0;
       frame_start <= 1'b0;
       word_in_lock <= 1'b0;
     end else begin
-      row_word <= {framing, plain_header, plain_payload};
       row_valid <= plain_valid;
       frame_start <= plain_valid & metaframe_lock & sync_position & sync_word;
       word_in_lock <= metaframe_lock;

@@ -3,6 +3,7 @@ module liu_tx_crc32
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [65:0] word_in,
   input  logic [2:0]  kind_in,
   input  logic [57:0] side_in,
@@ -35,6 +36,15 @@ module liu_tx_crc32
     end
   end
 
+  // gates open in reset on a registered copy of rst_n, which comes too late for a gate
+  // enable
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  logic        stage_clock;
   logic [31:0] term;
   logic [65:0] stage_word;
   logic [2:0]  stage_kind;
@@ -49,7 +59,15 @@ module liu_tx_crc32
     end
   end
 
-  always_ff @(posedge clk) begin
+  liu_clock_gate u_gate_stage (
+    .clk       (clk),
+    .enable    (valid_in),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
     term <= word_term;
     stage_word <= word_in;
     stage_kind <= kind_in;

@@ -99,10 +99,19 @@ module liu_tx_delay
     end
   end
 
+  // gates open in reset on a registered copy of rst_n, which comes too late for a gate
+  // enable
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // source of each output word
   logic        stage_valid;
   logic        stage_memory;
   logic        stage_filler;
+  logic        stage_clock;
   logic [2:0]  stage_flags;
   logic [63:0] stage_bypass;
 
@@ -117,6 +126,17 @@ module liu_tx_delay
   always_ff @(posedge clk) begin
     stage_memory <= take_memory;
     stage_filler <= take_filler;
+  end
+
+  liu_clock_gate u_gate_stage (
+    .clk       (clk),
+    .enable    (row_valid),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
     if (take_memory) begin
       stage_flags <= flag_words[read_pointer];
     end else if (take_filler) begin
@@ -151,7 +171,17 @@ module liu_tx_delay
 
   // framing word kind for the rules, found here to take it off their paths:
   // bit 0 sync, bit 1 scrambler state, bit 2 diagnostic
-  always_ff @(posedge clk) begin
+  logic delayed_clock;
+
+  liu_clock_gate u_gate_delayed (
+    .clk       (clk),
+    .enable    (stage_valid),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (delayed_clock)
+  );
+
+  always_ff @(posedge delayed_clock) begin
     delayed_word <= {stage_flags[1:0], payload};
     delayed_kind[0] <= stage_flags[2] & (payload[63:58] == TYPE_SYNC);
     delayed_kind[1] <= stage_flags[2] & (payload[63:58] == TYPE_SCRAMBLER_STATE);

@@ -1,6 +1,7 @@
 module liu_tx_disparity (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [65:0] word_in,
   input  logic        valid_in,
   output logic [66:0] data_out,
@@ -16,7 +17,16 @@ module liu_tx_disparity (
     return count;
   endfunction
 
+  // gates open in reset on a registered copy of rst_n, which comes too late for a gate
+  // enable
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // ones per payload byte
+  logic            count_clock;
   logic [65:0]     count_word;
   logic [7:0][3:0] byte_ones;
   logic [1:0]      count_header_ones;
@@ -30,7 +40,15 @@ module liu_tx_disparity (
     end
   end
 
-  always_ff @(posedge clk) begin
+  liu_clock_gate u_gate_count (
+    .clk       (clk),
+    .enable    (valid_in),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
     count_word <= word_in;
     for (int i = 0; i < 8; i++) begin
       byte_ones[i] <= ones_of_byte(word_in[8*i +: 8]);
@@ -51,6 +69,7 @@ module liu_tx_disparity (
     end
   end
 
+  logic        sum_clock;
   logic [65:0] sum_word;
   logic [6:0]  sum_payload_ones;
   logic [1:0]  sum_header_ones;
@@ -64,7 +83,15 @@ module liu_tx_disparity (
     end
   end
 
-  always_ff @(posedge clk) begin
+  liu_clock_gate u_gate_sum (
+    .clk       (clk),
+    .enable    (count_valid),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
     sum_word <= count_word;
     sum_payload_ones <= {1'b0, quad_ones[0]} + {1'b0, quad_ones[1]};
     sum_header_ones <= count_header_ones;
@@ -80,6 +107,7 @@ module liu_tx_disparity (
   assign plain_change_next = {word_ones, 1'b1} - 8'd68;
   assign inverted_change_next = 8'd63 + {5'd0, sum_header_ones, 1'b0} - {sum_payload_ones, 1'b0};
 
+  logic        change_clock;
   logic [65:0] change_word;
   logic        change_positive;
   logic [7:0]  plain_change;
@@ -94,7 +122,15 @@ module liu_tx_disparity (
     end
   end
 
-  always_ff @(posedge clk) begin
+  liu_clock_gate u_gate_change (
+    .clk       (clk),
+    .enable    (sum_valid),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (change_clock)
+  );
+
+  always_ff @(posedge change_clock) begin
     change_word <= sum_word;
     change_positive <= word_ones > 7'd33;
     plain_change <= plain_change_next;

@@ -1,6 +1,7 @@
 module liu_tx_framing (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [65:0]     word_in,
   input  logic [2:0]      kind_in,
   input  logic            valid_in,
@@ -24,6 +25,14 @@ module liu_tx_framing (
   localparam logic [1:0] MODE_EVERY = 2'd1;
   localparam logic [1:0] MODE_ONCE = 2'd2;
   localparam logic [1:0] MODE_NTH = 2'd3;
+
+  // gates open in reset on a registered copy of rst_n, which comes too late for a gate
+  // enable
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   // kind_in has one bit per rule: sync, scrambler state, diagnostic
   logic [63:0] payload;
@@ -133,7 +142,17 @@ module liu_tx_framing (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic word_clock;
+
+  liu_clock_gate u_gate_word (
+    .clk       (clk),
+    .enable    (valid_in),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
     word_out[65:64] <= rule_header;
     word_out[63:32] <= rule_payload[63:32];
     word_out[31:0] <= kind_in[DIAGNOSTIC] ? inject : rule_payload[31:0];

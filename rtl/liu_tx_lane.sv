@@ -47,6 +47,7 @@ module liu_tx_lane (
   liu_tx_framing u_framing (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .word_in(delayed_word),
     .kind_in(delayed_kind),
     .valid_in(delayed_valid),
@@ -74,6 +75,7 @@ module liu_tx_lane (
   liu_tx_crc32 u_crc32 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .word_in(framed_word),
     .kind_in(framed_kind),
     .side_in(framed_side),
@@ -91,6 +93,7 @@ module liu_tx_lane (
   liu_tx_scrambler u_scrambler (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .word_in(checked_word),
     .kind_in(checked_kind),
     .side_in(checked_side),
@@ -106,6 +109,7 @@ module liu_tx_lane (
   liu_tx_disparity u_disparity (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .word_in(scrambled_word),
     .valid_in(scrambled_valid),
     .data_out(line_data),

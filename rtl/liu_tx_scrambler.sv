@@ -3,6 +3,7 @@ module liu_tx_scrambler
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [65:0] word_in,
   input  logic [2:0]  kind_in,
   input  logic [57:0] side_in,
@@ -56,7 +57,25 @@ module liu_tx_scrambler
     end
   end
 
+  // gates open in reset on a registered copy of rst_n, which comes too late for a gate
+  // enable
+  logic local_rst_n;
+
   always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  logic word_clock;
+
+  liu_clock_gate u_gate_word (
+    .clk       (clk),
+    .enable    (valid_in),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
     word_out[65:64] <= word_in[65:64];
     word_out[63:0] <= word_in[63:0] ^ (scrambled ? key : 64'd0);
   end
