@@ -1655,10 +1655,17 @@ overflow stages) have no row valid and stay on the free clock.
 
 The read-data registers load the answer and then the zero of the cycle after it, so they
 carry the same value as in release 1.0.1 in every cycle. A partition's ``reg_rdata`` is
-therefore still 0 whenever ``reg_rvalid`` is low. The three gates of the partition's register
-port serve at most 26 flops each and stand beside the register-bus pins, because their
-enable comes from the ``reg_sel`` pin and has the tightest budget of the partition (timing
-and area budgets, section *Clock gate enables*).
+therefore still 0 whenever ``reg_rvalid`` is low, in the first cycle of a core reset too,
+because it keeps ``rst_n`` as its reset (see `Gate resets`_). The three gates of the
+partition's register port serve at most 26 flops each and stand beside the register-bus
+pins, because their enable comes from the ``reg_sel`` pin and has the tightest budget of the
+partition (timing and area budgets, section *Clock gate enables*).
+
+The port's 76 flops are split in the pins' order from south to north: ``reg_addr`` with
+``reg_wdata[13:0]`` (26 flops), ``reg_wdata[39:14]`` (26) and ``reg_wdata[63:40]`` (24).
+Each group is a generate scope (``g_reg_port[g].port_q``) beside its gate, and
+``reg_addr_q`` and ``reg_wdata_q`` remain as the wires that the partition's register block
+reads.
 
 Enable-held registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1778,6 +1785,9 @@ therefore take their reset as follows.
    * - every other new gate of the partition
      - ``~local_rst_n`` of the module that holds the gate
      - ``local_rst_n`` in place of ``rst_n``, where they have a reset
+   * - read data of ``liu_pair_regs``
+     - ``~local_rst_n`` of ``liu_pair_regs``
+     - ``rst_n``, as today
    * - every new gate of the top
      - ``~top_rst_n``, the top's reset (``rst_core_n`` in ``liu_cfg_cdc``)
      - the same ``top_rst_n``, as today
@@ -1800,6 +1810,14 @@ the first cycle after ``rst_n`` rises, every valid flag and strobe that enables 
 still holds its reset value, so no word or write reaches a group that is still in reset. The
 top's gates need no copy, because ``top_rst_n`` is a register of the top and not a port, and
 the 20 gates in place meet their enables with it (58.7 to 167.3 ps of slack in run 14).
+
+``reg_rdata`` keeps ``rst_n``, because the port must be zero whenever ``reg_rvalid`` is low.
+On ``local_rst_n`` it would still load the answer to a read of the cycle before a reset, one
+cycle after ``reg_rvalid`` has been cleared. Its gate is open in every cycle in which it can
+hold an answer (``access_read`` or ``reg_rvalid``), so it takes the reset of the first cycle
+whenever it is not already zero. The gate is also open in the first cycle after ``rst_n``
+rises, and the register then loads the zero of a cycle without a read, as it did on the free
+clock.
 
 ``tx_data`` keeps ``rst_n`` and stays under its multiplexer on the free clock. The reset
 testbench reads the transmit ports as 0 from the fifth clock edge after ``rst_core_n``

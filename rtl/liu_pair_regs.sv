@@ -59,6 +59,14 @@ module liu_pair_regs (
   assign core_reset = !rst_n;
   assign unused_address = ^reg_addr[10:9];
 
+  // gates and the registers behind them take a registered copy of rst_n, which comes too
+  // late for a gate enable
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // the partition registers the bus at its input, so the access is used as it arrives
   assign access_write = reg_write;
   assign access_read = reg_read;
@@ -76,6 +84,8 @@ module liu_pair_regs (
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic                          slot_write;
+    logic                          length_write;
+    logic                          length_clock;
     logic [12:0]                   lane_metaframe_length;
     logic [6:0]                    delay;
     logic [FRAMING_RULES*64-1:0]   shadow_mask;
@@ -92,17 +102,30 @@ module liu_pair_regs (
     logic [COUNTERS*32-1:0]        counter_value;
 
     assign slot_write = access_write && access_slot == 1'(slot);
+    assign length_write = slot_write && access_address == REG_MF_LEN;
 
     // lane registers
+    liu_clock_gate u_gate_length (
+      .clk       (clk),
+      .enable    (length_write),
+      .reset     (~local_rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (length_clock)
+    );
+
+    always_ff @(posedge length_clock) begin
+      if (!local_rst_n)
+        lane_metaframe_length <= METAFRAME_LENGTH_RESET;
+      else
+        lane_metaframe_length <= access_wdata[12:0];
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        lane_metaframe_length <= METAFRAME_LENGTH_RESET;
         delay <= '0;
         tx_delay_write[slot] <= 1'b0;
       end else begin
         tx_delay_write[slot] <= 1'b0;
-        if (slot_write && access_address == REG_MF_LEN)
-          lane_metaframe_length <= access_wdata[12:0];
         if (slot_write && access_address == REG_TX_DELAY) begin
           delay <= access_wdata[6:0];
           tx_delay_write[slot] <= 1'b1;
@@ -261,14 +284,33 @@ module liu_pair_regs (
     end
   end
 
-  // read answer
+  // read answer, then the zero of the cycle after it
+  // reg_rdata resets on rst_n rather than the delayed copy, so that it is zero whenever
+  // reg_rvalid is low, in the first cycle of a reset too, and its gate is open in every
+  // cycle in which it holds an answer
+  logic read_clock;
+
+  liu_clock_gate u_gate_read (
+    .clk       (clk),
+    .enable    (access_read | reg_rvalid),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= access_read ? slot_read_value[access_slot] : '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_rvalid <= 1'b0;
-      reg_rdata <= '0;
     end else begin
       reg_rvalid <= access_read;
-      reg_rdata <= access_read ? slot_read_value[access_slot] : '0;
     end
   end
 

@@ -48,10 +48,37 @@ module liu_rx_block_lock (
 
   assign next_offset = (bit_offset == 7'd66) ? 7'd0 : bit_offset + 7'd1;
 
+  // gates and the registers behind them take a registered copy of rst_n, which comes too
+  // late for a gate enable
+  logic local_rst_n;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    local_rst_n <= rst_n;
+  end
+
+  // the offset holds while in lock, and slips on an invalid header while hunting
+  logic hunt_clock;
+
+  liu_clock_gate u_gate_hunt (
+    .clk       (clk),
+    .enable    (~block_lock),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (hunt_clock)
+  );
+
+  always_ff @(posedge hunt_clock) begin
+    if (!local_rst_n) begin
       bit_offset <= '0;
       offset_select <= 67'd1;
+    end else if (rx_valid && !block_lock && !header_valid) begin
+      bit_offset <= next_offset;
+      offset_select <= {offset_select[65:0], offset_select[66]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       block_lock <= 1'b0;
       good_count <= '0;
       window_count <= '0;
@@ -61,8 +88,6 @@ module liu_rx_block_lock (
       lock_loss <= 1'b0;
       if (rx_valid && !block_lock) begin
         if (!header_valid) begin
-          bit_offset <= next_offset;
-          offset_select <= {offset_select[65:0], offset_select[66]};
           good_count <= '0;
         end else if (good_count == 6'd63) begin
           block_lock <= 1'b1;
@@ -87,14 +112,6 @@ module liu_rx_block_lock (
         end
       end
     end
-  end
-
-  // gates and the registers behind them take a registered copy of rst_n, which comes too
-  // late for a gate enable
-  logic local_rst_n;
-
-  always_ff @(posedge clk) begin
-    local_rst_n <= rst_n;
   end
 
   // coarse shift by multiples of eight
