@@ -40,7 +40,6 @@ module liu_lane_pair (
 );
 
   // port input registers
-  logic [66:0] rx_data_q [2];
   logic [1:0]  rx_valid_q;
   logic [66:0] row_in_q [2];
   logic        row_in_valid_q;
@@ -70,13 +69,57 @@ module liu_lane_pair (
   end
 
   always_ff @(posedge clk_core) begin
-    rx_data_q[0] <= rx_a_data;
-    rx_data_q[1] <= rx_b_data;
     row_in_q[0] <= row_in_a;
     row_in_q[1] <= row_in_b;
-    reg_addr_q <= reg_addr;
-    reg_wdata_q <= reg_wdata;
   end
+
+  // gates open in reset on a registered copy of rst_n, which comes too late for a gate
+  // enable
+  logic local_rst_n;
+
+  always_ff @(posedge clk_core) begin
+    local_rst_n <= rst_n;
+  end
+
+  // register port on the bus strobe, in three gates of at most 26 flops that stand beside
+  // the register-bus pins, because the reg_sel pin leaves a gate enable only 93 ps
+  logic [75:0] reg_port;
+  logic [75:0] reg_port_q;
+
+  assign reg_port = {reg_wdata, reg_addr};
+
+  for (genvar group = 0; group < 3; group++) begin : g_reg_port
+    localparam int LOW = 26 * group;
+    localparam int HIGH = (group == 2) ? 75 : LOW + 25;
+
+    logic            port_clock;
+    logic [HIGH:LOW] port_q;
+
+    liu_clock_gate u_gate (
+      .clk       (clk_core),
+      .enable    (reg_sel),
+      .reset     (~local_rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (port_clock)
+    );
+
+    always_ff @(posedge port_clock) begin
+      port_q <= reg_port[HIGH:LOW];
+    end
+
+    assign reg_port_q[HIGH:LOW] = port_q;
+  end
+
+  assign reg_addr_q = reg_port_q[11:0];
+  assign reg_wdata_q = reg_port_q[75:12];
+
+  // receive data, loaded with valid words only
+  logic [66:0] rx_port_data [2];
+  logic [1:0]  rx_port_valid;
+
+  assign rx_port_data[0] = rx_a_data;
+  assign rx_port_data[1] = rx_b_data;
+  assign rx_port_valid = {rx_b_valid, rx_a_valid};
 
   // alignment epoch, toggled by every restart
   logic epoch;
@@ -123,10 +166,26 @@ module liu_lane_pair (
   logic [1:0]  lane_tx_valid;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_lane
+    logic        rx_clock;
+    logic [66:0] rx_data_q;
+
+    liu_clock_gate u_gate_rx (
+      .clk       (clk_core),
+      .enable    (rx_port_valid[slot]),
+      .reset     (~local_rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (rx_clock)
+    );
+
+    always_ff @(posedge rx_clock) begin
+      rx_data_q <= rx_port_data[slot];
+    end
+
     liu_rx_lane u_rx (
       .clk(clk_core),
       .rst_n(rst_n),
-      .rx_data(rx_data_q[slot]),
+      .scan_en(scan_en),
+      .rx_data(rx_data_q),
       .rx_valid(rx_valid_q[slot]),
       .metaframe_length(metaframe_length[slot]),
       .aln_restart(aln_restart_q),
@@ -150,6 +209,7 @@ module liu_lane_pair (
     liu_tx_lane u_tx (
       .clk(clk_core),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .row_word(row_in_q[slot]),
       .row_valid(row_in_valid_q),
       .delay(tx_delay[slot]),

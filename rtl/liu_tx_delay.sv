@@ -3,6 +3,7 @@ module liu_tx_delay
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [66:0] row_word,
   input  logic        row_valid,
   input  logic [6:0]  delay,
@@ -64,18 +65,53 @@ module liu_tx_delay
   );
 
   // framing flag and header in flops, read beside the macro
-  logic [2:0] flag_memory [128];
+  logic [2:0] flag_words [128];
+
+  // the block gates take row_valid rather than accept and have no reset, because rst_n
+  // comes too late for a gate enable and no word is read before it is written
+  for (genvar block = 0; block < 16; block++) begin : flag_memory
+    logic            block_write;
+    logic            block_clock;
+    logic [7:0][2:0] word;
+
+    assign block_write = row_valid && write_address[6:3] == 4'(block);
+
+    liu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (block_write),
+      .reset     (1'b0),
+      .scan_en   (scan_en),
+      .gated_clk (block_clock)
+    );
+
+    // each word still decodes its whole address, so that the gate never decides what is
+    // written
+    always_ff @(posedge block_clock) begin
+      for (int index = 0; index < 8; index++) begin
+        if (accept && write_address == 7'(8*block + index)) begin
+          word[index] <= row_word[66:64];
+        end
+      end
+    end
+
+    for (genvar index = 0; index < 8; index++) begin : g_word
+      assign flag_words[8*block + index] = word[index];
+    end
+  end
+
+  // gates open in reset on a registered copy of rst_n, which comes too late for a gate
+  // enable
+  logic local_rst_n;
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      flag_memory[write_address] <= row_word[66:64];
-    end
+    local_rst_n <= rst_n;
   end
 
   // source of each output word
   logic        stage_valid;
   logic        stage_memory;
   logic        stage_filler;
+  logic        stage_clock;
   logic [2:0]  stage_flags;
   logic [63:0] stage_bypass;
 
@@ -90,8 +126,19 @@ module liu_tx_delay
   always_ff @(posedge clk) begin
     stage_memory <= take_memory;
     stage_filler <= take_filler;
+  end
+
+  liu_clock_gate u_gate_stage (
+    .clk       (clk),
+    .enable    (row_valid),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
     if (take_memory) begin
-      stage_flags <= flag_memory[read_pointer];
+      stage_flags <= flag_words[read_pointer];
     end else if (take_filler) begin
       stage_flags <= FILLER_FLAGS;
     end else begin
@@ -124,7 +171,17 @@ module liu_tx_delay
 
   // framing word kind for the rules, found here to take it off their paths:
   // bit 0 sync, bit 1 scrambler state, bit 2 diagnostic
-  always_ff @(posedge clk) begin
+  logic delayed_clock;
+
+  liu_clock_gate u_gate_delayed (
+    .clk       (clk),
+    .enable    (stage_valid),
+    .reset     (~local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (delayed_clock)
+  );
+
+  always_ff @(posedge delayed_clock) begin
     delayed_word <= {stage_flags[1:0], payload};
     delayed_kind[0] <= stage_flags[2] & (payload[63:58] == TYPE_SYNC);
     delayed_kind[1] <= stage_flags[2] & (payload[63:58] == TYPE_SCRAMBLER_STATE);
