@@ -334,6 +334,7 @@ module liu_row_engine #(
   liu_row_closers u_closers (
     .clk(clk),
     .rst_n(rst_n),
+    .valid(t3_valid),
     .start(t3_start),
     .partial(t3_partial),
     .first_control(t3_first_control),
@@ -355,6 +356,7 @@ module liu_row_engine #(
   liu_rule_mode u_mode (
     .clk(clk),
     .rst_n(rst_n),
+    .valid(t3_valid),
     .commit_next(t2_commit),
     .period_next(t2_period_last),
     .mode(t3_mode),
@@ -374,6 +376,7 @@ module liu_row_engine #(
   liu_crc24_state u_state (
     .clk(clk),
     .rst_n(rst_n),
+    .row_valid(t3_valid),
     .row_last(t3_row_last),
     .row_control(t3_any_control),
     .row_data(t3_any_data),
@@ -514,7 +517,7 @@ module liu_row_engine #(
 
   assign out_words = ~t6_inverted_words;
 
-  // t7: row events
+  // t7: row events, none without a row at t6
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -524,10 +527,10 @@ module liu_row_engine #(
       ev_rebuilt <= '0;
       ev_row <= 1'b0;
     end else begin
-      ev_crc24_errors <= t6_errors;
-      ev_closers_exceeded <= t6_closers_exceeded;
-      ev_rule_hits <= t6_rule_hits;
-      ev_rebuilt <= t6_rebuilt_count;
+      ev_crc24_errors <= out_valid ? t6_errors : '0;
+      ev_closers_exceeded <= out_valid ? t6_closers_exceeded : '0;
+      ev_rule_hits <= out_valid ? t6_rule_hits : '0;
+      ev_rebuilt <= out_valid ? t6_rebuilt_count : '0;
       ev_row <= out_valid;
     end
   end
