@@ -1505,7 +1505,14 @@ gate for the fields of each lane and, from T2 on, one gate for the fields of the
 
 ``t1_gate_enable`` is a second register loaded and reset like ``t1_valid``. It drives only
 the T2 gates, because ``t1_valid`` feeds the word classes and its paths keep only 57.1 ps
-at SS (run 14).
+at SS (run 14). It is an instance of its own (``u_t1_gate_enable``, a ``liu_channel_stage``),
+because synthesis merges two equal registers of one module into one.
+
+The lane gates are ``g_t1_lane[i].u_gate`` to ``g_t6_lane[i].u_gate`` and the row gates
+``u_t2_row_gate`` to ``u_t6_row_gate``. Each lane's fields are registers of its generate
+block (``g_t3_lane[i].segment``, for example), and the stage arrays of the table
+(``t3_segment``) gather them, because the lint rejects one variable written from blocks on
+different clocks.
 
 The valid flags ``t1_valid`` to ``t5_valid`` and ``out_valid``, the start marks
 ``t1_start`` to ``t3_start``, the commit and the rule-mode fields, ``sync_row`` and

@@ -465,6 +465,7 @@ module liu_top #(
   ) u_row_engine (
     .clk(clk_core),
     .rst_n(top_rst_n),
+    .scan_en(scan_en),
     .row_valid(row_valid),
     .row_words(row_words),
     .row_start(row_start),
