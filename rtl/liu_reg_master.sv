@@ -1,6 +1,7 @@
 module liu_reg_master (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             transaction_start,
   input  logic [1:0]       transaction_op,
@@ -48,6 +49,7 @@ module liu_reg_master (
   logic [63:0]        answer_data;
   logic [TARGETS-1:0] answer_valid_q;
   logic [63:0]        answer_data_q;
+  logic               answer_clock;
 
   // address decode
   assign lane = transaction_address[11:8];
@@ -100,13 +102,27 @@ module liu_reg_master (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       answer_valid_q <= '0;
-      answer_data_q <= '0;
-    end else begin
+    else
       answer_valid_q <= answer_valid;
+  end
+
+  // every read data input is 0 while its valid is low, so loading the answer and the cycle
+  // after it keeps answer_data_q as before
+  liu_clock_gate u_gate_answer (
+    .clk       (clk),
+    .enable    ((|answer_valid) | (|answer_valid_q)),
+    .reset     (!rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock) begin
+    if (!rst_n)
+      answer_data_q <= '0;
+    else
       answer_data_q <= answer_data;
-    end
   end
 
   // transaction result

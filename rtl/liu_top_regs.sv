@@ -305,13 +305,28 @@ module liu_top_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       top_rvalid <= 1'b0;
-      top_rdata <= '0;
-    end else begin
+    else
       top_rvalid <= access_read;
+  end
+
+  // the zero after the answer is loaded too, so top_rdata reads 0 whenever top_rvalid is low
+  logic read_clock;
+
+  liu_clock_gate u_gate_read (
+    .clk       (clk),
+    .enable    (access_read | top_rvalid),
+    .reset     (core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (!rst_n)
+      top_rdata <= '0;
+    else
       top_rdata <= access_read ? read_value : '0;
-    end
   end
 
 endmodule
