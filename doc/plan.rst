@@ -1690,7 +1690,8 @@ a condition read from registers, and the multiplexer then stays.
    * - top
      - ``transaction_status``, ``transaction_rdata`` of ``liu_reg_master``
      - 66
-     - the cycle in which a transaction ends
+     - the cycle in which a transaction ends (``transaction_end``, which also sets
+       ``transaction_done``)
    * - top
      - ``transaction_op``, ``transaction_address``, ``transaction_wdata``,
        ``transaction_clear`` of ``liu_cfg_cdc``
@@ -1699,7 +1700,14 @@ a condition read from registers, and the multiplexer then stays.
    * - top
      - ``held_status``, ``held_rdata`` of ``liu_cfg_cdc``
      - 66
-     - ``transaction_done`` in ``CORE_BUSY``
+     - ``transaction_done`` in ``CORE_BUSY`` with the link alive and the answer not
+       dropped
+
+Each of the five gates at the top takes exactly the load condition of release 1.0.1, and
+every one of these conditions is decoded from registers, so the registers behind them keep
+no multiplexer. Their gates are ``u_gate_access`` in ``liu_top_regs``, ``u_gate_request``
+and ``u_gate_result`` in ``liu_reg_master``, and ``u_gate_take`` and ``u_gate_answer`` in
+``liu_cfg_cdc``, all on ``clk_core``.
 
 Registers whose enable is the word valid stay under their multiplexers. These are the
 previous word of ``liu_rx_block_lock``, the scrambler states of ``liu_rx_descrambler`` and

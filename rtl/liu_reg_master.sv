@@ -49,7 +49,11 @@ module liu_reg_master (
   logic [63:0]        answer_data;
   logic [TARGETS-1:0] answer_valid_q;
   logic [63:0]        answer_data_q;
+  logic               request_load;
+  logic               request_clock;
   logic               answer_clock;
+  logic               transaction_end;
+  logic               result_clock;
 
   // address decode
   assign lane = transaction_address[11:8];
@@ -68,27 +72,43 @@ module liu_reg_master (
   end
 
   // bus request
+  assign request_load = transaction_start && address_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_sel <= '0;
       top_sel <= 1'b0;
       reg_write <= 1'b0;
       reg_read <= 1'b0;
-      reg_addr <= '0;
-      reg_wdata <= '0;
     end else begin
       reg_sel <= '0;
       top_sel <= 1'b0;
       reg_write <= 1'b0;
       reg_read <= 1'b0;
-      if (transaction_start && address_valid) begin
+      if (request_load) begin
         reg_sel <= target[5:0];
         top_sel <= target[6];
         reg_write <= (transaction_op == OP_WRITE);
         reg_read <= (transaction_op == OP_READ) || counter_read;
-        reg_addr <= {counter_read && transaction_clear, 2'b00, slot && !top_block, transaction_address[7:0]};
-        reg_wdata <= transaction_wdata;
       end
+    end
+  end
+
+  liu_clock_gate u_gate_request (
+    .clk       (clk),
+    .enable    (request_load),
+    .reset     (!rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    if (!rst_n) begin
+      reg_addr <= '0;
+      reg_wdata <= '0;
+    end else begin
+      reg_addr <= {counter_read && transaction_clear, 2'b00, slot && !top_block, transaction_address[7:0]};
+      reg_wdata <= transaction_wdata;
     end
   end
 
@@ -126,46 +146,54 @@ module liu_reg_master (
   end
 
   // transaction result
+  assign transaction_end = transaction_start ? (!address_valid || transaction_op == OP_WRITE)
+                                             : (waiting && ((|answer_valid_q) || wait_count[6]));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expected <= '0;
       waiting <= 1'b0;
       wait_count <= '0;
       transaction_done <= 1'b0;
-      transaction_status <= STATUS_OK;
-      transaction_rdata <= '0;
     end else begin
-      transaction_done <= 1'b0;
+      transaction_done <= transaction_end;
       if (transaction_start) begin
-        if (!address_valid) begin
-          transaction_done <= 1'b1;
-          transaction_status <= STATUS_BAD_ADDRESS;
-          transaction_rdata <= '0;
-        end else if (transaction_op == OP_WRITE) begin
-          transaction_done <= 1'b1;
-          transaction_status <= STATUS_OK;
-          transaction_rdata <= '0;
-        end else begin
+        if (address_valid && transaction_op != OP_WRITE) begin
           expected <= target;
           waiting <= 1'b1;
           wait_count <= '0;
         end
       end else if (waiting) begin
         wait_count <= wait_count + 7'd1;
-        if (|answer_valid_q) begin
+        if ((|answer_valid_q) || wait_count[6]) begin
           expected <= '0;
           waiting <= 1'b0;
-          transaction_done <= 1'b1;
-          transaction_status <= STATUS_OK;
-          transaction_rdata <= answer_data_q;
-        end else if (wait_count[6]) begin
-          expected <= '0;
-          waiting <= 1'b0;
-          transaction_done <= 1'b1;
-          transaction_status <= STATUS_BAD_ADDRESS;
-          transaction_rdata <= '0;
         end
       end
+    end
+  end
+
+  liu_clock_gate u_gate_result (
+    .clk       (clk),
+    .enable    (transaction_end),
+    .reset     (!rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    if (!rst_n) begin
+      transaction_status <= STATUS_OK;
+      transaction_rdata <= '0;
+    end else if (transaction_start) begin
+      transaction_status <= address_valid ? STATUS_OK : STATUS_BAD_ADDRESS;
+      transaction_rdata <= '0;
+    end else if (|answer_valid_q) begin
+      transaction_status <= STATUS_OK;
+      transaction_rdata <= answer_data_q;
+    end else begin
+      transaction_status <= STATUS_BAD_ADDRESS;
+      transaction_rdata <= '0;
     end
   end
 

@@ -690,6 +690,7 @@ module liu_top #(
     .rst_cfg_n(cfg_rst_n),
     .clk_core(clk_core),
     .rst_core_n(top_rst_n),
+    .scan_en(scan_en),
     .link_up(link_up),
     .request_ready(request_ready),
     .request_valid(request_valid),

@@ -75,21 +75,35 @@ module liu_top_regs #(
   assign unused_address = ^reg_addr[10:8];
 
   // access capture
+  logic access_clock;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_write <= 1'b0;
       access_read <= 1'b0;
+    end else begin
+      access_write <= top_sel && reg_write;
+      access_read <= top_sel && reg_read;
+    end
+  end
+
+  liu_clock_gate u_gate_access (
+    .clk       (clk),
+    .enable    (top_sel),
+    .reset     (core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
+    if (!rst_n) begin
       access_clear <= 1'b0;
       access_address <= '0;
       access_wdata <= '0;
     end else begin
-      access_write <= top_sel && reg_write;
-      access_read <= top_sel && reg_read;
-      if (top_sel) begin
-        access_clear <= reg_addr[11];
-        access_address <= reg_addr[7:0];
-        access_wdata <= reg_wdata;
-      end
+      access_clear <= reg_addr[11];
+      access_address <= reg_addr[7:0];
+      access_wdata <= reg_wdata;
     end
   end
 
