@@ -1517,7 +1517,14 @@ gate for the fields of each lane and, from T2 on, one gate for the fields of the
 
 ``t1_gate_enable`` is a second register loaded and reset like ``t1_valid``. It drives only
 the T2 gates, because ``t1_valid`` feeds the word classes and its paths keep only 57.1 ps
-at SS (run 14).
+at SS (run 14). It is an instance of its own (``u_t1_gate_enable``, a ``liu_channel_stage``),
+because synthesis merges two equal registers of one module into one.
+
+The lane gates are ``g_t1_lane[i].u_gate`` to ``g_t6_lane[i].u_gate`` and the row gates
+``u_t2_row_gate`` to ``u_t6_row_gate``. Each lane's fields are registers of its generate
+block (``g_t3_lane[i].segment``, for example), and the stage arrays of the table
+(``t3_segment``) gather them, because the lint rejects one variable written from blocks on
+different clocks.
 
 The valid flags ``t1_valid`` to ``t5_valid`` and ``out_valid``, the start marks
 ``t1_start`` to ``t3_start``, the commit and the rule-mode fields, ``sync_row`` and
@@ -1702,7 +1709,8 @@ a condition read from registers, and the multiplexer then stays.
    * - top
      - ``transaction_status``, ``transaction_rdata`` of ``liu_reg_master``
      - 66
-     - the cycle in which a transaction ends
+     - the cycle in which a transaction ends (``transaction_end``, which also sets
+       ``transaction_done``)
    * - top
      - ``transaction_op``, ``transaction_address``, ``transaction_wdata``,
        ``transaction_clear`` of ``liu_cfg_cdc``
@@ -1711,7 +1719,14 @@ a condition read from registers, and the multiplexer then stays.
    * - top
      - ``held_status``, ``held_rdata`` of ``liu_cfg_cdc``
      - 66
-     - ``transaction_done`` in ``CORE_BUSY``
+     - ``transaction_done`` in ``CORE_BUSY`` with the link alive and the answer not
+       dropped
+
+Each of the five gates at the top takes exactly the load condition of release 1.0.1, and
+every one of these conditions is decoded from registers, so the registers behind them keep
+no multiplexer. Their gates are ``u_gate_access`` in ``liu_top_regs``, ``u_gate_request``
+and ``u_gate_result`` in ``liu_reg_master``, and ``u_gate_take`` and ``u_gate_answer`` in
+``liu_cfg_cdc``, all on ``clk_core``.
 
 Registers whose enable is the word valid stay under their multiplexers. These are the
 previous word of ``liu_rx_block_lock``, the scrambler states of ``liu_rx_descrambler`` and
