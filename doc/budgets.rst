@@ -217,6 +217,12 @@ report does not count the multiplexer that a gate takes out of a path.
        ``block_lock``)
      - 722
      - not timed
+   * - counters (partition)
+     - the lanes' ``ev_*`` registers, the clear decoded from ``reg_read_q`` and
+       ``reg_addr_q``
+     - 722
+     - not timed. The same registers reach the counters' D pins through the 32-bit add and
+       the saturation, a deeper path than the OR of the enable
    * - row engine T2 to T6 (top, with a tree)
      - ``t1_gate_enable``, ``t2_valid`` to ``t5_valid``
      - 686
@@ -241,10 +247,17 @@ report does not count the multiplexer that a gate takes out of a path.
      - registers of ``liu_top_regs``, ``liu_reg_master`` and ``liu_cfg_cdc``
      - 686
      - not timed. The 20 gates in place, fed the same way, keep 58.7 to 167.3 ps
+   * - counters (top)
+     - ``event_increment``, ``access_read``, ``access_clear`` and ``access_address`` of
+       ``liu_top_regs``
+     - 686
+     - not timed, as for the partition's counters
 
 Every new gate also takes its reset input into the enable. In a partition that input is the
-module's ``local_rst_n``, a register beside the gate with the budget of 722 ps. At the top
-it is ``top_rst_n``, with the budget of the gate that it feeds.
+module's ``local_rst_n``, a register beside the gate with the budget of 722 ps. The copy in
+``liu_pair_regs`` also serves the counters, and reaches their gates and the resets of their
+flops within the same budget. At the top it is ``top_rst_n``, with the budget of the gate that
+it feeds.
 
 The register port of the partition has the tightest enable. Its 93 ps hold the input
 buffer of ``reg_sel``, the route to the three gates and the gates' share of the derates,
@@ -270,8 +283,8 @@ below.
      - Cells
      - Area (um2)
    * - new gates, ``ICGx1`` of 0.972 x 0.27 um (0.262 um2)
-     - 86
-     - +22.5
+     - 106
+     - +27.8
    * - ``local_rst_n`` flops, ``SDFHx1`` of 1.35 x 0.27 um (0.365 um2)
      - 20
      - +7.3
@@ -281,7 +294,7 @@ below.
      - -4.5
    * - total
      -
-     - about +25
+     - about +31
 
 A gate for every flag word would take 384 gates, about 101 um2, more than the room above
 release 1.0.1 by itself. Removing the multiplexers of the registers held by the word valid

@@ -1289,6 +1289,12 @@ which holding is safe.
      - 4
      - load condition of release 1.0.1
      - ``local_rst_n`` of the module
+   * - event counters
+     - partition
+     - 640
+     - 20
+     - increment or clear of the counter
+     - ``local_rst_n`` of ``liu_pair_regs``
    * - row engine stages T1 to T6
      - top
      - 6,546
@@ -1307,8 +1313,14 @@ which holding is safe.
      - 5
      - load condition of release 1.0.1
      - ``top_rst_n``
+   * - event counters
+     - top
+     - 320
+     - 10
+     - increment or clear of the counter
+     - ``top_rst_n``
 
-A partition then holds 104 gates (18 in place and 86 new) and the top 116 (20 and 96).
+A partition then holds 124 gates (18 in place and 106 new) and the top 126 (20 and 106).
 
 Framing flag memories
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1740,6 +1752,50 @@ below eight. The choice rests on the function, because the lanes stay in lock an
 register is written in the window, and the activity of the workload run on the window is to
 confirm it when the power table of release 1.1 is made.
 
+Event counters
+~~~~~~~~~~~~~~
+
+Each ``liu_counter`` has a gate in front of its 32 flops, 20 in each partition
+(``u_regs.g_slot[*].g_counter[*].u_counter``) and 10 at the top
+(``u_top_regs.g_counter[*].u_counter``). The enable is a nonzero increment or a clear, so a
+counter is clocked only in the cycles in which its value can change. In every other cycle
+release 1.0.1 loaded the value that the counter already held, so every read returns the same
+count as before. The add, the clear and the saturation are unchanged, and a saturated
+counter is still clocked by its events and loads all ones again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Increment from
+     - Clear from
+     - Holds in
+   * - partition
+     - the lanes' event registers (``ev_invalid_header``, ``ev_block_lock_loss``,
+       ``ev_metaframe_lock_loss``, ``ev_crc32_error``, ``ev_overflow``,
+       ``ev_word_written``, ``ev_frame_hits``, and ``tx_valid`` as ``ev_word_sent``)
+     - ``reg_read_q`` and ``reg_addr_q`` of ``liu_lane_pair``, decoded in
+       ``liu_pair_regs``
+     - every cycle without an event or a clearing read of that counter
+   * - top
+     - ``event_increment`` of ``liu_top_regs``, any of its four bits
+     - ``access_read``, ``access_clear`` and ``access_address`` of ``liu_top_regs``
+     - every cycle without an event or a clearing read of that counter
+
+Every source is a register or a decode of registers, so the enable is an OR of registered
+signals. On the measured stream only the words-written and words-sent counters of each lane
+and the top's row and rebuilt counters advance, so the counters hold in most cycles (see
+`Expected gains`_).
+
+The gate is placed inside ``liu_counter`` and takes the inverse of the module's ``rst_n``
+as its reset input, so the gate and the value register always see one reset. The ``rst_n``
+port of ``liu_counter`` must therefore come from a register, not from a port. In a
+partition it is ``local_rst_n`` of ``liu_pair_regs``, the copy that the ``MF_LEN`` and
+read-data gates already take, which now also drives the 20 counter gates and the reset of
+their 640 flops. At the top it is ``top_rst_n``, as in release 1.0.1. A partition's
+counters therefore enter and leave reset one cycle after ``rst_n``, as described under
+`Gate resets`_.
+
 Free-running registers
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1750,8 +1806,8 @@ These registers stay on the free clock, with their enables and resets as in rele
 
    * - Kind
      - Registers
-   * - counters and events
-     - ``liu_counter`` in both register blocks, ``event_increment``, every ``ev_*`` pulse
+   * - events
+     - ``event_increment``, every ``ev_*`` pulse
    * - alignment
      - ``liu_align_ctrl``, the channel push, epoch, lock and overflow stages, ``align_*``,
        ``u_control`` of every channel, the partition's ``aln_*`` registers and ``epoch``,
@@ -1800,6 +1856,9 @@ therefore take their reset as follows.
    * - every other new gate of the partition
      - ``~local_rst_n`` of the module that holds the gate
      - ``local_rst_n`` in place of ``rst_n``, where they have a reset
+   * - counters of ``liu_pair_regs``
+     - ``~local_rst_n`` of ``liu_pair_regs``, through the ``rst_n`` port of ``liu_counter``
+     - the same ``local_rst_n``
    * - read data of ``liu_pair_regs``
      - ``~local_rst_n`` of ``liu_pair_regs``
      - ``rst_n``, as today
@@ -1853,10 +1912,12 @@ Names kept
 ~~~~~~~~~~
 
 The reset testbench and the alignment assertions read internal names, so these names keep
-their meaning in release 1.1. Five of them come to lie behind new gates (``sync_word``,
-``state_word``, ``state_mismatch``, ``bit_offset`` and ``metaframe_length``). They are reset
-through ``local_rst_n`` and hold their reset values by the time the testbench first reads
-them. Only the transmit and configuration ports are read during reset.
+their meaning in release 1.1. Seven of them come to lie behind new gates (``sync_word``,
+``state_word``, ``state_mismatch``, ``bit_offset``, ``metaframe_length`` and the
+``counter_value`` of both register blocks). Those of the partition are reset through
+``local_rst_n``, the top's counters through ``top_rst_n``, and all of them hold their reset
+values by the time the testbench first reads them. Only the transmit and configuration ports
+are read during reset.
 
 .. list-table::
    :header-rows: 1
@@ -1980,8 +2041,19 @@ tree buffers that stop below a gate are not counted.
    * - configuration path
      - top
      - 0.4
+   * - event counters
+     - partition
+     - 0.7
+   * - event counters
+     - top
+     - 0.3
 
-The gates save about 3.0 mW a partition and 4.5 mW at the top, 22.5 mW over the unit. The
+The counters are taken at the mean of their units in those tables, 1.34 uW a flop for the
+lane registers of a partition and 1.13 uW for the top's registers, and hold in 85.1% and
+85.8% of the window's cycles. Their 640 flops a partition then keep about 0.13 mW of
+0.86 mW, and the top's 320 about 0.05 mW of 0.36 mW.
+
+The gates save about 3.7 mW a partition and 4.8 mW at the top, 27.0 mW over the unit. The
 partition needs 4.4 mW and the unit 32.3 mW, so the rest must come from the gated clock tree
 (0.5 to 2 mW a level) and the downsizing (0.2 to 0.5 mW a level). Each measure is therefore
 judged on the placed, clock-tree-built partition before routing.

@@ -251,7 +251,8 @@ module liu_pair_regs (
         .INC_WIDTH (1)
       ) u_counter (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (local_rst_n),
+        .scan_en   (scan_en),
         .increment (counter_event[index]),
         .clear     (counter_clear[index]),
         .value     (counter_value[index*32 +: 32])
