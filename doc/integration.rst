@@ -448,9 +448,9 @@ latch takes the clock of the register that drives it. The trunk's nets are route
 spacing on M4 to M7 and at double width on M6 and M7 (64 nm). The kit forbids that width
 there (its deck's M6.W.3 and M7.W.3 reject even multiples of the minimum, and the LEF's width
 table allows 32, 160, 288, 416 and 544 nm), which sign-off's drc found at one trunk segment
-end in run 14, so the top after the kit update takes these wires at the minimum width
-(32 nm, spacing 64 nm kept) in a stage of its own (``flow/trunk_width.tcl``) that routes
-nothing. The closed top keeps 64 nm until a rebuild of its tree stage. The extraction reads
+end in run 14, so both tops, closed and after the kit update, take these wires at the
+minimum width (32 nm, spacing 64 nm kept) in a stage of their own (``flow/trunk_width.tcl``)
+that routes nothing (run 15). The extraction reads
 the trunk at the default width whatever the rule, so the timing figures of every run took
 it at 32 nm (run 14). Padding buffers balance the top's
 registers to the partitions' pin latency plus their internal insertion, first at the tree
@@ -1048,7 +1048,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of both levels into ``build/views/<level>/before`` from the
-closed builds (``build/liu_lane_pair``, ``build/liu_top``) and into
+closed builds (``build/liu_lane_pair``, and ``build/liu_top_closed``, the closed top from
+``build/liu_top`` with the trunk width stage) and into
 ``build/views/<level>/after`` from the ECO builds (``build/liu_lane_pair_eco``, and
 ``build/liu_top_trunk``, the kit update's top from ``build/liu_top_eco`` with the trunk
 width stage). ``make views-before`` and ``make views-after`` write one set, and

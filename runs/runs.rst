@@ -291,6 +291,21 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
      - 44,743 (partition), 48,659 (top)
      - 53.9% (partition)
 
+   * - 15
+     - 3208498 (``make signoff`` and ``make signoff-frozen``, 10 threads)
+     - release 1.0.1: the closed top's clock trunk at the minimum width, both levels before
+       and after the kit update
+     - trunk width stage on the closed top; layouts of runs 13 and 14 reused; SIGNOFF PASS
+       at all four configurations and every own check passed
+     - +13.4 (updated partition), +11.1 (updated top), +14.5 (closed partition), +46.4
+       (closed top), signoff
+     - 0.0
+     - +9.3 ps, +6.2 ps, +9.1 ps, +5.9 ps at FF, signoff
+     - none in the routes
+     - clean at all four (sampled windows at the top)
+     - 44,743 (partition), 48,659 (top)
+     - 53.9% (partition)
+
 Run 4 is the first with clock trees and routing: hold is measured with propagated clocks at
 FF, and timing comes from signoff's own extraction. Its partition was built in a scratch
 folder without the later changes named in its record.
@@ -301,4 +316,4 @@ Records: :doc:`run1_first_synthesis_and_placement`, :doc:`run2_strip_and_channel
 :doc:`run7_top_clock_trunk`, :doc:`run8_slvt_tree_and_rebuild`,
 :doc:`run9_view_margins_and_rounds`, :doc:`run10_release_signoff`, :doc:`run11_make_rounds`,
 :doc:`run12_power_window`, :doc:`run13_window_record_and_trunk`,
-:doc:`run14_top_window_and_trunk_width`.
+:doc:`run14_top_window_and_trunk_width`, :doc:`run15_release_1_0_1`.

@@ -8,36 +8,33 @@ twelve-word row per valid cycle (609 Gb/s of stream). It is implemented in the A
 1.0625 GHz as six lane-pair partitions (`liu_lane_pair`) and the top (`liu_top`), with 24
 SRAM macros.
 
-![Top of the 1.0.1 candidate after the kit update (run 14)](runs/liu_top_route_run14.png)
+![Top of release 1.0.1 after the kit update (run 14)](runs/liu_top_route_run14.png)
 
 ## Releases
 
 Releases are named by commit.
 
-**Commit 6dff53e is the candidate for release 1.0.1**, signed off level by level on the
-workload run's measured stream (run 14), though not yet by one `make signoff` at that
-commit. `signoff run signoff/liu_top_eco.toml -j 14 --record` at 6dff53e gave SIGNOFF PASS
-for the top after the kit update (30 checks; 215.29 mW for the whole unit, static
-drop 1.886% on VDD and 2.261% on VSS). `make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`
-at 549ea33, whose partition inputs 6dff53e keeps, gave SIGNOFF PASS for the partition after
-the kit update (29 checks; 29.30 mW, drop 0.478% and 0.360%), and every own check passed
-there: the reset simulation, the row loop, banned cells, the unmoved share, flat timing at
-SS and FF in both modes, the layout checks, the scan flush of both levels and the partition
-views' margins. Those own checks read the same top netlist and, but for 23 net totals
-within 0.072%, the same SPEF; they were not run again at 6dff53e. The partition is the
-layout of runs 8 to 13; the top is run 13's rebuild (the lockup latches behind pair 5
-clocked by a buffer of their own, the repair stage's in-session retry after DRT-1231), its
-kit-update ECO, and a stage that draws the clock trunk's M6 and M7 wires at the minimum
-width, 32 nm, instead of the 64 nm of its routing rule (`flow/trunk_width.tcl`): the kit
-forbids 64 nm there (M6.W.3, M7.W.3, and the LEF's width table), and sign-off's drc found
-one such trunk segment end in run 14. The closed top before the update keeps those wires;
-its whole sign-off on the window failed `drc` on that marker alone (28 checks passed), and
-the miss stands in `signoff/pending`, so `make signoff-frozen` fails on the closed top.
+**Release 1.0.1 is commit 3208498.** At that commit `make signoff NUM_CORES=10
+SIGNOFF_FLAGS=--record` and `make signoff-frozen NUM_CORES=10` (run 15) gave SIGNOFF PASS
+at all four configurations on the workload run's measured stream: the partition after the
+kit update (29 checks; 29.30 mW, static drop 0.478%), the top after it (30 checks;
+215.29 mW for the whole unit, drop 1.886% on VDD and 2.261% on VSS), the closed partition
+(29 checks; 29.04 mW) and the closed top (30 checks; 213.18 mW, drop 1.869% and 2.241%).
+Every own check passed on both: the reset simulation, the row loop, flat timing at SS and
+FF in both modes, the layout checks, the scan flush of both levels and the partition
+views' margins, and on the updated design also the banned cells and the unmoved share.
+`signoff/pending` is empty. The partition is the layout of runs 8 to 13; the top is run
+13's rebuild (the lockup latches behind pair 5 clocked by a buffer of their own, the
+repair stage's in-session retry after DRT-1231) and its kit-update ECO of run 14. Both tops
+then pass a stage that draws the clock trunk's M6 and M7 wires at the minimum width, 32 nm,
+instead of the 64 nm of its routing rule (`flow/trunk_width.tcl`): the kit forbids 64 nm
+there (M6.W.3, M7.W.3, and the LEF's width table). The stage routes nothing and changes no
+cell, and the netlists and the timing are those of the layouts before it.
 
-Release 1.0 is commit 5d07351. Its top carried the same 64 nm trunk wires; its sampled
-drc windows held no segment end, so its sign-off passed (reasoning from the rule; its
-layout was not checked again). It remains the release until one `make signoff` at the
-1.0.1 candidate's commit has judged it.
+Release 1.0 is commit 5d07351. Its top carries the 64 nm trunk wires on M6 and M7 that
+the kit forbids, since the same rule of `flow/cts.tcl` built it; its sampled drc windows
+held no segment end, so its sign-off passed. This is reasoning from its flow; its layout
+was not read again.
 `make signoff NUM_CORES=10`
 (run 10) gave SIGNOFF PASS for both levels after the kit update (`liu_lane_pair_eco`, 30
 checks, and `liu_top_eco`, 31 checks), with power and drop over the whole workload run,
@@ -55,46 +52,43 @@ records are in `runs/`.
 
 ## Targets and results
 
-Figures are those of the 1.0.1 candidate after the kit update (run 14; the top's sign-off
-at 6dff53e, the partition's and the own checks' at 549ea33), unless the row says otherwise.
+Figures are those of release 1.0.1 after the kit update (run 15 at 3208498, equal to run
+14's), unless the row says otherwise.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 941 ps, WNS >= 0 | partition +13.4 ps; top +11.1 ps; flat across both levels +11.1 ps | run 14 |
-| hold at FF, 8 ps | >= 0 | partition +9.3 ps; top +6.2 ps at FF, +27.5 ps at SS; flat across both levels +6.2 ps at FF, +25.4 ps at SS | run 14 |
-| stream rate, workload bench run | >= 608.9 Gb/s | 609.07 Gb/s; all 12 bench runs pass, 16 of 16 items (top), 15 of 15 (partition) | run 14 |
-| coverage | 90% of lines and branches | partition 99.6% and 98.1%, top 96.6% and 95.6% | run 14 |
-| mutants caught | 85% of 30, 70% of 20 control | partition 96.7% and 100%, top 93.3% and 95% | run 14 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 941 ps, WNS >= 0 | partition +13.4 ps; top +11.1 ps; flat across both levels +11.1 ps | runs 14, 15 |
+| hold at FF, 8 ps | >= 0 | partition +9.3 ps; top +6.2 ps at FF, +27.5 ps at SS; flat across both levels +6.2 ps at FF, +25.4 ps at SS | runs 14, 15 |
+| stream rate, workload bench run | >= 608.9 Gb/s | 609.07 Gb/s; all 12 bench runs pass, 16 of 16 items (top), 15 of 15 (partition) | runs 14, 15 |
+| coverage | 90% of lines and branches | partition 99.6% and 98.1%, top 96.6% and 95.6% | runs 14, 15 |
+| mutants caught | 85% of 30, 70% of 20 control | partition 96.7% and 100%, top 93.3% and 95% | runs 14, 15 |
 | outline | strip 5 to 1 | top die 770.904 x 158.760 um, 4.86 to 1 | runs 6 to 10 |
 | partition utilisation (routed) | 54% | 53.9% at 100.872 x 150.12 um | run 10 |
 | top channels | <= 12 um | 8.424 um | run 10 |
-| SLVT share per level | <= 28% | partition 727 of 50,157 cells (1.45%); top 15 of 72,773 (0.02%) | run 14 |
-| signal slew | 320 ps | 0 pins over at both levels; worst 296.1 ps (partition) and 317.6 ps (top) at SS | run 14 |
-| clock slew at TT | 60 ps | partition 47.3 ps; top 34.7 ps | run 14 |
+| SLVT share per level | <= 28% | partition 727 of 50,157 cells (1.45%); top 15 of 72,773 (0.02%) | runs 14, 15 |
+| signal slew | 320 ps | 0 pins over at both levels; worst 296.1 ps (partition) and 317.6 ps (top) at SS | runs 14, 15 |
+| clock slew at TT | 60 ps | partition 47.3 ps; top 34.7 ps | runs 14, 15 |
 | cells, whole unit | about 137,000 | 315,741 at synthesis (44,501 per partition, 48,735 top, run 2); 292,015 logic cells at sign-off, buffers and ties aside (run 10) | runs 2, 10 |
 | static IR drop, on the measured stream | 0.5% partition, 2.5% top | partition VDD 0.478%, VSS 0.360%; top VDD 1.886%, VSS 2.261% (whole run, release 1.0: 1.443%, 1.729%) | runs 13, 14 |
-| DRC and LVS | clean | partition clean; top after the update: one M6.W.3 marker with the 64 nm trunk (92dec8a) and 26 M6 spacing misses with a 96 nm trunk (549ea33), clean with the 32 nm trunk (6dff53e); closed top one M6.W.3 marker; LVS clean, 0 opens and shorts (the deck on sampled windows) | run 14 |
+| DRC and LVS | clean | clean at all four configurations with the 32 nm trunk (run 15); before it, the top with the 64 nm trunk had one M6.W.3 marker and a 96 nm try 26 M6 spacing misses (run 14); LVS clean, 0 opens and shorts (the deck on sampled windows) | runs 14, 15 |
 | partition clock insertion at SS | about 150 ps | 214.9 ps mean at the registers, 200.5 ps in the timing view (closed layout, which the ECO left unchanged) | run 8 |
 | top clock insertion at SS | balanced to the partitions | registers 435 to 490 ps, partition registers 456 to 488 ps (flow, closed layout) | run 9 |
 | power at TT, measured stream of the workload run | reported | partition 29.30 mW after the kit update, 29.04 mW closed; whole unit 215.29 mW after the kit update, 213.18 mW closed (whole run, release 1.0: 22.44 and 159.65 mW) | runs 13, 14 |
-| kit update | no banned cell; 90% unmoved | 0 banned at both levels; partition 100% of 50,161 instances unmoved, top 100.00% of 72,777 (1 moved) | run 14 |
+| kit update | no banned cell; 90% unmoved | 0 banned at both levels; partition 100% of 50,161 instances unmoved, top 100.00% of 72,777 (1 moved) | runs 14, 15 |
 | row loop | <= 8 cycles | 7 register stages, also checked in CI | run 10 |
 
 Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
 
 ## Open
 
-* The closed top fails sign-off's `drc` on one M6.W.3 marker (a 64 nm clock trunk segment
-  end, run 14); it stands in `signoff/pending`. The trunk's non-default rule in
-  `flow/cts.tcl` still doubles the width on M6 and M7: the next change that rebuilds the
-  top should keep the minimum width there (32 nm, the only width of the layers' table
-  below 160 nm), which makes the trunk width stage a no-op. Sign-off's drc reads 250 of the top's 1,248 windows, so the other trunk segment
-  ends of the closed top (and of release 1.0) were not seen; the narrowed top's were read
-  only in the same windows.
+* The trunk's non-default rule in `flow/cts.tcl` still doubles the width on M6 and M7, and
+  the trunk width stage corrects it after routing at both tops. The next change that
+  rebuilds the top should keep the minimum width there (32 nm, the only width of the
+  layers' table below 160 nm), which makes the stage unnecessary. Sign-off's drc reads 250
+  of the top's 1,248 windows, so the other trunk segment ends were read in no run.
 * The extraction reads the trunk's wires at the layers' default width whatever its rule
   says (11.89 ohm/um on a 64 nm M6 segment, 11.88 on a 32 nm one; run 14), so every timing
-  figure since run 7 took the trunk at 32 nm; the closed top's drawn 64 nm wires are
-  timed as narrower than they are.
+  figure since run 7 took the trunk at 32 nm, which both tops of release 1.0.1 now draw.
 * The router's checker (`drt::check_drc`) saw no violation even for 1,000 nm trunk wires,
   so the trunk width stage has no geometric check of its own; sign-off's routing and drc
   checks judge it.
@@ -102,7 +96,7 @@ Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
   13's top 103 ps on one path until round 2 sized it away. The kit update's ECO avoids
   this.
 * The repair stage's in-session retry after DRT-1231 has not yet run (no route stopped so
-  in runs 13 and 14).
+  in runs 13 to 15).
 * Each round of the top's kit-update ECO took 43 to 54 minutes for 2 to 22 changed cells
   (run 14), most of it in the detailed router's first pass; not looked into.
 * `scripts/view_margins.sh` times the partition with the clock slew that run 9 took at its
@@ -140,7 +134,7 @@ Chip integration notes are in `doc/integration.rst`.
 | Level | Before the update | After the update |
 |---|---|---|
 | `liu_lane_pair` | run 8's partition, views written again in run 9 | the ECO of run 8's partition (run 9 flow), written, whole sign-off passed |
-| `liu_top` | run 13's rebuilt top, written; whole sign-off on the measured stream failed `drc` on one trunk segment end (run 14) | its ECO with the trunk width stage (`build/liu_top_trunk`), written, whole sign-off passed (run 14) |
+| `liu_top` | run 13's rebuilt top with the trunk width stage (`build/liu_top_closed`), written, whole sign-off passed (run 15) | its ECO with the trunk width stage (`build/liu_top_trunk`), written, whole sign-off passed (runs 14, 15) |
 
 The views are written from an SDC without `set_driving_cell` and `set_load`, and each
 clock pin's clock tree paths are written again from the clock latency with the partitions'
@@ -160,7 +154,7 @@ failing on a bad case under `tests/cases/`, in CI unless the case needs a routed
 | scan shift through every chain of a written netlist | `scripts/scan_flush.sh` | CI (placed partition), `make signoff` (both levels) |
 | row loop within 8 cycles | `scripts/check_row_loop.py` | CI |
 | floorplan and scan plan of the placed partition | `scripts/check_floorplan.tcl` | CI |
-| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff` (ECO data), `make signoff-frozen`; passes on the released design (hold +19.7 ps at SS, +6.1 ps at FF, run 10) and on run 9's closed top (+16.3 ps, +6.8 ps) |
+| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff` (ECO data), `make signoff-frozen`; passes on release 1.0.1 (after the update hold +25.4 ps at SS, +6.2 ps at FF; closed +23.0 ps, +5.9 ps; run 15) |
 | no cell banned by the kit update in a final netlist | `scripts/check_banned.py` | CI (bad case), `make signoff`; 0 at both levels (run 10) |
 | share of instances the kit update's ECO left in place, at least 90% | `scripts/check_moved.py` | CI (bad case), `make signoff`; partition 100%, top 99.99% (run 10) |
 | routed utilisation, channels, aspect, SLVT share | `scripts/check_layout.tcl` | `make signoff` |
@@ -180,7 +174,7 @@ Python 3. `make model` needs Debian's `rumur`.
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels (beside the rest), the reset simulation, the alignment assertions, the flow through placement of the partition and synthesis of the top, the early constraint checks, the floorplan, scan flush and row-loop checks, and the bad cases of the own checks that need no routed layout |
 | `make` or `make final` | both levels to GDS, the partition first and its views from its routed layout |
 | `make signoff` | both levels to GDS, their kit-update ECOs, the whole `signoff run` of each ECO level (the partition's beside the top's flow, the top's after it), and the own checks on the updated design: reset simulation, row loop, banned cells, unmoved share, flat timing, layout checks, the scan flush of both levels and the partition views' margins |
-| `make signoff-frozen` | the same sign-off and own checks on the closed design before the update |
+| `make signoff-frozen` | the same sign-off and own checks on the closed design before the update, whose top is read after its trunk width stage (`build/liu_top_closed`) |
 | `make kit-update`, `make eco-pair`, `make eco-top` | the kit update's banned-cell list, Liberty and extraction rules from the installed kit; its ECO on the closed partition and top, into `build/liu_lane_pair_eco` and `build/liu_top_eco`, then the top's trunk width stage into `build/liu_top_trunk`, with their views in `build/views/<level>/after` |
 | `make views`, `make views-before`, `make views-after` | hand-off views of both levels in `build/views/<level>/before` and `after`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make place` | synthesis and placement of both levels |
