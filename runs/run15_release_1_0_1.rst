@@ -44,8 +44,10 @@ What ran
 2. ``make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`` at 3208498, 06:17 to 07:38
    (4,859 s), exit 0.
 3. ``make signoff-frozen NUM_CORES=10`` at 3208498, 07:38 to 08:56 (4,656 s), exit 0.
-4. ``make views-before views-after NUM_CORES=6`` and CI on a clean clone at 3208498
-   (below).
+4. ``make views-before views-after NUM_CORES=6`` (7.4 minutes), which wrote the closed
+   top's three Liberty views from ``build/liu_top_closed`` and copied both levels' views.
+5. CI on a clean clone at 3208498 with an empty HOME (``.ci/run``): 22 passed, 0 failed,
+   1,604 s.
 
 Verdicts
 --------
