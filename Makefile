@@ -100,6 +100,7 @@ signoff-checks: final
 # after the kit update (an estimate for power recovery, not a check)
 GATE_COST_TOP_VALID := ^u_row_engine/(t[1-5]_valid|out_valid)
 gate_cost = env QT_QPA_PLATFORM=offscreen BUILD=$(2) BUILD_DIR=$(2) DESIGN_NAME=$(1) SDC_FILE=$(3) LIB_CORNER=SS \
+  KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) \
   $(4) OUT=build/checks/gate_cost_$(1).txt \
   openroad -exit -no_init -no_splash -threads 1 scripts/gate_cost.tcl > build/checks/gate_cost_$(1).log \
   || { tail -n 5 build/checks/gate_cost_$(1).log; exit 1; }

@@ -129,12 +129,12 @@ proc route_violations { report } {
 }
 
 # Extracted parasitics, written and read for both corners from one set of
-# rules, the kit's unless others are given. The caller defines the process
-# corner once.
+# rules, the kit update's with the raised wire capacitance unless others are
+# given. The caller defines the process corner once.
 proc read_extracted { name { rules "" } } {
-  global build_dir platform_dir
+  global build_dir kit_update
   if { $rules eq "" } {
-    set rules $platform_dir/rcx_patterns.rules
+    set rules $kit_update/rcx_patterns.rules
   }
   extract_parasitics -ext_model_file $rules
   write_spef $build_dir/$name.spef

@@ -7,7 +7,6 @@ read_db $build_dir/3_place.odb
 read_constraints
 
 set block [ord::get_db_block]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well before the registers, so their clock pins join the register tree once

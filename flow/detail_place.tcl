@@ -1,7 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 load_stage 3_1_global_place.odb
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 estimate_parasitics -placement
 repair_design
 

@@ -16,7 +16,6 @@ if { $round == 1 } {
 # Repair on the extracted parasitics of the routed layout, when hold misses
 # there. The stages before repair on estimates, and run 5's routed top
 # missed hold by 44 ps at FF.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-M5 0.25

@@ -10,10 +10,33 @@ TOP_DIR := build/liu_top
 CLOSED_TOP_DIR := build/liu_top_closed
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
+PYTHON_EXE ?= python3
 
-# The platform resets DONT_USE_CELLS, so it goes on make's command line. Yosys
-# maps flops to DFFHQx4 otherwise, which has no scan twin.
+# The kit update, written from the installed kit: the banned cells, the
+# SIMPLE Liberty (which holds all of them) without them at every corner and
+# flavour, and the wire capacitance raised in setRC.tcl and in the extraction
+# rules. Every stage from synthesis on reads these files and depends on their
+# content.
+KIT_UPDATE_DIR ?= build/kit_update
+KIT_UPDATE_LIBS := $(foreach tag,L R SL,$(foreach corner,SS TT FF,$(KIT_UPDATE_DIR)/lib/asap7sc7p5t_SIMPLE_$(tag)VT_$(corner)_nldm_211120.lib))
+KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt setRC.tcl rcx_patterns.rules) $(KIT_UPDATE_LIBS)
+
+.PHONY: kit-update
+kit-update: $(KIT_UPDATE_FILES)
+
+$(KIT_UPDATE_FILES) &: scripts/kit_update.py
+	$(PYTHON_EXE) scripts/kit_update.py --kit $(KIT_DIR) --out $(KIT_UPDATE_DIR)
+
+# The platform resets DONT_USE_CELLS, so it goes on make's command line, with
+# the banned cells added from their list. Yosys maps flops to DFFHQx4
+# otherwise, which has no scan twin.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis maps to the slow corner's Liberty of config.mk's flavours (LVT and
+# RVT), with the kit update's SIMPLE copies in place of the kit's.
+SYNTH_LIBS = $(foreach tag,L R,$(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(tag)VT_SS_nldm_211120.lib.gz \
+  INVBUF_$(tag)VT_SS_nldm_220122.lib.gz OA_$(tag)VT_SS_nldm_211120.lib.gz SEQ_$(tag)VT_SS_nldm_220123.lib) \
+  $(abspath $(KIT_UPDATE_DIR)/lib/asap7sc7p5t_SIMPLE_$(tag)VT_SS_nldm_211120.lib))
 
 # extra flow variables for a trial synthesis, such as ASAP7_USE_VT="LVT RVT"
 SYNTH_TRIAL ?=
@@ -62,13 +85,14 @@ orfs_synth = env MAKEFLAGS= MFLAGS= $(MAKE) --no-print-directory -C $(FLOW_HOME)
   OBJECTS_DIR=$(abspath build/$(1)/objects) \
   SDC_FILE=$(abspath $(2)) \
   NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
+  WC_NLDM_LIB_FILES="$(SYNTH_LIBS)" \
+  DONT_USE_CELLS="$(SYNTH_DONT_USE) $$(tr '\n' ' ' < $(KIT_UPDATE_DIR)/banned_cells.txt)" \
   $(SYNTH_TRIAL) \
   $(abspath build/$(1))/1_2_yosys.v
 
 define synth_level
-$(1)/.synth.sha: private STAMP_SETTINGS = $(SYNTH_DONT_USE) $(SYNTH_TRIAL)
-$(1)/.synth.sha: $(RTL_FILES) $(wildcard flow/$(2)/config.mk flow/$(2)/canonicalize.tcl) $(3) $(SRAM_LIBS) FORCE
+$(1)/.synth.sha: private STAMP_SETTINGS = $(SYNTH_DONT_USE) $(notdir $(SYNTH_LIBS)) $(SYNTH_TRIAL)
+$(1)/.synth.sha: $(RTL_FILES) $(wildcard flow/$(2)/config.mk flow/$(2)/canonicalize.tcl) $(3) $(SRAM_LIBS) $(KIT_UPDATE_FILES) FORCE
 	$$(content_stamp)
 
 $(1)/1_2_yosys.v: $(1)/.synth.sha
@@ -103,7 +127,7 @@ liu_top_BUILT_ENV = TOP_ROUTING_LAYER=M7 HOLD_MARGIN=10 SETUP_MARGIN=10 ECO_HOLD
 
 # level, script, log, sdc, corner, build folder (build/LEVEL unless given)
 run_openroad = mkdir -p $(or $(6),build/$(1))/logs && env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow \
-  BUILD_DIR=$(or $(6),build/$(1)) DESIGN_NAME=$(1) \
+  BUILD_DIR=$(or $(6),build/$(1)) DESIGN_NAME=$(1) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) \
   SDC_FILE=$(4) LIB_CORNER=$(or $(5),SS) $($(1)_ENV) $($(1)_BUILT_ENV) \
   $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES) \
   -log $(or $(6),build/$(1))/logs/$(3).log $(2) > /dev/null \
@@ -112,7 +136,7 @@ run_openroad = mkdir -p $(or $(6),build/$(1))/logs && env QT_QPA_PLATFORM=offscr
 # level dir, level, stage database, script, inputs, sdc
 define stage
 $(1)/.$(3).sha: private STAMP_SETTINGS = $($(2)_ENV)
-$(1)/.$(3).sha: $(5) $(6) flow/load.tcl $(4) FORCE
+$(1)/.$(3).sha: $(5) $(6) $(KIT_UPDATE_FILES) flow/load.tcl $(4) FORCE
 	$$(content_stamp)
 
 $(1)/$(3).odb: $(1)/.$(3).sha
@@ -122,7 +146,7 @@ endef
 # the same for the stages after placement, with their own settings
 define built_stage
 $(1)/.$(3).sha: private STAMP_SETTINGS = $($(2)_ENV) $($(2)_BUILT_ENV)
-$(1)/.$(3).sha: $(5) $(6) flow/load.tcl flow/built.tcl $(4) FORCE
+$(1)/.$(3).sha: $(5) $(6) $(KIT_UPDATE_FILES) flow/load.tcl flow/built.tcl $(4) FORCE
 	$$(content_stamp)
 
 $(1)/$(3).odb: $(1)/.$(3).sha
@@ -134,7 +158,7 @@ endef
 # that replaces a failed incremental route in 5_3_eco_reroute.
 define repair_stage
 $(1)/.5_3_eco.sha: private STAMP_SETTINGS = $($(2)_ENV) $($(2)_BUILT_ENV)
-$(1)/.5_3_eco.sha: $(1)/5_3_extract.odb flow/reroute.tcl flow/routed_repair.tcl flow/load.tcl flow/built.tcl flow/eco.tcl $(3) FORCE
+$(1)/.5_3_eco.sha: $(1)/5_3_extract.odb $(KIT_UPDATE_FILES) flow/reroute.tcl flow/routed_repair.tcl flow/load.tcl flow/built.tcl flow/eco.tcl $(3) FORCE
 	$$(content_stamp)
 
 $(1)/5_3_eco.odb: $(1)/.5_3_eco.sha
@@ -193,7 +217,7 @@ $(1)/.6_final.sha: $(2)/6_final.odb $(TOP_SDC) $(5) flow/load.tcl flow/built.tcl
 
 $(1)/6_final.odb: $(1)/.6_final.sha
 	mkdir -p $(1)/logs && env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow BUILD_DIR=$(1) DESIGN_NAME=liu_top \
-	  SDC_FILE=$(TOP_SDC) LIB_CORNER=SS TRUNK_KIT=$(3) $(4) ECO_START=$(2) \
+	  SDC_FILE=$(TOP_SDC) LIB_CORNER=SS TRUNK_KIT=$(3) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) $(4) ECO_START=$(2) \
 	  $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES) \
 	  -log $(1)/logs/trunk_width.log flow/trunk_width.tcl > /dev/null \
 	  || { tail -n 20 $(1)/logs/trunk_width.log; exit 1; }
@@ -207,7 +231,7 @@ $(eval $(call trunk_stage,$(CLOSED_TOP_DIR),$(TOP_DIR),closed,$(liu_top_ENV) $(l
 
 # partition views for the top from the routed layout, one corner a session
 $(PAIR_DIR)/.abstract.sha: private STAMP_SETTINGS = $(liu_lane_pair_ENV)
-$(PAIR_DIR)/.abstract.sha: $(PAIR_DIR)/6_final.odb $(PAIR_DIR)/6_final.spef flow/abstract.tcl flow/load.tcl $(PAIR_SDC) FORCE
+$(PAIR_DIR)/.abstract.sha: $(PAIR_DIR)/6_final.odb $(PAIR_DIR)/6_final.spef $(KIT_UPDATE_FILES) flow/abstract.tcl flow/load.tcl $(PAIR_SDC) FORCE
 	$(content_stamp)
 
 $(PAIR_DIR)/liu_lane_pair.lef $(PAIR_DIR)/liu_lane_pair_slow.lib $(PAIR_DIR)/liu_lane_pair_typical.lib $(PAIR_DIR)/liu_lane_pair_fast.lib &: $(PAIR_DIR)/.abstract.sha
@@ -217,7 +241,6 @@ $(PAIR_DIR)/liu_lane_pair.lef $(PAIR_DIR)/liu_lane_pair_slow.lib $(PAIR_DIR)/liu
 
 # GDS, with the standard cells' and the partition's layouts merged in. The
 # fakeregfiles have no layout.
-PYTHON_EXE ?= python3
 KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 KIT_GDS := $(foreach tag,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 PAIR_GDS_INPUTS := $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
@@ -286,7 +309,6 @@ views: views-before views-after
 # wire capacitance and routed again incrementally, each level into a build of
 # its own. The top's ECO reads the partition's ECO views. The start folders
 # can point at copies of the closed builds.
-KIT_UPDATE_DIR ?= build/kit_update
 ECO_PAIR_START ?= $(PAIR_DIR)
 ECO_TOP_START ?= $(TOP_DIR)
 ECO_PAIR_DIR ?= build/liu_lane_pair_eco
@@ -294,18 +316,11 @@ ECO_PAIR_DIR ?= build/liu_lane_pair_eco
 # holds the top after the kit update
 ECO_TOP_KIT_DIR ?= build/liu_top_eco
 ECO_TOP_DIR ?= build/liu_top_trunk
-KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt setRC.tcl rcx_patterns.rules)
+.PHONY: eco-pair eco-top eco
 
-.PHONY: kit-update eco-pair eco-top eco
-
-kit-update: $(KIT_UPDATE_FILES)
 eco-pair: build/views/liu_lane_pair/after/.done
 eco-top: build/views/liu_top/after/.done
 eco: eco-pair eco-top
-
-# banned cells, Liberty without them, and the scaled RC, from the installed kit
-$(KIT_UPDATE_FILES) &: scripts/kit_update.py
-	$(PYTHON_EXE) scripts/kit_update.py --kit $(KIT_DIR) --out $(KIT_UPDATE_DIR)
 
 ECO_TOP_PAIR_VIEW = slow
 liu_lane_pair_ECO_ENV = $(liu_lane_pair_ENV) $(liu_lane_pair_BUILT_ENV) ECO_START=$(ECO_PAIR_START)

@@ -3,7 +3,6 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 load_stage 2_floorplan.odb
 
 set block [ord::get_db_block]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Constant nets: synthesis gives a tie cell a buffer and one net to all of
 # its loads, and repair leaves constants alone, since they have no timing.

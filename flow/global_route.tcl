@@ -3,7 +3,6 @@ source $::env(FLOW_DIR)/built.tcl
 source $::env(FLOW_DIR)/balance.tcl
 load_built_stage 4_cts.odb
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-M5 0.25

@@ -2,6 +2,19 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir $::env(BUILD_DIR)
 set design $::env(DESIGN_NAME)
 
+# The kit update (make kit-update): Liberty without the banned cells, their
+# list, and the raised wire capacitance for estimates and extraction
+if { ![info exists ::env(KIT_UPDATE_DIR)] } {
+  utl::error FLW 4 "KIT_UPDATE_DIR is not set"
+}
+set kit_update $::env(KIT_UPDATE_DIR)
+set channel [open $kit_update/banned_cells.txt]
+set banned_cells [split [string trim [read $channel]] "\n"]
+close $channel
+if { [llength $banned_cells] == 0 } {
+  utl::error FLW 5 "no banned cell in $kit_update/banned_cells.txt"
+}
+
 # threshold flavours, the first one gives flops and clock buffers
 set vt_tags {L R SL}
 
@@ -19,7 +32,7 @@ proc read_lefs { } {
 # Liberty of one corner (SS, TT or FF), into the named STA corner if given.
 # MACRO_LIBS_<corner> overrides MACRO_LIBS for macros that have that view.
 proc read_libraries { corner { sta_corner "" } } {
-  global platform_dir vt_tags
+  global platform_dir vt_tags kit_update
   set option [expr { $sta_corner eq "" ? {} : [list -corner $sta_corner] }]
   set lib_dir $platform_dir/lib/NLDM
   foreach tag $vt_tags {
@@ -27,7 +40,8 @@ proc read_libraries { corner { sta_corner "" } } {
     read_liberty {*}$option $lib_dir/asap7sc7p5t_AO_${flavour}_nldm_211120.lib.gz
     read_liberty {*}$option $lib_dir/asap7sc7p5t_INVBUF_${flavour}_nldm_220122.lib.gz
     read_liberty {*}$option $lib_dir/asap7sc7p5t_OA_${flavour}_nldm_211120.lib.gz
-    read_liberty {*}$option $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_nldm_211120.lib.gz
+    # the banned cells are all in SIMPLE, so its copy without them is read
+    read_liberty {*}$option $kit_update/lib/asap7sc7p5t_SIMPLE_${flavour}_nldm_211120.lib
     read_liberty {*}$option $lib_dir/asap7sc7p5t_SEQ_${flavour}_nldm_220123.lib
   }
   set macro_libs $::env(MACRO_LIBS)
@@ -52,13 +66,23 @@ proc read_kit_corners { } {
   read_libraries FF fast
 }
 
+# SDC, wire RC and the cells that no stage may use, once the design is read
 proc read_constraints { } {
-  global platform_dir
+  global kit_update banned_cells
   read_sdc $::env(SDC_FILE)
 
-  source $platform_dir/setRC.tcl
+  source $kit_update/setRC.tcl
   # clock wires are routed on M5 and above, not at the platform's 51 ohm/um estimate
   set_wire_rc -clock -layer M5
+
+  # Scan flops and clock gates come only from their own steps, and DFFHQx4
+  # has no scan twin. The Liberty read has no banned cell, and set_dont_use
+  # warns on a name it cannot find, so it names those that a Liberty still holds.
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  set held [get_lib_cells -quiet $banned_cells]
+  if { [llength $held] > 0 } {
+    set_dont_use $held
+  }
 }
 
 proc load_stage { odb } {

@@ -39,7 +39,7 @@ fi
 # the partition's settings, as its flow sessions get them
 pair_settings=$(make -s --no-print-directory -f flow/flow.mk -f - pair-settings <<'EOF'
 pair-settings:
-	@echo 'SDC_FILE=$(PAIR_SDC) $(liu_lane_pair_ENV)'
+	@echo 'SDC_FILE=$(PAIR_SDC) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) $(liu_lane_pair_ENV)'
 EOF
 )
 eval "settings=($pair_settings)"
