@@ -83,14 +83,14 @@ signoff-pair: final-pair abstract-pair
 signoff-top: final-top signoff-pair
 	signoff run signoff/liu_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/liu_top
 
-# the closed levels' final folders, the top's after its trunk width stage
+# the closed levels' final folders
 CLOSED_LEVELS := build/closed_levels
 signoff-checks: final
 	@mkdir -p $(CLOSED_LEVELS); \
 	ln -sfn ../liu_lane_pair $(CLOSED_LEVELS)/liu_lane_pair; \
-	ln -sfn ../$(notdir $(CLOSED_TOP_DIR)) $(CLOSED_LEVELS)/liu_top; \
+	ln -sfn ../$(notdir $(TOP_DIR)) $(CLOSED_LEVELS)/liu_top; \
 	failed=0; \
-	CLOSED_TOP_DIR=$(CLOSED_TOP_DIR) bash scripts/ci_checks.sh reset row_loop flat_timing layout || failed=1; \
+	bash scripts/ci_checks.sh reset row_loop flat_timing layout || failed=1; \
 	bash scripts/scan_flush.sh liu_lane_pair --build $(CLOSED_LEVELS) || failed=1; \
 	bash scripts/scan_flush.sh liu_top --build $(CLOSED_LEVELS) || failed=1; \
 	bash scripts/view_margins.sh $(PAIR_DIR) build/checks/view_margins || failed=1; \

@@ -150,10 +150,12 @@ proc build_trunk { } {
   utl::report "clock trunk: pins at x [lmap index {0 1 2 3 4 5} { format %.1f [expr { $pin_x($index) / double($dbu) }] }],\
     branch sinks $counts"
 
-  # The trunk's nets at double spacing, and at double width on M6 and M7
-  # only: wider wires on M5 ended detailed routing with 36 RectOnly
-  # violations there that 12 passes did not clear (run 7).
-  create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M6:M7 *2}
+  # The trunk's nets at double spacing and the layers' minimum width. M6 and
+  # M7 allow only 32, 160, 288, 416 and 544 nm (the LEF's width table, and
+  # M6.W.3 and M7.W.3 in the deck), so the 64 nm of double width was illegal
+  # there (run 14), and wider wires on M5 left 36 RectOnly violations that 12
+  # routing passes did not clear (run 7).
+  create_ndr -name clock_trunk -spacing {M4:M7 *2}
   foreach net [concat [list $port_net $root $west $east] [lmap index {0 1 2 3 4 5} { set pin_net($index) }]] {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }

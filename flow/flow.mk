@@ -5,9 +5,6 @@ TOP_SDC ?= constraints/liu_top.func.sdc
 
 PAIR_DIR := build/liu_lane_pair
 TOP_DIR := build/liu_top
-# the closed top after the trunk width stage, which its GDS, views, sign-off
-# and own checks read
-CLOSED_TOP_DIR := build/liu_top_closed
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 PYTHON_EXE ?= python3
@@ -57,7 +54,7 @@ route-pair: $(PAIR_DIR)/5_2_route.odb
 final-pair: $(PAIR_DIR)/6_final.gds $(PAIR_DIR)/6_final.png
 cts-top: $(TOP_DIR)/4_cts.odb
 route-top: $(TOP_DIR)/5_2_route.odb
-final-top: $(CLOSED_TOP_DIR)/6_final.gds $(CLOSED_TOP_DIR)/6_final.png
+final-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png
 final: final-pair final-top
 all: final
 
@@ -207,28 +204,6 @@ $(eval $(call built_stage,$(TOP_DIR),liu_top,6_final,flow/final.tcl,$(TOP_DIR)/5
 $(PAIR_DIR)/6_final.def $(PAIR_DIR)/6_final.v $(PAIR_DIR)/6_final.spef: $(PAIR_DIR)/6_final.odb ;
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb ;
 
-# The clock trunk's M6 and M7 wires at the layers' minimum width on a routed
-# top (flow/trunk_width.tcl; no routing, no cell change): output folder, start
-# folder, kit (closed or update), settings, other inputs
-define trunk_stage
-$(1)/.6_final.sha: private STAMP_SETTINGS = $(4)
-$(1)/.6_final.sha: $(2)/6_final.odb $(TOP_SDC) $(5) flow/load.tcl flow/built.tcl flow/trunk_width.tcl FORCE
-	$$(content_stamp)
-
-$(1)/6_final.odb: $(1)/.6_final.sha
-	mkdir -p $(1)/logs && env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow BUILD_DIR=$(1) DESIGN_NAME=liu_top \
-	  SDC_FILE=$(TOP_SDC) LIB_CORNER=SS TRUNK_KIT=$(3) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) $(4) ECO_START=$(2) \
-	  $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES) \
-	  -log $(1)/logs/trunk_width.log flow/trunk_width.tcl > /dev/null \
-	  || { tail -n 20 $(1)/logs/trunk_width.log; exit 1; }
-
-$(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.odb ;
-endef
-
-# The closed top's final folder. The kit update's ECO starts from the routed
-# top in $(TOP_DIR), as before this stage.
-$(eval $(call trunk_stage,$(CLOSED_TOP_DIR),$(TOP_DIR),closed,$(liu_top_ENV) $(liu_top_BUILT_ENV),$(addprefix $(PAIR_DIR)/liu_lane_pair,_slow.lib _fast.lib)))
-
 # partition views for the top from the routed layout, one corner a session
 $(PAIR_DIR)/.abstract.sha: private STAMP_SETTINGS = $(liu_lane_pair_ENV)
 $(PAIR_DIR)/.abstract.sha: $(PAIR_DIR)/6_final.odb $(PAIR_DIR)/6_final.spef $(KIT_UPDATE_FILES) flow/abstract.tcl flow/load.tcl $(PAIR_SDC) FORCE
@@ -259,7 +234,7 @@ $(1)/6_final.gds: $(1)/.gds.sha
 endef
 
 $(eval $(call gds_level,$(PAIR_DIR),liu_lane_pair,$(PAIR_GDS_INPUTS)))
-$(eval $(call gds_level,$(CLOSED_TOP_DIR),liu_top,$(TOP_GDS_INPUTS)))
+$(eval $(call gds_level,$(TOP_DIR),liu_top,$(TOP_GDS_INPUTS)))
 
 # layout pictures, of any build folder of either level
 image_level = $(if $(filter liu_top%,$(notdir $(1))),liu_top,liu_lane_pair)
@@ -273,15 +248,15 @@ image_level = $(if $(filter liu_top%,$(notdir $(1))),liu_top,liu_lane_pair)
 # the closed top's own views, each corner in a session of its own with the
 # partition's view of the same corner
 define top_view
-$(CLOSED_TOP_DIR)/liu_top_$(1).lib: private TOP_PAIR_VIEW = $(1)
-$(CLOSED_TOP_DIR)/liu_top_$(1).lib: $(CLOSED_TOP_DIR)/6_final.odb $(CLOSED_TOP_DIR)/6_final.spef $(PAIR_DIR)/liu_lane_pair_$(1).lib flow/abstract.tcl
-	$$(call run_openroad,liu_top,flow/abstract.tcl,abstract_$(1),$(TOP_SDC),$(2),$(CLOSED_TOP_DIR))
+$(TOP_DIR)/liu_top_$(1).lib: private TOP_PAIR_VIEW = $(1)
+$(TOP_DIR)/liu_top_$(1).lib: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(PAIR_DIR)/liu_lane_pair_$(1).lib flow/abstract.tcl
+	$$(call run_openroad,liu_top,flow/abstract.tcl,abstract_$(1),$(TOP_SDC),$(2),$(TOP_DIR))
 endef
 
 $(eval $(call top_view,slow,SS))
 $(eval $(call top_view,typical,TT))
 $(eval $(call top_view,fast,FF))
-$(CLOSED_TOP_DIR)/liu_top.lef: $(CLOSED_TOP_DIR)/liu_top_slow.lib ;
+$(TOP_DIR)/liu_top.lef: $(TOP_DIR)/liu_top_slow.lib ;
 
 # hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC,
 # before the kit update from the closed build and after it from the ECO's
@@ -300,7 +275,7 @@ build/views/$(1)/$(3)/.done: $(2)/6_final.gds $(2)/$(1).lef \
 endef
 
 $(eval $(call level_views,liu_lane_pair,$(PAIR_DIR),before))
-$(eval $(call level_views,liu_top,$(CLOSED_TOP_DIR),before))
+$(eval $(call level_views,liu_top,$(TOP_DIR),before))
 views-before: build/views/liu_lane_pair/before/.done build/views/liu_top/before/.done
 views: views-before views-after
 
@@ -312,10 +287,7 @@ views: views-before views-after
 ECO_PAIR_START ?= $(PAIR_DIR)
 ECO_TOP_START ?= $(TOP_DIR)
 ECO_PAIR_DIR ?= build/liu_lane_pair_eco
-# the kit update's rounds on the top, then the trunk width stage, whose folder
-# holds the top after the kit update
-ECO_TOP_KIT_DIR ?= build/liu_top_eco
-ECO_TOP_DIR ?= build/liu_top_trunk
+ECO_TOP_DIR ?= build/liu_top_eco
 .PHONY: eco-pair eco-top eco
 
 eco-pair: build/views/liu_lane_pair/after/.done
@@ -364,16 +336,12 @@ $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef: $(2)/6_final.odb ;
 endef
 
 $(eval $(call eco_level,liu_lane_pair,$(ECO_PAIR_DIR),$(ECO_PAIR_START),$(PAIR_SDC),$(SRAM_LIBS)))
-$(eval $(call eco_level,liu_top,$(ECO_TOP_KIT_DIR),$(ECO_TOP_START),$(TOP_SDC),$(addprefix $(ECO_PAIR_DIR)/liu_lane_pair,_slow.lib _fast.lib) $(ECO_TOP_KIT_DIR)/.pair_abstract))
-
-# the trunk width stage on the kit update's routed top
-$(eval $(call trunk_stage,$(ECO_TOP_DIR),$(ECO_TOP_KIT_DIR),update,$(liu_top_ECO_ENV) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR),$(KIT_UPDATE_FILES) \
-  $(addprefix $(ECO_PAIR_DIR)/liu_lane_pair,_slow.lib _fast.lib) flow/eco_load.tcl flow/eco_swap.tcl))
+$(eval $(call eco_level,liu_top,$(ECO_TOP_DIR),$(ECO_TOP_START),$(TOP_SDC),$(addprefix $(ECO_PAIR_DIR)/liu_lane_pair,_slow.lib _fast.lib) $(ECO_TOP_DIR)/.pair_abstract))
 
 # read_db replaces what read_lef loaded, so the top's database keeps the
 # partition abstract that it was closed with. The ECO partition must leave
 # that abstract as it was.
-$(ECO_TOP_KIT_DIR)/.pair_abstract: $(ECO_PAIR_DIR)/liu_lane_pair.lef $(ECO_PAIR_START)/liu_lane_pair.lef
+$(ECO_TOP_DIR)/.pair_abstract: $(ECO_PAIR_DIR)/liu_lane_pair.lef $(ECO_PAIR_START)/liu_lane_pair.lef
 	mkdir -p $(@D)
 	cmp $^ || { echo "the partition's abstract changed in its ECO; the top's database still holds the closed one"; exit 1; }
 	touch $@

@@ -112,9 +112,8 @@ row_loop_checks() {
 }
 
 # flat timing and the routed layout targets read the final databases, which
-# CI doesn't build: the partition's, and the closed top's after its trunk
-# width stage
-closed_top=${CLOSED_TOP_DIR:-build/liu_top_closed}
+# CI doesn't build
+closed_top=build/liu_top
 flat_timing_checks() {
   step flat_timing env OUT_ROOT="$out/flat_timing" JOBS=2 \
     TOP_NETLIST="$closed_top/6_final.v" TOP_SPEF="$closed_top/6_final.spef" bash scripts/flat_timing.sh

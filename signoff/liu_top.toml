@@ -5,14 +5,11 @@ design = "designs/liu_top.json"
 sram_lib = "build/lib"
 pair_build = "build/liu_lane_pair"
 top_build = "build/liu_top"
-# the closed top after the stage that draws the clock trunk's M6 and M7 wires
-# at the layers' minimum width (flow/trunk_width.tcl)
-top_closed = "build/liu_top_closed"
 
 [files]
 synth = "$top_build/1_2_yosys.v"
-odb = "$top_closed/6_final.odb"
-gds = "$top_closed/6_final.gds"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "func"

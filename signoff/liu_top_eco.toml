@@ -9,7 +9,7 @@ design = "designs/liu_top.json"
 sram_lib = "build/lib"
 pair_eco = "build/liu_lane_pair_eco"
 top_build = "build/liu_top"
-top_eco = "build/liu_top_trunk"
+top_eco = "build/liu_top_eco"
 kit_update = "build/kit_update"
 
 [files]
