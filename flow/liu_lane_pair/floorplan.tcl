@@ -27,9 +27,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Utilization is held on the routed layout, so the core is sized for the scan
-# flops plus the growth that the tree, hold and timing repair and taps add.
-# The growth is that of run 6's partition after global routing, with its
+# Utilization is held on the routed layout, so the core is planned for the
+# scan flops plus the growth that the tree, hold and timing repair and taps
+# add. The growth is that of run 6's partition after global routing, with its
 # delay cells for hold: 6,842 um2 of cells against 6,373 um2 synthesized
 # with scan flops (7.4%), where the first routed partition had grown 5.5%.
 set utilization 0.54
@@ -37,21 +37,21 @@ set layout_growth 0.075
 set routed_area [expr { ($cell_area + $flop_growth) * (1 + $layout_growth) }]
 set core_area [expr { ($routed_area + $macro_area) / $utilization }]
 
-# outline, height set for a strip of 5 to 1 at the measured partition area
+# The outline was fixed at RTL freeze from run 6's plan, and every release
+# keeps it, with the pins and macros that follow from it, so the plan above
+# is only reported against it. The width is 0.216 above a multiple of
+# 0.432 um, so that sites and M5 tracks stay on the top's grid in both the R0
+# and the mirrored copies.
 set site_width 0.054
+set die_width 100.872
 set die_height 150.12
 set margin 1.08
-set core_height [expr { $die_height - 2 * $margin }]
-set die_width [expr { $core_area / $core_height + 2 * $margin }]
-
-# Width is 0.216 above a multiple of 0.432 um, so that sites and M5 tracks
-# stay on the top's grid in both the R0 and the mirrored copies.
-set die_width [expr { 0.432 * ceil(($die_width - 0.216) / 0.432) + 0.216 }]
-set die_width [format %.3f $die_width]
+set frozen_core [expr { ($die_width - 2 * $margin) * ($die_height - 2 * $margin) }]
 
 utl::report "cells [format %.1f $cell_area] um2, scan growth [format %.1f $flop_growth],\
   macros [format %.1f $macro_area], core plan [format %.1f $core_area] um2"
-utl::report "die $die_width x $die_height um"
+utl::report "die $die_width x $die_height um, core [format %.1f $frozen_core] um2,\
+  planned utilization there [format %.1f [expr { 100 * $utilization * $core_area / $frozen_core }]]%"
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -48,14 +48,17 @@ set channel 8.424
 set die_height [expr { $pair_height + 2 * $edge_band }]
 set core_height [expr { $die_height - 2 * $margin }]
 
-# Partition origins stay on a 0.432 um grid (sites and M5 tracks), so the
-# row-engine gap is 0.216 above a multiple of it; the east end mirrors the west.
-set engine_width [expr { $routed_area / $utilization / $core_height }]
-set engine_width [expr { 0.432 * ceil(($engine_width - 0.216) / 0.432) + 0.216 }]
+# The row-engine region was sized from the first synthesis and fixed at RTL
+# freeze with the outline, which every release keeps, so the plan from this
+# synthesis is only reported against it. Partition origins stay on a 0.432 um
+# grid (sites and M5 tracks), so the gap is 0.216 above a multiple of it; the
+# east end mirrors the west.
+set planned_width [expr { $routed_area / $utilization / $core_height }]
+set engine_width 110.376
 set die_width [expr { 2 * $config_width + 6 * $pair_width + 4 * $channel + $engine_width }]
 
 utl::report "cells [format %.1f $cell_area] um2, scan growth [format %.1f $flop_growth],\
-  routed plan [format %.1f $routed_area] um2"
+  routed plan [format %.1f $routed_area] um2, [format %.3f $planned_width] um of row-engine region"
 utl::report "die [format %.3f $die_width] x [format %.3f $die_height] um,\
   row-engine region [format %.3f $engine_width] um, channels $channel um"
 
