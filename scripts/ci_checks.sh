@@ -181,6 +181,12 @@ case_checks() {
     "bash scripts/activity.sh -o $out/activity_misspelt -g $cases/activity_misspelt/groups.txt" \
     "no signal write_adress in u_pair0.g_lane\[0\].u_tx.u_delay" "FAIL activity"
 
+  step dropin_moved_pin expect_failure "$out/dropin_moved_pin.run.log" \
+    "bash scripts/dropin.sh check --list $cases/dropin_moved_pin/dropin.txt --out $out/dropin_moved_pin \
+     liu_lane_pair=$cases/dropin_moved_pin/liu_lane_pair.def" \
+    "in the list only: liu_lane_pair pin rst_n INPUT M4 100.680 75.312" \
+    "in this build only: liu_lane_pair pin rst_n INPUT M4 100.680 75.360" "FAIL drop-in: 2 lines differ"
+
   # kit update ECO: banned cells in a final netlist, and instances the ECO moved
   step banned_cell expect_failure "$out/banned_cell.run.log" \
     "python3 scripts/check_banned.py $cases/banned_cell/liu_lane_pair.v" \
