@@ -32,49 +32,15 @@ bench-build: $(BENCH_DIR)/Vliu_tb
 bench:
 	signoff run signoff/liu_top.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff-bench/liu_top
 
-# Sign-off of the design after the kit update (each level's ECO on its closed
-# layout) and the own checks that read it. The partition's sign-off runs
-# beside the top's flow, and the top's waits for it, since its levels check
-# reads the partition's report (a partition that fails leaves the top's
-# unjudged). make fails if any part failed. signoff-frozen judges the closed
-# layouts again. SIGNOFF_FLAGS passes options to every sign-off run of these
-# targets, such as --record once a change has moved the figures.
+# Sign-off of the one build, on the updated kit from synthesis, and the own
+# checks that read it. The partition's sign-off runs beside the top's flow,
+# and the top's waits for it, since its levels check reads the partition's
+# report (a partition that fails leaves the top's unjudged). make fails if
+# any part failed. SIGNOFF_FLAGS passes options to every sign-off run, such
+# as --record once a change has moved the figures.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-frozen signoff-pair signoff-top signoff-checks signoff-pair-eco signoff-top-eco signoff-checks-eco
+.PHONY: signoff-pair signoff-top signoff-checks
 signoff:
-	$(MAKE) -k -j 3 signoff-pair-eco signoff-top-eco signoff-checks-eco
-
-signoff-pair-eco: eco-pair
-	signoff run signoff/liu_lane_pair_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/liu_lane_pair_eco
-
-signoff-top-eco: eco-top signoff-pair-eco
-	signoff run signoff/liu_top_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/liu_top_eco
-
-# the scan flush finds each level's database under one folder
-ECO_LEVELS := build/eco_levels
-signoff-checks-eco: eco
-	@mkdir -p $(ECO_LEVELS); \
-	ln -sfn ../liu_lane_pair_eco $(ECO_LEVELS)/liu_lane_pair; \
-	ln -sfn ../$(notdir $(ECO_TOP_DIR)) $(ECO_LEVELS)/liu_top; \
-	failed=0; \
-	bash scripts/ci_checks.sh reset row_loop || failed=1; \
-	python3 scripts/check_banned.py build/liu_lane_pair_eco/6_final.v $(ECO_TOP_DIR)/6_final.v || failed=1; \
-	python3 scripts/check_moved.py --closed $(PAIR_DIR)/6_final.def --eco build/liu_lane_pair_eco/6_final.def || failed=1; \
-	python3 scripts/check_moved.py --closed $(TOP_DIR)/6_final.def --eco $(ECO_TOP_DIR)/6_final.def || failed=1; \
-	env OUT_ROOT=build/checks/flat_timing_eco JOBS=2 \
-	  TOP_NETLIST=$(ECO_TOP_DIR)/6_final.v TOP_SPEF=$(ECO_TOP_DIR)/6_final.spef \
-	  PAIR_NETLIST=build/liu_lane_pair_eco/6_final.v PAIR_SPEF=build/liu_lane_pair_eco/6_final.spef \
-	  bash scripts/flat_timing.sh || failed=1; \
-	for level in liu_lane_pair liu_top; do \
-	  DESIGN_NAME=$$level DATABASE=$(ECO_LEVELS)/$$level/6_final.odb \
-	    openroad -exit -no_init -no_splash scripts/check_layout.tcl || failed=1; \
-	done; \
-	bash scripts/scan_flush.sh liu_lane_pair --build $(ECO_LEVELS) --out build/scan_flush_eco/liu_lane_pair || failed=1; \
-	bash scripts/scan_flush.sh liu_top --build $(ECO_LEVELS) --out build/scan_flush_eco/liu_top || failed=1; \
-	bash scripts/view_margins.sh build/liu_lane_pair_eco build/checks/view_margins_eco || failed=1; \
-	exit $$failed
-
-signoff-frozen:
 	$(MAKE) -k -j 3 signoff-pair signoff-top signoff-checks
 
 signoff-pair: final-pair abstract-pair
@@ -83,31 +49,28 @@ signoff-pair: final-pair abstract-pair
 signoff-top: final-top signoff-pair
 	signoff run signoff/liu_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/liu_top
 
-# the closed levels' final folders
-CLOSED_LEVELS := build/closed_levels
 signoff-checks: final
-	@mkdir -p $(CLOSED_LEVELS); \
-	ln -sfn ../liu_lane_pair $(CLOSED_LEVELS)/liu_lane_pair; \
-	ln -sfn ../$(notdir $(TOP_DIR)) $(CLOSED_LEVELS)/liu_top; \
-	failed=0; \
+	@failed=0; \
 	bash scripts/ci_checks.sh reset row_loop flat_timing layout || failed=1; \
-	bash scripts/scan_flush.sh liu_lane_pair --build $(CLOSED_LEVELS) || failed=1; \
-	bash scripts/scan_flush.sh liu_top --build $(CLOSED_LEVELS) || failed=1; \
+	python3 scripts/check_banned.py $(PAIR_DIR)/6_final.v $(TOP_DIR)/6_final.v || failed=1; \
+	bash scripts/dropin.sh check liu_lane_pair=$(PAIR_DIR)/6_final.odb liu_top=$(TOP_DIR)/6_final.odb || failed=1; \
+	bash scripts/scan_flush.sh liu_lane_pair || failed=1; \
+	bash scripts/scan_flush.sh liu_top || failed=1; \
 	bash scripts/view_margins.sh $(PAIR_DIR) build/checks/view_margins || failed=1; \
 	exit $$failed
 
-# Setup cost of clock gates on the power table's candidate registers, read on both levels
-# after the kit update (an estimate for power recovery, not a check)
+# Setup cost of clock gates on the power table's candidate registers, read on both
+# levels' final build (an estimate for power recovery, not a check)
 GATE_COST_TOP_VALID := ^u_row_engine/(t[1-5]_valid|out_valid)
 gate_cost = env QT_QPA_PLATFORM=offscreen BUILD=$(2) BUILD_DIR=$(2) DESIGN_NAME=$(1) SDC_FILE=$(3) LIB_CORNER=SS \
   KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) \
   $(4) OUT=build/checks/gate_cost_$(1).txt \
   openroad -exit -no_init -no_splash -threads 1 scripts/gate_cost.tcl > build/checks/gate_cost_$(1).log \
   || { tail -n 5 build/checks/gate_cost_$(1).log; exit 1; }
-gate-cost: eco
+gate-cost: final
 	@mkdir -p build/checks
-	$(call gate_cost,liu_lane_pair,$(ECO_PAIR_DIR),$(PAIR_SDC),$(liu_lane_pair_ENV))
-	$(call gate_cost,liu_top,$(ECO_TOP_DIR),$(TOP_SDC),$(liu_top_ECO_ENV) FLAG_MEMORIES=0 VALID_PATTERN='$(GATE_COST_TOP_VALID)')
+	$(call gate_cost,liu_lane_pair,$(PAIR_DIR),$(PAIR_SDC),$(liu_lane_pair_ENV) $(liu_lane_pair_BUILT_ENV))
+	$(call gate_cost,liu_top,$(TOP_DIR),$(TOP_SDC),$(liu_top_ENV) $(liu_top_BUILT_ENV) FLAG_MEMORIES=0 VALID_PATTERN='$(GATE_COST_TOP_VALID)')
 	cat build/checks/gate_cost_liu_lane_pair.txt build/checks/gate_cost_liu_top.txt
 
 # alignment protocol models, outside CI

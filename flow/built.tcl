@@ -129,14 +129,11 @@ proc route_violations { report } {
 }
 
 # Extracted parasitics, written and read for both corners from one set of
-# rules, the kit update's with the raised wire capacitance unless others are
-# given. The caller defines the process corner once.
-proc read_extracted { name { rules "" } } {
+# rules, the kit update's with the raised wire capacitance. The caller
+# defines the process corner once.
+proc read_extracted { name } {
   global build_dir kit_update
-  if { $rules eq "" } {
-    set rules $kit_update/rcx_patterns.rules
-  }
-  extract_parasitics -ext_model_file $rules
+  extract_parasitics -ext_model_file $kit_update/rcx_patterns.rules
   write_spef $build_dir/$name.spef
   read_spef -corner slow $build_dir/$name.spef
   read_spef -corner fast $build_dir/$name.spef

@@ -38,7 +38,7 @@ SYNTH_LIBS = $(foreach tag,L R,$(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_,AO_$
 # extra flow variables for a trial synthesis, such as ASAP7_USE_VT="LVT RVT"
 SYNTH_TRIAL ?=
 
-.PHONY: synth-pair synth-top floorplan-pair place-pair abstract-pair floorplan-top place-top place views views-before views-after \
+.PHONY: synth-pair synth-top floorplan-pair place-pair abstract-pair floorplan-top place-top place views \
   cts-pair route-pair final-pair cts-top route-top final-top final FORCE
 
 synth-pair: $(PAIR_DIR)/reports/synth_cells.txt
@@ -245,7 +245,7 @@ image_level = $(if $(filter liu_top%,$(notdir $(1))),liu_top,liu_lane_pair)
 	export IMAGE_STAGE=6_final; \
 	$(call run_openroad,$(call image_level,$*),flow/image.tcl,image_final,$(if $(filter liu_top%,$(notdir $*)),$(TOP_SDC),$(PAIR_SDC)),,$*)
 
-# the closed top's own views, each corner in a session of its own with the
+# the top's own views, each corner in a session of its own with the
 # partition's view of the same corner
 define top_view
 $(TOP_DIR)/liu_top_$(1).lib: private TOP_PAIR_VIEW = $(1)
@@ -258,120 +258,20 @@ $(eval $(call top_view,typical,TT))
 $(eval $(call top_view,fast,FF))
 $(TOP_DIR)/liu_top.lef: $(TOP_DIR)/liu_top_slow.lib ;
 
-# hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC,
-# before the kit update from the closed build and after it from the ECO's
-# level, build folder, before or after
+# hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
 define level_views
-build/views/$(1)/$(3)/.done: $(2)/6_final.gds $(2)/$(1).lef \
+build/views/$(1)/.done: $(2)/6_final.gds $(2)/$(1).lef \
   $(foreach view,slow typical fast,$(2)/$(1)_$(view).lib) \
   $(2)/6_final.v $(2)/6_final.spef constraints/$(1).func.sdc constraints/$(1).shift.sdc
-	mkdir -p build/views/$(1)/$(3)
-	cp $(2)/6_final.gds build/views/$(1)/$(3)/$(1).gds
-	cp $(2)/$(1).lef $(foreach view,slow typical fast,$(2)/$(1)_$(view).lib) build/views/$(1)/$(3)/
-	cp $(2)/6_final.v build/views/$(1)/$(3)/$(1).v
-	cp $(2)/6_final.spef build/views/$(1)/$(3)/$(1).spef
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc build/views/$(1)/$(3)/
+	mkdir -p build/views/$(1)
+	cp $(2)/6_final.gds build/views/$(1)/$(1).gds
+	cp $(2)/$(1).lef $(foreach view,slow typical fast,$(2)/$(1)_$(view).lib) build/views/$(1)/
+	cp $(2)/6_final.v build/views/$(1)/$(1).v
+	cp $(2)/6_final.spef build/views/$(1)/$(1).spef
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc build/views/$(1)/
 	touch $$@
 endef
 
-$(eval $(call level_views,liu_lane_pair,$(PAIR_DIR),before))
-$(eval $(call level_views,liu_top,$(TOP_DIR),before))
-views-before: build/views/liu_lane_pair/before/.done build/views/liu_top/before/.done
-views: views-before views-after
-
-# Kit update, taken as an ECO on the closed databases of both levels: the
-# banned cells are replaced, the layout is timed and repaired with the raised
-# wire capacitance and routed again incrementally, each level into a build of
-# its own. The top's ECO reads the partition's ECO views. The start folders
-# can point at copies of the closed builds.
-ECO_PAIR_START ?= $(PAIR_DIR)
-ECO_TOP_START ?= $(TOP_DIR)
-ECO_PAIR_DIR ?= build/liu_lane_pair_eco
-ECO_TOP_DIR ?= build/liu_top_eco
-.PHONY: eco-pair eco-top eco
-
-eco-pair: build/views/liu_lane_pair/after/.done
-eco-top: build/views/liu_top/after/.done
-eco: eco-pair eco-top
-
-ECO_TOP_PAIR_VIEW = slow
-liu_lane_pair_ECO_ENV = $(liu_lane_pair_ENV) $(liu_lane_pair_BUILT_ENV) ECO_START=$(ECO_PAIR_START)
-liu_top_ECO_ENV = MACRO_LEFS="$(ECO_PAIR_DIR)/liu_lane_pair.lef" \
-  MACRO_LIBS="$(ECO_PAIR_DIR)/liu_lane_pair_$(ECO_TOP_PAIR_VIEW).lib" PLACE_DENSITY=0.60 \
-  $(liu_top_BUILT_ENV) MACRO_LIBS_FF="$(ECO_PAIR_DIR)/liu_lane_pair_fast.lib" ECO_START=$(ECO_TOP_START)
-
-# level, build folder, log, script, sdc, corner
-eco_openroad = mkdir -p $(2)/logs && env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow BUILD_DIR=$(2) DESIGN_NAME=$(1) \
-  SDC_FILE=$(5) LIB_CORNER=$(or $(6),SS) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) $($(1)_ECO_ENV) \
-  $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES) \
-  -log $(2)/logs/$(3).log $(4) > /dev/null \
-  || { tail -n 20 $(2)/logs/$(3).log; exit 1; }
-
-# level, build folder, start folder, sdc, other inputs. The closed layout is
-# extracted in a session of its own, since extraction drops the detailed
-# router's patches from the database that the ECO then routes. The ECO runs
-# a further round as long as the last one names it in eco_kit_round.
-define eco_level
-$(2)/.eco_closed.sha: private STAMP_SETTINGS = $($(1)_ECO_ENV)
-$(2)/.eco_closed.sha: $(3)/6_final.odb $(KIT_UPDATE_FILES) $(4) $(5) flow/load.tcl flow/built.tcl \
-  flow/eco_load.tcl flow/eco_swap.tcl flow/eco_closed.tcl FORCE
-	$$(content_stamp)
-
-$(2)/eco_closed.spef: $(2)/.eco_closed.sha
-	$$(call eco_openroad,$(1),$(2),eco_closed,flow/eco_closed.tcl,$(4))
-
-$(2)/.6_final.sha: private STAMP_SETTINGS = $($(1)_ECO_ENV)
-$(2)/.6_final.sha: $(2)/eco_closed.spef $(3)/6_final.odb $(KIT_UPDATE_FILES) $(4) $(5) flow/load.tcl flow/built.tcl \
-  flow/eco_load.tcl flow/eco_swap.tcl flow/routed_repair.tcl flow/eco_kit.tcl FORCE
-	$$(content_stamp)
-
-$(2)/6_final.odb: $(2)/.6_final.sha
-	$$(call eco_openroad,$(1),$(2),eco_kit,flow/eco_kit.tcl,$(4))
-	while [ -f $(2)/eco_kit_round ]; do \
-	  export ECO_ROUND=$$$$(cat $(2)/eco_kit_round); \
-	  $$(call eco_openroad,$(1),$(2),eco_kit_round$$$$ECO_ROUND,flow/eco_kit.tcl,$(4)); \
-	done
-
-$(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef: $(2)/6_final.odb ;
-endef
-
-$(eval $(call eco_level,liu_lane_pair,$(ECO_PAIR_DIR),$(ECO_PAIR_START),$(PAIR_SDC),$(SRAM_LIBS)))
-$(eval $(call eco_level,liu_top,$(ECO_TOP_DIR),$(ECO_TOP_START),$(TOP_SDC),$(addprefix $(ECO_PAIR_DIR)/liu_lane_pair,_slow.lib _fast.lib) $(ECO_TOP_DIR)/.pair_abstract))
-
-# read_db replaces what read_lef loaded, so the top's database keeps the
-# partition abstract that it was closed with. The ECO partition must leave
-# that abstract as it was.
-$(ECO_TOP_DIR)/.pair_abstract: $(ECO_PAIR_DIR)/liu_lane_pair.lef $(ECO_PAIR_START)/liu_lane_pair.lef
-	mkdir -p $(@D)
-	cmp $^ || { echo "the partition's abstract changed in its ECO; the top's database still holds the closed one"; exit 1; }
-	touch $@
-
-$(eval $(call gds_level,$(ECO_PAIR_DIR),liu_lane_pair,$(PAIR_GDS_INPUTS)))
-$(eval $(call gds_level,$(ECO_TOP_DIR),liu_top,$(ECO_PAIR_DIR)/liu_lane_pair.lef $(ECO_PAIR_DIR)/6_final.gds))
-
-# partition views, one corner a session, as for the closed partition
-$(ECO_PAIR_DIR)/.abstract.sha: private STAMP_SETTINGS = $(liu_lane_pair_ENV)
-$(ECO_PAIR_DIR)/.abstract.sha: $(ECO_PAIR_DIR)/6_final.odb $(ECO_PAIR_DIR)/6_final.spef flow/abstract.tcl flow/load.tcl $(PAIR_SDC) FORCE
-	$(content_stamp)
-
-$(ECO_PAIR_DIR)/liu_lane_pair.lef $(foreach view,slow typical fast,$(ECO_PAIR_DIR)/liu_lane_pair_$(view).lib) &: $(ECO_PAIR_DIR)/.abstract.sha
-	$(call eco_openroad,liu_lane_pair,$(ECO_PAIR_DIR),abstract_slow,flow/abstract.tcl,$(PAIR_SDC),SS)
-	$(call eco_openroad,liu_lane_pair,$(ECO_PAIR_DIR),abstract_typical,flow/abstract.tcl,$(PAIR_SDC),TT)
-	$(call eco_openroad,liu_lane_pair,$(ECO_PAIR_DIR),abstract_fast,flow/abstract.tcl,$(PAIR_SDC),FF)
-
-# top views, each corner with the partition's ECO view of that corner
-define eco_top_view
-$(ECO_TOP_DIR)/liu_top_$(1).lib: private ECO_TOP_PAIR_VIEW = $(1)
-$(ECO_TOP_DIR)/liu_top_$(1).lib: $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/6_final.spef $(ECO_PAIR_DIR)/liu_lane_pair_$(1).lib flow/abstract.tcl
-	$$(call eco_openroad,liu_top,$(ECO_TOP_DIR),abstract_$(1),flow/abstract.tcl,$(TOP_SDC),$(2))
-endef
-
-$(eval $(call eco_top_view,slow,SS))
-$(eval $(call eco_top_view,typical,TT))
-$(eval $(call eco_top_view,fast,FF))
-$(ECO_TOP_DIR)/liu_top.lef: $(ECO_TOP_DIR)/liu_top_slow.lib ;
-
-# hand-off views after the update
-$(eval $(call level_views,liu_lane_pair,$(ECO_PAIR_DIR),after))
-$(eval $(call level_views,liu_top,$(ECO_TOP_DIR),after))
-views-after: build/views/liu_lane_pair/after/.done build/views/liu_top/after/.done
+$(eval $(call level_views,liu_lane_pair,$(PAIR_DIR)))
+$(eval $(call level_views,liu_top,$(TOP_DIR)))
+views: build/views/liu_lane_pair/.done build/views/liu_top/.done

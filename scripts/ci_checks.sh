@@ -113,16 +113,14 @@ row_loop_checks() {
 
 # flat timing and the routed layout targets read the final databases, which
 # CI doesn't build
-closed_top=build/liu_top
 flat_timing_checks() {
-  step flat_timing env OUT_ROOT="$out/flat_timing" JOBS=2 \
-    TOP_NETLIST="$closed_top/6_final.v" TOP_SPEF="$closed_top/6_final.spef" bash scripts/flat_timing.sh
+  step flat_timing env OUT_ROOT="$out/flat_timing" JOBS=2 bash scripts/flat_timing.sh
 }
 
 layout_checks() {
   step liu_lane_pair.layout env DESIGN_NAME=liu_lane_pair DATABASE=build/liu_lane_pair/6_final.odb \
     openroad -exit -no_init -no_splash scripts/check_layout.tcl
-  step liu_top.layout env DESIGN_NAME=liu_top DATABASE="$closed_top/6_final.odb" \
+  step liu_top.layout env DESIGN_NAME=liu_top DATABASE=build/liu_top/6_final.odb \
     openroad -exit -no_init -no_splash scripts/check_layout.tcl
 }
 
@@ -187,13 +185,9 @@ case_checks() {
     "in the list only: liu_lane_pair pin rst_n INPUT M4 100.680 75.312" \
     "in this build only: liu_lane_pair pin rst_n INPUT M4 100.680 75.360" "FAIL drop-in: 2 lines differ"
 
-  # kit update ECO: banned cells in a final netlist, and instances the ECO moved
   step banned_cell expect_failure "$out/banned_cell.run.log" \
     "python3 scripts/check_banned.py $cases/banned_cell/liu_lane_pair.v" \
     "FAx1_ASAP7_75t_SL 1" "XOR2xp5_ASAP7_75t_R 1" "FAIL banned cells: 2 instances"
-  step moved_cells expect_failure "$out/moved_cells.run.log" \
-    "python3 scripts/check_moved.py --closed $cases/moved_cells/closed.def --eco $cases/moved_cells/eco.def" \
-    "u_nor0 NOR2x1_ASAP7_75t_R" "banned 1, moved 2" "FAIL moved cells: 81.82% of 11 instances unmoved"
 }
 
 steps=("$@")

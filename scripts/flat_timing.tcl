@@ -1,6 +1,6 @@
 # sta -no_init -no_splash -exit scripts/flat_timing.tcl, with MODE (func or shift) and CORNER (SS or
-# FF) set; TOP_NETLIST, PAIR_NETLIST, TOP_SPEF, PAIR_SPEF, SDC, SRAM_LIBS and OUT_DIR may replace
-# the final layout's files
+# FF) set; TOP_NETLIST, PAIR_NETLIST, TOP_SPEF, PAIR_SPEF, SDC, SRAM_LIBS, KIT_UPDATE_DIR and OUT_DIR
+# may replace the final layout's files
 
 proc setting { name default } {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
@@ -17,6 +17,7 @@ set top_spef [setting TOP_SPEF build/liu_top/6_final.spef]
 set pair_spef [setting PAIR_SPEF build/liu_lane_pair/6_final.spef]
 set sdc [setting SDC constraints/liu_top.$mode.sdc]
 set sram_libs [setting SRAM_LIBS [lsort [glob -nocomplain build/lib/*.lib]]]
+set kit_update [setting KIT_UPDATE_DIR build/kit_update]
 set out_dir [setting OUT_DIR build/checks/flat_timing/$mode.$corner]
 set label "flat timing $mode $corner"
 set planned_pairs 6
@@ -54,7 +55,7 @@ foreach tag {L R SL} {
   lappend kit_libs $lib_dir/asap7sc7p5t_AO_${flavour}_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_INVBUF_${flavour}_nldm_220122.lib.gz \
     $lib_dir/asap7sc7p5t_OA_${flavour}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_nldm_211120.lib.gz \
+    $kit_update/lib/asap7sc7p5t_SIMPLE_${flavour}_nldm_211120.lib \
     $lib_dir/asap7sc7p5t_SEQ_${flavour}_nldm_220123.lib
 }
 if { [llength $sram_libs] == 0 } {

@@ -1,14 +1,60 @@
 include = "signoff/liu_lane_pair.limits.toml"
 design = "designs/liu_lane_pair.json"
 
+# The layout is built on the updated kit from synthesis, so it is judged on
+# the kit update's corners. Its Liberty without the banned cells and its
+# scaled extraction rules are written into build/kit_update by make
+# kit-update.
 [vars]
 sram_lib = "build/lib"
 pair_build = "build/liu_lane_pair"
+kit_update = "build/kit_update"
 
 [files]
 synth = "$pair_build/1_2_yosys.v"
 odb = "$pair_build/6_final.odb"
 gds = "$pair_build/6_final.gds"
+
+# Liberty without the banned cells, and the extraction rules with the raised
+# wire capacitance
+[[corner]]
+name = "SS"
+role = "slow"
+rc = "max"
+rcx = "$kit_update/rcx_patterns.rules"
+lib = [
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_SS_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_SS_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib",
+  "$kit_update/lib/asap7sc7p5t_SIMPLE_*VT_SS_nldm_211120.lib",
+]
+
+[[corner]]
+name = "TT"
+role = "typical"
+rc = "nom"
+rcx = "$kit_update/rcx_patterns.rules"
+lib = [
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_TT_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_TT_nldm_220122.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_TT_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib",
+  "$kit_update/lib/asap7sc7p5t_SIMPLE_*VT_TT_nldm_211120.lib",
+]
+
+[[corner]]
+name = "FF"
+role = "fast"
+rc = "min"
+rcx = "$kit_update/rcx_patterns.rules"
+lib = [
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_FF_nldm_220122.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_FF_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib",
+  "$kit_update/lib/asap7sc7p5t_SIMPLE_*VT_FF_nldm_211120.lib",
+]
 
 [[mode]]
 name = "func"

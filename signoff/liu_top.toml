@@ -1,15 +1,59 @@
 include = "signoff/liu_top.limits.toml"
 design = "designs/liu_top.json"
 
+# Built on the updated kit from synthesis, on the partition's views, and
+# judged on the kit update's corners (build/kit_update, make kit-update).
 [vars]
 sram_lib = "build/lib"
 pair_build = "build/liu_lane_pair"
 top_build = "build/liu_top"
+kit_update = "build/kit_update"
 
 [files]
 synth = "$top_build/1_2_yosys.v"
 odb = "$top_build/6_final.odb"
 gds = "$top_build/6_final.gds"
+
+# Liberty without the banned cells, and the extraction rules with the raised
+# wire capacitance
+[[corner]]
+name = "SS"
+role = "slow"
+rc = "max"
+rcx = "$kit_update/rcx_patterns.rules"
+lib = [
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_SS_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_SS_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib",
+  "$kit_update/lib/asap7sc7p5t_SIMPLE_*VT_SS_nldm_211120.lib",
+]
+
+[[corner]]
+name = "TT"
+role = "typical"
+rc = "nom"
+rcx = "$kit_update/rcx_patterns.rules"
+lib = [
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_TT_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_TT_nldm_220122.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_TT_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib",
+  "$kit_update/lib/asap7sc7p5t_SIMPLE_*VT_TT_nldm_211120.lib",
+]
+
+[[corner]]
+name = "FF"
+role = "fast"
+rc = "min"
+rcx = "$kit_update/rcx_patterns.rules"
+lib = [
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_FF_nldm_220122.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_FF_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib",
+  "$kit_update/lib/asap7sc7p5t_SIMPLE_*VT_FF_nldm_211120.lib",
+]
 
 [[mode]]
 name = "func"

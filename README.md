@@ -123,10 +123,10 @@ Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
 
 ## Hand-off views
 
-`make views` writes each level's views into `build/views/<level>/before` (the closed
-design) and `build/views/<level>/after` (the kit update's ECO). Each Liberty view is
-written in an OpenROAD session of its own, from an SDC without `set_driving_cell`.
-Chip integration notes are in `doc/integration.rst`.
+`make views` writes one set of views of each level into `build/views/<level>`, from the
+build on the updated kit. Each Liberty view is written in an OpenROAD session of its own,
+from an SDC without `set_driving_cell`. Chip integration notes are in
+`doc/integration.rst`.
 
 | View | Files | Written by |
 |---|---|---|
@@ -137,16 +137,13 @@ Chip integration notes are in `doc/integration.rst`.
 | parasitics | `<level>.spef` | the final stage's extraction |
 | constraints | `<level>.func.sdc`, `<level>.shift.sdc` | `constraints/` |
 
-| Level | Before the update | After the update |
-|---|---|---|
-| `liu_lane_pair` | run 8's partition, views written again in run 9 | the ECO of run 8's partition (run 9 flow), written, whole sign-off passed |
-| `liu_top` | run 13's rebuilt top, written; whole sign-off on the measured stream failed `drc` on one trunk segment end (run 14) | its ECO with the trunk width stage (`build/liu_top_trunk`), written, whole sign-off passed (run 14) |
+Release 1.0.1's views before and after the kit update are built at its own commit.
 
 The views are written from an SDC without `set_driving_cell` and `set_load`, and each
 clock pin's clock tree paths are written again from the clock latency with the partitions'
 internal trees, which the timing model writer leaves out. The partition views are
-optimistic for hold by up to 36 ps at outputs and 22 ps at inputs at SS; `doc/integration.rst`
-gives the margins to carry.
+optimistic for hold by up to 36 ps at outputs and 22 ps at inputs at SS (release 1.0.1);
+`doc/integration.rst` gives the margins to carry.
 
 ## Own checks
 
@@ -160,11 +157,11 @@ failing on a bad case under `tests/cases/`, in CI unless the case needs a routed
 | scan shift through every chain of a written netlist | `scripts/scan_flush.sh` | CI (placed partition), `make signoff` (both levels) |
 | row loop within 8 cycles | `scripts/check_row_loop.py` | CI |
 | floorplan and scan plan of the placed partition | `scripts/check_floorplan.tcl` | CI |
-| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff` (ECO data), `make signoff-frozen`; passes on the released design (hold +19.7 ps at SS, +6.1 ps at FF, run 10) and on run 9's closed top (+16.3 ps, +6.8 ps) |
-| no cell banned by the kit update in a final netlist | `scripts/check_banned.py` | CI (bad case), `make signoff`; 0 at both levels (run 10) |
-| share of instances the kit update's ECO left in place, at least 90% | `scripts/check_moved.py` | CI (bad case), `make signoff`; partition 100%, top 99.99% (run 10) |
+| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff`; passed on release 1.0.1 (hold +25.4 ps at SS, +6.2 ps at FF, run 14) |
+| no cell banned by the kit update in a final netlist | `scripts/check_banned.py` | CI (bad case), `make signoff`; 0 at both levels of release 1.0.1 (run 14) |
+| drop-in: both levels' die and core, every pin shape and every macro (master, origin, orientation) as in release 1.0.1's list `runs/dropin_1.0.1.txt` | `scripts/dropin.sh` | CI (bad case), `make signoff` |
 | routed utilisation, channels, aspect, SLVT share | `scripts/check_layout.tcl` | `make signoff` |
-| hold optimism of the partition's Liberty views against its own timing at SS and FF, within the top flow's margins in `constraints/liu_top.func.sdc` | `scripts/view_margins.sh` | `make signoff` (ECO partition), `make signoff-frozen`; its bad case needs the routed partition, so it runs by hand; ECO partition at SS: least output ratio 0.898 for a derate of 0.86, largest input excess 22.3 ps of 26 ps (runs 10 and 11) |
+| hold optimism of the partition's Liberty views against its own timing at SS and FF, within the top flow's margins in `constraints/liu_top.func.sdc` | `scripts/view_margins.sh` | `make signoff`; its bad case needs the routed partition, so it runs by hand; release 1.0.1 at SS: least output ratio 0.898 for a derate of 0.86, largest input excess 22.3 ps of 26 ps (runs 10 and 11) |
 
 ## Tools
 
@@ -178,17 +175,16 @@ Python 3. `make model` needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels (beside the rest), the reset simulation, the alignment assertions, the flow through placement of the partition and synthesis of the top, the early constraint checks, the floorplan, scan flush and row-loop checks, and the bad cases of the own checks that need no routed layout |
-| `make` or `make final` | both levels to GDS, the partition first and its views from its routed layout |
-| `make signoff` | both levels to GDS, their kit-update ECOs, the whole `signoff run` of each ECO level (the partition's beside the top's flow, the top's after it), and the own checks on the updated design: reset simulation, row loop, banned cells, unmoved share, flat timing, layout checks, the scan flush of both levels and the partition views' margins |
-| `make signoff-frozen` | the same sign-off and own checks on the closed design before the update |
-| `make kit-update`, `make eco-pair`, `make eco-top` | the kit update's banned-cell list, Liberty and extraction rules from the installed kit; its ECO on the closed partition and top, into `build/liu_lane_pair_eco` and `build/liu_top_eco`, then the top's trunk width stage into `build/liu_top_trunk`, with their views in `build/views/<level>/after` |
-| `make views`, `make views-before`, `make views-after` | hand-off views of both levels in `build/views/<level>/before` and `after`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
+| `make` or `make final` | both levels to GDS on the updated kit, the partition first and its views from its routed layout |
+| `make signoff` | both levels to GDS, the whole `signoff run` of each level (the partition's beside the top's flow, the top's after it), and the own checks on that build: reset simulation, row loop, flat timing, layout checks, banned cells, drop-in, the scan flush of both levels and the partition views' margins |
+| `make kit-update` | the kit update's banned-cell list, Liberty without those cells and raised wire capacitance (`setRC.tcl`, extraction rules) from the installed kit into `build/kit_update`; every stage from synthesis on reads them and runs this first |
+| `make views` | hand-off views of both levels in `build/views/<level>`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make place` | synthesis and placement of both levels |
 | `make lint` | Verilator lint of the whole RTL |
 | `make bench` | `signoff` lock, design and bench checks of the top |
 | `make reset-sim`, `make align-assert`, `make scan-flush` | the reset simulation; the alignment assertions; the scan flush of both levels' final netlists |
 | `make model` | the Murphi models of the alignment protocol |
-| `make gate-cost` | the setup cost of clock gates on the power table's candidate registers, an estimate on both levels after the kit update (`scripts/gate_cost.tcl`), not a check |
+| `make gate-cost` | the setup cost of clock gates on the power table's candidate registers, an estimate on both levels' final build (`scripts/gate_cost.tcl`), not a check |
 
 Build results go to `build/`, which may be a link to a cache folder. The documents are in
 `doc/`: the specification (`doc/plan.rst`), the interface reference (`doc/interface.rst`),
