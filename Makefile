@@ -56,7 +56,7 @@ signoff-checks: final
 	bash scripts/dropin.sh check liu_lane_pair=$(PAIR_DIR)/6_final.odb liu_top=$(TOP_DIR)/6_final.odb || failed=1; \
 	bash scripts/scan_flush.sh liu_lane_pair || failed=1; \
 	bash scripts/scan_flush.sh liu_top || failed=1; \
-	bash scripts/view_margins.sh $(PAIR_DIR) build/checks/view_margins || failed=1; \
+	bash scripts/view_margins.sh $(PAIR_DIR) $(TOP_DIR) build/checks/view_margins || failed=1; \
 	exit $$failed
 
 # Setup cost of clock gates on the power table's candidate registers, read on both

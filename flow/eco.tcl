@@ -24,6 +24,7 @@ if { [string range $top_layer 1 end] > 5 } {
 }
 
 define_process_corner -ext_model_index 0 X
+tighten_slew_limit
 
 read_spef -corner slow $routed_spef
 read_spef -corner fast $routed_spef
@@ -34,7 +35,7 @@ lassign $figures setup hold slews caps
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
 proc repair_routed { hold_margin } {
-  global build_dir round setup hold slews routed_spef
+  global build_dir round setup hold slews caps routed_spef
 
   # cells and nets as routed; only new and resized cells may move
   set block [ord::get_db_block]
@@ -52,15 +53,14 @@ proc repair_routed { hold_margin } {
     dict set pins [$net getName] [net_pins $net]
   }
 
-  # Sizing on the extracted parasitics comes first: repair_design buffers on
-  # its own wire estimates, and run 7's routed top kept 8 of its 29 slew
-  # misses through it.
+  # Slew and capacitance are repaired by sizing their drivers on the
+  # extracted parasitics, and a buffer only where no size clears a net. The
+  # pre-route repair_design is not called: it buffers on its own wire
+  # estimates, and run 13's top lost 103 ps to a BUFx2 that it put on a
+  # 40.5 fF wire, while run 7's kept 8 of its 29 slew misses through it.
   global_route -start_incremental
-  if { $slews > 0 } {
-    size_for_slew 5_3_eco $routed_spef
-  }
-  if { $round == 1 } {
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
+  if { $slews > 0 || $caps > 0 } {
+    size_drivers 5_3_eco $routed_spef
   }
   if { $hold < $hold_margin } {
     repair_routed_hold $hold_margin
@@ -105,12 +105,11 @@ proc repair_routed { hold_margin } {
   save_stage 5_3_eco_repaired.odb
 
   # A router that stops on a pin without an access point (DRT-1231) frees
-  # the wires around that pin and routes again in this session, as the kit
-  # update's ECO does (route_freeing_pins): run 10's rebuild on a second
-  # machine fell back to a full reroute here, whose result did not repeat
-  # across machines. A router that stops a third time, or leaves
-  # violations, hands over to a full route in a fresh session (reroute.tcl,
-  # started by make).
+  # the wires around that pin and routes again in this session
+  # (route_freeing_pins): run 10's rebuild on a second machine fell back to a
+  # full reroute here, whose result did not repeat across machines. A router
+  # that stops a third time, or leaves violations, hands over to a full route
+  # in a fresh session (reroute.tcl, started by make).
   set report $build_dir/reports/5_3_eco_drc.rpt
   # the router writes its report only when there are violations
   file delete -force $report

@@ -27,6 +27,7 @@ if { ![design_is_routed] } {
 save_stage 5_3_eco.odb
 
 define_process_corner -ext_model_index 0 X
+tighten_slew_limit
 read_extracted 5_3_eco
 report_built_stage 5_3_eco
 

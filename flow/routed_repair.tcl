@@ -7,11 +7,20 @@ proc routed_figures { } {
   return [list $setup $hold $slews $caps]
 }
 
-# Pins over their slew limit at either corner, as sta reports them
-proc slew_violators { stage } {
+# Signal slew is repaired to REPAIR_SLEW (ps), under the kit's 320 ps limit,
+# because sizing takes only the pins over the limit that sta sees, and
+# sign-off's extraction differs: the top of release 1.0.1 was left at
+# 317.6 ps. Clock pins stay far below it.
+proc tighten_slew_limit { } {
+  set_max_transition $::env(REPAIR_SLEW) [current_design]
+}
+
+# Pins over their slew or capacitance limit at either corner, as sta reports
+# them
+proc electrical_violators { stage } {
   global build_dir
   set report $build_dir/reports/${stage}_slew.rpt
-  report_check_types -max_slew -violators -no_line_splits > $report
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
   set channel [open $report]
   set pins {}
   foreach line [split [read $channel] "\n"] {
@@ -41,7 +50,8 @@ proc stronger_masters { master } {
     foreach cell [$lib getMasters] {
       set name [$cell getName]
       if { [regexp "^${base}x\[0-9p\]+f?${suffix}\$" $name] && [drive_strength $name] > $strength
-           && ![string match {*x1p*} $name] && ![string match {*xp*} $name] && ![string match {DFFHQx4*} $name] } {
+           && ![string match {*x1p*} $name] && ![string match {*xp*} $name] && ![string match {DFFHQx4*} $name]
+           && $name ni $::banned_cells } {
         lappend found [list $name [drive_strength $name]]
       }
     }
@@ -63,15 +73,15 @@ proc net_violates { net violators } {
   return 0
 }
 
-# Sizing on the routed parasitics: the driver of a net over its slew limit
-# takes the weakest stronger cell of its kind that clears the net without
-# worsening setup at SS or hold at FF below zero. The master is swapped in
-# the database, so the driven net keeps its extracted parasitics. A driver
-# that no size clears gets a buffer halfway to its loads, for the route and
-# the next round to judge.
-proc size_for_slew { stage spef } {
+# Sizing on the routed parasitics: the driver of a net over its slew or
+# capacitance limit takes the weakest stronger cell of its kind that clears
+# the net without worsening setup at SS or hold at FF below zero. The master
+# is swapped in the database, so the driven net keeps its extracted
+# parasitics. A driver that no size clears gets a buffer halfway to its
+# loads, for the route and the next round to judge.
+proc size_drivers { stage spef } {
   set block [ord::get_db_block]
-  set violators [slew_violators $stage]
+  set violators [electrical_violators $stage]
   set drivers [dict create]
   foreach name $violators {
     set object [get_pins -quiet $name]
@@ -107,7 +117,7 @@ proc size_for_slew { stage spef } {
       if { ![$inst swapMaster [[ord::get_db] findMaster $name]] } {
         continue
       }
-      if { ![net_violates $net [slew_violators $stage]] && [sta::time_sta_ui [sta::worst_slack_scene slow max]] >= $setup
+      if { ![net_violates $net [electrical_violators $stage]] && [sta::time_sta_ui [sta::worst_slack_scene slow max]] >= $setup
            && [sta::time_sta_ui [sta::worst_slack_scene fast min]] >= $hold } {
         set chosen $name
         break
@@ -155,7 +165,7 @@ proc size_for_slew { stage spef } {
   if { $resized + $buffered > 0 } {
     read_spef -corner slow $spef
     read_spef -corner fast $spef
-    utl::report "slew after sizing: [llength [slew_violators $stage]] pins over the limit"
+    utl::report "slew after sizing: [llength [electrical_violators $stage]] pins over the limit"
   }
 }
 

@@ -1,5 +1,5 @@
 # openroad scripts/view_margins.tcl, with the partition's flow settings and PAIR_BUILD, TOP_SDC,
-# LIB_CORNER (SS or FF) and OUT_DIR set
+# LIB_CORNER (SS or FF), CLOCK_SLEW_<corner> (ps, the top's at the partition pins) and OUT_DIR set
 
 set corner $::env(LIB_CORNER)
 set pair_build $::env(PAIR_BUILD)
@@ -45,6 +45,10 @@ foreach file [list $pair_build/6_final.odb $pair_build/6_final.spef $view $top_s
   if { ![file readable $file] } {
     miss "no file $file"
   }
+}
+if { ![info exists ::env(CLOCK_SLEW_$corner)] || ![string is double -strict $::env(CLOCK_SLEW_$corner)]
+     || $::env(CLOCK_SLEW_$corner) <= 0 } {
+  miss "no clock slew at the partition pin for $corner (CLOCK_SLEW_$corner)"
 }
 if { [llength $misses] > 0 } {
   finish ""
@@ -143,13 +147,9 @@ if { [llength $misses] > 0 } {
 
 # The partition's own session takes the SDC's derates and port delays, without the
 # driving cell and the 4 fF, since the views were written that way. Its outputs carry
-# 1.44 fF and its clock pin the slews that run 9 measured with; the updated top gives
-# u_pair5's pin about 54 and 45 ps, the others less.
+# 1.44 fF and its clock pin the largest slew that the routed top gives the six pins.
 set output_load 1.44
-set clock_slew [dict get {SS 50 FF 30} $corner]
-if { [info exists ::env(CLOCK_SLEW_$corner)] } {
-  set clock_slew $::env(CLOCK_SLEW_$corner)
-}
+set clock_slew $::env(CLOCK_SLEW_$corner)
 puts "own timing: $output_load fF on each output, $clock_slew ps clock slew at clk_core"
 
 proc arc_at { index values load } {

@@ -161,7 +161,7 @@ failing on a bad case under `tests/cases/`, in CI unless the case needs a routed
 | no cell banned by the kit update in a final netlist | `scripts/check_banned.py` | CI (bad case), `make signoff`; 0 at both levels of release 1.0.1 (run 14) |
 | drop-in: both levels' die and core, every pin shape and every macro (master, origin, orientation) as in release 1.0.1's list `runs/dropin_1.0.1.txt` | `scripts/dropin.sh` | CI (bad case), `make signoff` |
 | routed utilisation, channels, aspect, SLVT share | `scripts/check_layout.tcl` | `make signoff` |
-| hold optimism of the partition's Liberty views against its own timing at SS and FF, within the top flow's margins in `constraints/liu_top.func.sdc` | `scripts/view_margins.sh` | `make signoff`; its bad case needs the routed partition, so it runs by hand; release 1.0.1 at SS: least output ratio 0.898 for a derate of 0.86, largest input excess 22.3 ps of 26 ps (runs 10 and 11) |
+| hold optimism of the partition's Liberty views against its own timing at SS and FF, at the largest clock slew that the routed top gives the six partition pins (`scripts/partition_pin_slew.tcl`; it fails when that figure cannot be read), within the top flow's margins in `constraints/liu_top.func.sdc` | `scripts/view_margins.sh` | `make signoff`; its bad case needs the routed partition, so it runs by hand; release 1.0.1 at SS with its top's 27.0 ps: least output ratio 0.890 for a derate of 0.86, largest input excess 19.9 ps of 26 ps (run 15) |
 
 ## Tools
 
