@@ -18,6 +18,16 @@ of run 8 passed its whole sign-off with 28 checks and the closed top of run 9 wi
 figures below come from the runs in the table, and each one names its run. Figures of
 earlier runs are given as history where no later figure exists.
 
+Release 1.1 takes the place of release 1.0.1 in the chip without any change at its
+boundary. It adds clock gates for power (Pediment-LIU specification, section *Power
+design*) and is built on the updated kit from synthesis, so it has one set of views, and
+the kit-update ECO and the views before the update belong to release 1.0.1 alone. Its
+outline, every pin shape and every macro's master, origin and orientation are those of
+release 1.0.1: ``runs/dropin_1.0.1.txt`` lists them from release 1.0.1's build after the
+kit update, and ``make signoff`` compares both levels of the new build with that list
+(``scripts/dropin.sh``). Release 1.1 is not yet signed off, so the figures below are those
+of releases 1.0 and 1.0.1.
+
 .. list-table:: Runs named in these notes
    :header-rows: 1
 
@@ -445,14 +455,13 @@ therefore three buffers from the clock pin. The top's registers form five branch
 by ``BUFx12_ASAP7_75t_L`` buffers beside the pins of pairs 0, 1, 4 and 5 and at the root for
 the row engine. Each register and clock gate hangs from the tap nearest in x, and a lockup
 latch takes the clock of the register that drives it. The trunk's nets are routed at double
-spacing on M4 to M7 and at double width on M6 and M7 (64 nm). The kit forbids that width
-there (its deck's M6.W.3 and M7.W.3 reject even multiples of the minimum, and the LEF's width
-table allows 32, 160, 288, 416 and 544 nm), which sign-off's drc found at one trunk segment
-end in run 14, so the top after the kit update takes these wires at the minimum width
-(32 nm, spacing 64 nm kept) in a stage of its own (``flow/trunk_width.tcl``) that routes
-nothing. The closed top keeps 64 nm until a rebuild of its tree stage. The extraction reads
-the trunk at the default width whatever the rule, so the timing figures of every run took
-it at 32 nm (run 14). Padding buffers balance the top's
+spacing on M4 to M7, at the layers' minimum width. On M6 and M7 the LEF's width table allows
+only 32, 160, 288, 416 and 544 nm, and the deck's M6.W.3 and M7.W.3 reject even multiples of
+the minimum. Release 1.0.1's tree stage drew those wires at 64 nm, and its top after the kit
+update narrowed them to 32 nm in a stage of its own once sign-off's drc had found one such
+segment end (run 14). Release 1.1 builds them at 32 nm from the tree stage on. The
+extraction reads the trunk at the default width whatever the rule, so the timing figures of
+every run took it at 32 nm. Padding buffers balance the top's
 registers to the partitions' pin latency plus their internal insertion, first at the tree
 stage and again on global-route parasitics (152 buffers in 145 chains at run 9's global
 route). Since run 8 the partition's own tree uses SLVT buffers (``BUFx12_ASAP7_75t_SL``
@@ -883,8 +892,13 @@ compares the top with ``scan_en`` at 0.
 Kit update
 ----------
 
-The kit team's late update is taken as an ECO on the closed databases of both levels, with
-the targets, floorplan, pins and macros unchanged.
+Release 1.0.1 took the kit team's late update as an ECO on the closed databases of both
+levels, with the targets, floorplan, pins and macros unchanged. Release 1.1 is built on the
+updated kit from synthesis: synthesis maps without the banned cells, every layout stage
+reads the Liberty copies without them and bars them from repair, its wire estimates take
+the raised capacitance, and its extraction the scaled rules, as the sign-off corners of
+both levels do. ``scripts/check_banned.py`` still reads both final netlists. The rest of
+this section describes release 1.0.1's ECO.
 
 .. list-table:: What the update changes
    :header-rows: 1
@@ -1047,12 +1061,10 @@ SS, and 0.5 to 28.6 ps (``u_pair5``) later at FF.
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels into ``build/views/<level>/before`` from the
-closed builds (``build/liu_lane_pair``, ``build/liu_top``) and into
-``build/views/<level>/after`` from the ECO builds (``build/liu_lane_pair_eco``, and
-``build/liu_top_trunk``, the kit update's top from ``build/liu_top_eco`` with the trunk
-width stage). ``make views-before`` and ``make views-after`` write one set, and
-``make eco-pair`` and ``make eco-top`` end with their level's ``after`` set.
+``make views`` writes one set of views of both levels into ``build/views/<level>`` from the
+build on the updated kit (``build/liu_lane_pair``, ``build/liu_top``). Release 1.0.1's sets
+before and after the kit update (``build/views/<level>/before`` and ``after``) are built at
+its own commit.
 
 .. list-table:: Files of each level (``<level>`` is ``liu_lane_pair`` or ``liu_top``)
    :header-rows: 1
@@ -1095,8 +1107,13 @@ The partition's views are optimistic for hold. Each output has one clock-to-outp
 written from its latest path without derates, and the input hold checks leave out the
 derates and the clock's slew inside the partition. ``scripts/view_margins.sh`` sets the
 views against a session of the partition alone, with the SDC's derates, 1.44 fF on each
-output and a clock slew at the pin of 50 ps at SS and 30 ps at FF, and compares each edge
-of each port with its own edge in the view. Run 9 first measured this by hand on run 8's
+output and the largest clock slew that the routed top gives the six ``clk_core`` pins at
+that corner (``scripts/partition_pin_slew.tcl``), and compares each edge of each port with
+its own edge in the view. Until release 1.1 it took 50 ps at SS and 30 ps at FF, the slews
+of run 9's measurement. On release 1.0.1 after the kit update the top gives 24.1 to 27.0 ps
+at SS and 14.6 to 16.1 ps at FF (flow extraction), and at those slews the worst output
+keeps a ratio of 0.890 at SS and 0.895 at FF, and the worst input 6.1 ps and 14.7 ps of the
+allowance (run 15). Run 9 first measured this by hand on run 8's
 layout and paired each input's worst requirement with its worst check over both edges,
 which gave 21.1 ps at SS where the edge-by-edge figure is 22.2 ps.
 
@@ -1159,5 +1176,5 @@ through them must allow the same margin at those ports or time them flat.
 Not yet measured
 ----------------
 
-* The view margin check runs at the clock slews of run 9's measurement (50 ps at SS, 30 ps
-  at FF), not at the slew that the top gives each partition's pin.
+* Release 1.1 has not yet been routed or signed off at either level, and its views have
+  not been written.

@@ -291,6 +291,19 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
      - 44,743 (partition), 48,659 (top)
      - 53.9% (partition)
 
+   * - 15
+     - e686e02, bfb33d5 (``make place-pair``, ``make cts-pair``, 4 threads)
+     - release 1.1's partition on the updated kit from synthesis, outline kept
+     - partition through its tree stage; drop-in list matched at placement and after the
+       tree; top not built
+     - +2.1 at placement; -30.4 after the tree (three gate enables from ``reg_sel``), flow
+     - -64.0 after the tree, flow
+     - +9.3 ps at SS, +1.3 ps at FF after the tree, flow
+     - not routed
+     - not run
+     - 44,921 (partition)
+     - 51.5% (partition); 55.6% after the tree
+
 Run 4 is the first with clock trees and routing: hold is measured with propagated clocks at
 FF, and timing comes from signoff's own extraction. Its partition was built in a scratch
 folder without the later changes named in its record.
@@ -301,4 +314,4 @@ Records: :doc:`run1_first_synthesis_and_placement`, :doc:`run2_strip_and_channel
 :doc:`run7_top_clock_trunk`, :doc:`run8_slvt_tree_and_rebuild`,
 :doc:`run9_view_margins_and_rounds`, :doc:`run10_release_signoff`, :doc:`run11_make_rounds`,
 :doc:`run12_power_window`, :doc:`run13_window_record_and_trunk`,
-:doc:`run14_top_window_and_trunk_width`.
+:doc:`run14_top_window_and_trunk_width`, :doc:`run15_updated_kit_partition`.

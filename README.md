@@ -14,6 +14,18 @@ SRAM macros.
 
 Releases are named by commit.
 
+**Release 1.1** is built on this branch: the power recovery by clock gating of the
+specification's section *Power design*, as a drop-in for release 1.0.1 that must draw at
+most 24.9 mW in a partition and 183.0 mW for the whole unit on the measured stream. It is
+built on the updated kit from synthesis, with one set of hand-off views: synthesis, the
+timing of every layout stage and the final extraction read the kit update's Liberty
+without the banned cells and its raised wire capacitance, as sign-off's corners do, and
+there is no kit-update ECO. The outline, every pin and every macro stay as in release
+1.0.1, and `make signoff` compares them with release 1.0.1's list (`runs/dropin_1.0.1.txt`).
+So far only the partition has been built, through its clock tree (run 15). Release 1.1 is
+not signed off. Release 1.0.1, with its closed and updated views, its kit-update ECO and
+its sign-off configurations, stays buildable at its own commit.
+
 **Commit 6dff53e is the candidate for release 1.0.1**, signed off level by level on the
 workload run's measured stream (run 14), though not yet by one `make signoff` at that
 commit. `signoff run signoff/liu_top_eco.toml -j 14 --record` at 6dff53e gave SIGNOFF PASS
@@ -32,7 +44,7 @@ width, 32 nm, instead of the 64 nm of its routing rule (`flow/trunk_width.tcl`):
 forbids 64 nm there (M6.W.3, M7.W.3, and the LEF's width table), and sign-off's drc found
 one such trunk segment end in run 14. The closed top before the update keeps those wires;
 its whole sign-off on the window failed `drc` on that marker alone (28 checks passed), and
-the miss stands in `signoff/pending`, so `make signoff-frozen` fails on the closed top.
+at that commit the miss stands in `signoff/pending`.
 
 Release 1.0 is commit 5d07351. Its top carried the same 64 nm trunk wires; its sampled
 drc windows held no segment end, so its sign-off passed (reasoning from the rule; its
@@ -57,6 +69,7 @@ records are in `runs/`.
 
 Figures are those of the 1.0.1 candidate after the kit update (run 14; the top's sign-off
 at 6dff53e, the partition's and the own checks' at 549ea33), unless the row says otherwise.
+Release 1.1 has figures only from its partition's placement and tree stage (run 15).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -76,43 +89,30 @@ at 6dff53e, the partition's and the own checks' at 549ea33), unless the row says
 | DRC and LVS | clean | partition clean; top after the update: one M6.W.3 marker with the 64 nm trunk (92dec8a) and 26 M6 spacing misses with a 96 nm trunk (549ea33), clean with the 32 nm trunk (6dff53e); closed top one M6.W.3 marker; LVS clean, 0 opens and shorts (the deck on sampled windows) | run 14 |
 | partition clock insertion at SS | about 150 ps | 214.9 ps mean at the registers, 200.5 ps in the timing view (closed layout, which the ECO left unchanged) | run 8 |
 | top clock insertion at SS | balanced to the partitions | registers 435 to 490 ps, partition registers 456 to 488 ps (flow, closed layout) | run 9 |
-| power at TT, measured stream of the workload run | reported | partition 29.30 mW after the kit update, 29.04 mW closed; whole unit 215.29 mW after the kit update, 213.18 mW closed (whole run, release 1.0: 22.44 and 159.65 mW) | runs 13, 14 |
-| kit update | no banned cell; 90% unmoved | 0 banned at both levels; partition 100% of 50,161 instances unmoved, top 100.00% of 72,777 (1 moved) | run 14 |
+| power at TT, measured stream of the workload run | release 1.1: partition <= 24.9 mW, whole unit <= 183.0 mW | 1.1 not yet measured; 1.0.1: partition 29.30 mW after the kit update, 29.04 mW closed; whole unit 215.29 mW after the kit update, 213.18 mW closed (whole run, release 1.0: 22.44 and 159.65 mW) | runs 13, 14 |
+| kit update | no banned cell | 1.1: 0 in the partition's synthesis; 1.0.1: 0 at both levels, with 100% of the partition's 50,161 instances and 100.00% of the top's 72,777 unmoved by its ECO | runs 14, 15 |
+| drop-in for 1.0.1 | outline, pins and macros unchanged | 1.1 partition: all 758 lines of its list equal after placement and after the tree stage; top not built | run 15 |
 | row loop | <= 8 cycles | 7 register stages, also checked in CI | run 10 |
 
 Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
 
 ## Open
 
-* The closed top fails sign-off's `drc` on one M6.W.3 marker (a 64 nm clock trunk segment
-  end, run 14); it stands in `signoff/pending`. The trunk's non-default rule in
-  `flow/cts.tcl` still doubles the width on M6 and M7: the next change that rebuilds the
-  top should keep the minimum width there (32 nm, the only width of the layers' table
-  below 160 nm), which makes the trunk width stage a no-op. Sign-off's drc reads 250 of the top's 1,248 windows, so the other trunk segment
-  ends of the closed top (and of release 1.0) were not seen; the narrowed top's were read
-  only in the same windows.
-* The extraction reads the trunk's wires at the layers' default width whatever its rule
-  says (11.89 ohm/um on a 64 nm M6 segment, 11.88 on a 32 nm one; run 14), so every timing
-  figure since run 7 took the trunk at 32 nm; the closed top's drawn 64 nm wires are
-  timed as narrower than they are.
-* The router's checker (`drt::check_drc`) saw no violation even for 1,000 nm trunk wires,
-  so the trunk width stage has no geometric check of its own; sign-off's routing and drc
-  checks judge it.
-* The top's repair stage still calls `repair_design` in its first round, which cost run
-  13's top 103 ps on one path until round 2 sized it away. The kit update's ECO avoids
-  this.
-* The repair stage's in-session retry after DRT-1231 has not yet run (no route stopped so
-  in runs 13 and 14).
-* Each round of the top's kit-update ECO took 43 to 54 minutes for 2 to 22 changed cells
-  (run 14), most of it in the detailed router's first pass; not looked into.
-* `scripts/view_margins.sh` times the partition with the clock slew that run 9 took at its
-  pin (50 ps at SS, 30 ps at FF), not the top's. Release 1.0's updated top gives `u_pair5`'s
-  pin about 54 and 45 ps (the other five about 26 and 15 ps); the cause was the lockup
-  latches behind pair 5 hanging from that pin's net. Release 1.0.1's top gives them their
-  own buffer, and its routed top reads 25.4 to 26.1 ps at all six pins at SS (run 13, flow
-  figures), so the check's 50 ps now overstates the slew.
-* Sizing for slew targets only pins over the limit: the top's worst signal slew is 317.6 ps
-  against 320 ps after the kit update (run 14; 319.4 ps in release 1.0).
+* Release 1.1 has been built only through the partition's tree stage (run 15). There it
+  stands at 55.6% of its core (8,115 um2), above the 7,814 to 7,959 um2 that the routed 54%
+  target leaves: the gated tree has 858 buffers against 494, with 57 ps between the earliest
+  and the latest register at SS against 28 ps, and more hold buffers follow from it. Its
+  mean register arrival rose from 229.0 to 263.0 ps at SS, away from the planned 150 ps.
+* The partition's three register-port gates miss setup on their enable from `reg_sel` by
+  up to 30.4 ps after the tree stage (flow, placement parasitics).
+* The routed repair stage's changes (no `repair_design` in its first round, slew repaired
+  to 304 ps), the retry after DRT-1231 in the same session and the clock trunk at the
+  layers' minimum width from the tree stage on have not yet run on a routed layout.
+* `runs/signoff.csv` holds release 1.0.1's figures under `liu_lane_pair` and `liu_top`, and
+  release 1.1 is meant to move the power figures, so its first whole sign-off will need
+  `SIGNOFF_FLAGS=--record`; the `_eco` rows belong to release 1.0.1.
+* Sign-off's drc reads 250 of the top's 1,248 windows, so the trunk segment ends of release
+  1.0's top and of 1.0.1's closed top outside them were not seen (run 14).
 * Surviving mutants: partition 14 and top 19 are counter bits that need 1,024 FIFO
   overflows or 65,536 CRC32 errors, beyond the bench's 40 s. Top 15 and 108 cannot be
   observed (reasoning in `runs/run6_repair_and_whole_signoff.rst`).
