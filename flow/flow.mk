@@ -5,20 +5,40 @@ TOP_SDC ?= constraints/liu_top.func.sdc
 
 PAIR_DIR := build/liu_lane_pair
 TOP_DIR := build/liu_top
-# the closed top after the trunk width stage, which its GDS, views, sign-off
-# and own checks read
-CLOSED_TOP_DIR := build/liu_top_closed
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
+PYTHON_EXE ?= python3
 
-# The platform resets DONT_USE_CELLS, so it goes on make's command line. Yosys
-# maps flops to DFFHQx4 otherwise, which has no scan twin.
+# The kit update, written from the installed kit: the banned cells, the
+# SIMPLE Liberty (which holds all of them) without them at every corner and
+# flavour, and the wire capacitance raised in setRC.tcl and in the extraction
+# rules. Every stage from synthesis on reads these files and depends on their
+# content.
+KIT_UPDATE_DIR ?= build/kit_update
+KIT_UPDATE_LIBS := $(foreach tag,L R SL,$(foreach corner,SS TT FF,$(KIT_UPDATE_DIR)/lib/asap7sc7p5t_SIMPLE_$(tag)VT_$(corner)_nldm_211120.lib))
+KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt setRC.tcl rcx_patterns.rules) $(KIT_UPDATE_LIBS)
+
+.PHONY: kit-update
+kit-update: $(KIT_UPDATE_FILES)
+
+$(KIT_UPDATE_FILES) &: scripts/kit_update.py
+	$(PYTHON_EXE) scripts/kit_update.py --kit $(KIT_DIR) --out $(KIT_UPDATE_DIR)
+
+# The platform resets DONT_USE_CELLS, so it goes on make's command line, with
+# the banned cells added from their list. Yosys maps flops to DFFHQx4
+# otherwise, which has no scan twin.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis maps to the slow corner's Liberty of config.mk's flavours (LVT and
+# RVT), with the kit update's SIMPLE copies in place of the kit's.
+SYNTH_LIBS = $(foreach tag,L R,$(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(tag)VT_SS_nldm_211120.lib.gz \
+  INVBUF_$(tag)VT_SS_nldm_220122.lib.gz OA_$(tag)VT_SS_nldm_211120.lib.gz SEQ_$(tag)VT_SS_nldm_220123.lib) \
+  $(abspath $(KIT_UPDATE_DIR)/lib/asap7sc7p5t_SIMPLE_$(tag)VT_SS_nldm_211120.lib))
 
 # extra flow variables for a trial synthesis, such as ASAP7_USE_VT="LVT RVT"
 SYNTH_TRIAL ?=
 
-.PHONY: synth-pair synth-top floorplan-pair place-pair abstract-pair floorplan-top place-top place views views-before views-after \
+.PHONY: synth-pair synth-top floorplan-pair place-pair abstract-pair floorplan-top place-top place views \
   cts-pair route-pair final-pair cts-top route-top final-top final FORCE
 
 synth-pair: $(PAIR_DIR)/reports/synth_cells.txt
@@ -34,7 +54,7 @@ route-pair: $(PAIR_DIR)/5_2_route.odb
 final-pair: $(PAIR_DIR)/6_final.gds $(PAIR_DIR)/6_final.png
 cts-top: $(TOP_DIR)/4_cts.odb
 route-top: $(TOP_DIR)/5_2_route.odb
-final-top: $(CLOSED_TOP_DIR)/6_final.gds $(CLOSED_TOP_DIR)/6_final.png
+final-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png
 final: final-pair final-top
 all: final
 
@@ -62,13 +82,14 @@ orfs_synth = env MAKEFLAGS= MFLAGS= $(MAKE) --no-print-directory -C $(FLOW_HOME)
   OBJECTS_DIR=$(abspath build/$(1)/objects) \
   SDC_FILE=$(abspath $(2)) \
   NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
+  WC_NLDM_LIB_FILES="$(SYNTH_LIBS)" \
+  DONT_USE_CELLS="$(SYNTH_DONT_USE) $$(tr '\n' ' ' < $(KIT_UPDATE_DIR)/banned_cells.txt)" \
   $(SYNTH_TRIAL) \
   $(abspath build/$(1))/1_2_yosys.v
 
 define synth_level
-$(1)/.synth.sha: private STAMP_SETTINGS = $(SYNTH_DONT_USE) $(SYNTH_TRIAL)
-$(1)/.synth.sha: $(RTL_FILES) $(wildcard flow/$(2)/config.mk flow/$(2)/canonicalize.tcl) $(3) $(SRAM_LIBS) FORCE
+$(1)/.synth.sha: private STAMP_SETTINGS = $(SYNTH_DONT_USE) $(notdir $(SYNTH_LIBS)) $(SYNTH_TRIAL)
+$(1)/.synth.sha: $(RTL_FILES) $(wildcard flow/$(2)/config.mk flow/$(2)/canonicalize.tcl) $(3) $(SRAM_LIBS) $(KIT_UPDATE_FILES) FORCE
 	$$(content_stamp)
 
 $(1)/1_2_yosys.v: $(1)/.synth.sha
@@ -95,15 +116,15 @@ liu_top_ENV = $(TOP_MACROS)
 # settings of the stages after placement, margins in ps
 # The partition's tree is SLVT: with LVT buffers its registers were clocked
 # 263 to 291 ps after the clock pin at SS, against the 150 ps planned (run 6).
-liu_lane_pair_BUILT_ENV = TOP_ROUTING_LAYER=M5 HOLD_MARGIN=10 SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 BALANCE_LEAVES=0 \
+liu_lane_pair_BUILT_ENV = TOP_ROUTING_LAYER=M5 HOLD_MARGIN=10 SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 REPAIR_SLEW=304 BALANCE_LEAVES=0 \
   CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=50 CTS_BUFFER=BUFx12_ASAP7_75t_SL CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_SL
-liu_top_BUILT_ENV = TOP_ROUTING_LAYER=M7 HOLD_MARGIN=10 SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 BALANCE_LEAVES=1 \
+liu_top_BUILT_ENV = TOP_ROUTING_LAYER=M7 HOLD_MARGIN=10 SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 REPAIR_SLEW=304 BALANCE_LEAVES=1 \
   CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30 CTS_BUFFER=BUFx12_ASAP7_75t_L CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
   MACRO_LIBS_FF="$(PAIR_DIR)/liu_lane_pair_fast.lib"
 
 # level, script, log, sdc, corner, build folder (build/LEVEL unless given)
 run_openroad = mkdir -p $(or $(6),build/$(1))/logs && env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow \
-  BUILD_DIR=$(or $(6),build/$(1)) DESIGN_NAME=$(1) \
+  BUILD_DIR=$(or $(6),build/$(1)) DESIGN_NAME=$(1) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) \
   SDC_FILE=$(4) LIB_CORNER=$(or $(5),SS) $($(1)_ENV) $($(1)_BUILT_ENV) \
   $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES) \
   -log $(or $(6),build/$(1))/logs/$(3).log $(2) > /dev/null \
@@ -112,7 +133,7 @@ run_openroad = mkdir -p $(or $(6),build/$(1))/logs && env QT_QPA_PLATFORM=offscr
 # level dir, level, stage database, script, inputs, sdc
 define stage
 $(1)/.$(3).sha: private STAMP_SETTINGS = $($(2)_ENV)
-$(1)/.$(3).sha: $(5) $(6) flow/load.tcl $(4) FORCE
+$(1)/.$(3).sha: $(5) $(6) $(KIT_UPDATE_FILES) flow/load.tcl $(4) FORCE
 	$$(content_stamp)
 
 $(1)/$(3).odb: $(1)/.$(3).sha
@@ -122,7 +143,7 @@ endef
 # the same for the stages after placement, with their own settings
 define built_stage
 $(1)/.$(3).sha: private STAMP_SETTINGS = $($(2)_ENV) $($(2)_BUILT_ENV)
-$(1)/.$(3).sha: $(5) $(6) flow/load.tcl flow/built.tcl $(4) FORCE
+$(1)/.$(3).sha: $(5) $(6) $(KIT_UPDATE_FILES) flow/load.tcl flow/built.tcl $(4) FORCE
 	$$(content_stamp)
 
 $(1)/$(3).odb: $(1)/.$(3).sha
@@ -134,7 +155,7 @@ endef
 # that replaces a failed incremental route in 5_3_eco_reroute.
 define repair_stage
 $(1)/.5_3_eco.sha: private STAMP_SETTINGS = $($(2)_ENV) $($(2)_BUILT_ENV)
-$(1)/.5_3_eco.sha: $(1)/5_3_extract.odb flow/reroute.tcl flow/routed_repair.tcl flow/load.tcl flow/built.tcl flow/eco.tcl $(3) FORCE
+$(1)/.5_3_eco.sha: $(1)/5_3_extract.odb $(KIT_UPDATE_FILES) flow/reroute.tcl flow/routed_repair.tcl flow/load.tcl flow/built.tcl flow/eco.tcl $(3) FORCE
 	$$(content_stamp)
 
 $(1)/5_3_eco.odb: $(1)/.5_3_eco.sha
@@ -183,31 +204,9 @@ $(eval $(call built_stage,$(TOP_DIR),liu_top,6_final,flow/final.tcl,$(TOP_DIR)/5
 $(PAIR_DIR)/6_final.def $(PAIR_DIR)/6_final.v $(PAIR_DIR)/6_final.spef: $(PAIR_DIR)/6_final.odb ;
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb ;
 
-# The clock trunk's M6 and M7 wires at the layers' minimum width on a routed
-# top (flow/trunk_width.tcl; no routing, no cell change): output folder, start
-# folder, kit (closed or update), settings, other inputs
-define trunk_stage
-$(1)/.6_final.sha: private STAMP_SETTINGS = $(4)
-$(1)/.6_final.sha: $(2)/6_final.odb $(TOP_SDC) $(5) flow/load.tcl flow/built.tcl flow/trunk_width.tcl FORCE
-	$$(content_stamp)
-
-$(1)/6_final.odb: $(1)/.6_final.sha
-	mkdir -p $(1)/logs && env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow BUILD_DIR=$(1) DESIGN_NAME=liu_top \
-	  SDC_FILE=$(TOP_SDC) LIB_CORNER=SS TRUNK_KIT=$(3) $(4) ECO_START=$(2) \
-	  $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES) \
-	  -log $(1)/logs/trunk_width.log flow/trunk_width.tcl > /dev/null \
-	  || { tail -n 20 $(1)/logs/trunk_width.log; exit 1; }
-
-$(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.odb ;
-endef
-
-# The closed top's final folder. The kit update's ECO starts from the routed
-# top in $(TOP_DIR), as before this stage.
-$(eval $(call trunk_stage,$(CLOSED_TOP_DIR),$(TOP_DIR),closed,$(liu_top_ENV) $(liu_top_BUILT_ENV),$(addprefix $(PAIR_DIR)/liu_lane_pair,_slow.lib _fast.lib)))
-
 # partition views for the top from the routed layout, one corner a session
 $(PAIR_DIR)/.abstract.sha: private STAMP_SETTINGS = $(liu_lane_pair_ENV)
-$(PAIR_DIR)/.abstract.sha: $(PAIR_DIR)/6_final.odb $(PAIR_DIR)/6_final.spef flow/abstract.tcl flow/load.tcl $(PAIR_SDC) FORCE
+$(PAIR_DIR)/.abstract.sha: $(PAIR_DIR)/6_final.odb $(PAIR_DIR)/6_final.spef $(KIT_UPDATE_FILES) flow/abstract.tcl flow/load.tcl $(PAIR_SDC) FORCE
 	$(content_stamp)
 
 $(PAIR_DIR)/liu_lane_pair.lef $(PAIR_DIR)/liu_lane_pair_slow.lib $(PAIR_DIR)/liu_lane_pair_typical.lib $(PAIR_DIR)/liu_lane_pair_fast.lib &: $(PAIR_DIR)/.abstract.sha
@@ -217,7 +216,6 @@ $(PAIR_DIR)/liu_lane_pair.lef $(PAIR_DIR)/liu_lane_pair_slow.lib $(PAIR_DIR)/liu
 
 # GDS, with the standard cells' and the partition's layouts merged in. The
 # fakeregfiles have no layout.
-PYTHON_EXE ?= python3
 KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 KIT_GDS := $(foreach tag,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 PAIR_GDS_INPUTS := $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
@@ -236,7 +234,7 @@ $(1)/6_final.gds: $(1)/.gds.sha
 endef
 
 $(eval $(call gds_level,$(PAIR_DIR),liu_lane_pair,$(PAIR_GDS_INPUTS)))
-$(eval $(call gds_level,$(CLOSED_TOP_DIR),liu_top,$(TOP_GDS_INPUTS)))
+$(eval $(call gds_level,$(TOP_DIR),liu_top,$(TOP_GDS_INPUTS)))
 
 # layout pictures, of any build folder of either level
 image_level = $(if $(filter liu_top%,$(notdir $(1))),liu_top,liu_lane_pair)
@@ -247,148 +245,33 @@ image_level = $(if $(filter liu_top%,$(notdir $(1))),liu_top,liu_lane_pair)
 	export IMAGE_STAGE=6_final; \
 	$(call run_openroad,$(call image_level,$*),flow/image.tcl,image_final,$(if $(filter liu_top%,$(notdir $*)),$(TOP_SDC),$(PAIR_SDC)),,$*)
 
-# the closed top's own views, each corner in a session of its own with the
+# the top's own views, each corner in a session of its own with the
 # partition's view of the same corner
 define top_view
-$(CLOSED_TOP_DIR)/liu_top_$(1).lib: private TOP_PAIR_VIEW = $(1)
-$(CLOSED_TOP_DIR)/liu_top_$(1).lib: $(CLOSED_TOP_DIR)/6_final.odb $(CLOSED_TOP_DIR)/6_final.spef $(PAIR_DIR)/liu_lane_pair_$(1).lib flow/abstract.tcl
-	$$(call run_openroad,liu_top,flow/abstract.tcl,abstract_$(1),$(TOP_SDC),$(2),$(CLOSED_TOP_DIR))
+$(TOP_DIR)/liu_top_$(1).lib: private TOP_PAIR_VIEW = $(1)
+$(TOP_DIR)/liu_top_$(1).lib: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(PAIR_DIR)/liu_lane_pair_$(1).lib flow/abstract.tcl
+	$$(call run_openroad,liu_top,flow/abstract.tcl,abstract_$(1),$(TOP_SDC),$(2),$(TOP_DIR))
 endef
 
 $(eval $(call top_view,slow,SS))
 $(eval $(call top_view,typical,TT))
 $(eval $(call top_view,fast,FF))
-$(CLOSED_TOP_DIR)/liu_top.lef: $(CLOSED_TOP_DIR)/liu_top_slow.lib ;
+$(TOP_DIR)/liu_top.lef: $(TOP_DIR)/liu_top_slow.lib ;
 
-# hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC,
-# before the kit update from the closed build and after it from the ECO's
-# level, build folder, before or after
+# hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
 define level_views
-build/views/$(1)/$(3)/.done: $(2)/6_final.gds $(2)/$(1).lef \
+build/views/$(1)/.done: $(2)/6_final.gds $(2)/$(1).lef \
   $(foreach view,slow typical fast,$(2)/$(1)_$(view).lib) \
   $(2)/6_final.v $(2)/6_final.spef constraints/$(1).func.sdc constraints/$(1).shift.sdc
-	mkdir -p build/views/$(1)/$(3)
-	cp $(2)/6_final.gds build/views/$(1)/$(3)/$(1).gds
-	cp $(2)/$(1).lef $(foreach view,slow typical fast,$(2)/$(1)_$(view).lib) build/views/$(1)/$(3)/
-	cp $(2)/6_final.v build/views/$(1)/$(3)/$(1).v
-	cp $(2)/6_final.spef build/views/$(1)/$(3)/$(1).spef
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc build/views/$(1)/$(3)/
+	mkdir -p build/views/$(1)
+	cp $(2)/6_final.gds build/views/$(1)/$(1).gds
+	cp $(2)/$(1).lef $(foreach view,slow typical fast,$(2)/$(1)_$(view).lib) build/views/$(1)/
+	cp $(2)/6_final.v build/views/$(1)/$(1).v
+	cp $(2)/6_final.spef build/views/$(1)/$(1).spef
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc build/views/$(1)/
 	touch $$@
 endef
 
-$(eval $(call level_views,liu_lane_pair,$(PAIR_DIR),before))
-$(eval $(call level_views,liu_top,$(CLOSED_TOP_DIR),before))
-views-before: build/views/liu_lane_pair/before/.done build/views/liu_top/before/.done
-views: views-before views-after
-
-# Kit update, taken as an ECO on the closed databases of both levels: the
-# banned cells are replaced, the layout is timed and repaired with the raised
-# wire capacitance and routed again incrementally, each level into a build of
-# its own. The top's ECO reads the partition's ECO views. The start folders
-# can point at copies of the closed builds.
-KIT_UPDATE_DIR ?= build/kit_update
-ECO_PAIR_START ?= $(PAIR_DIR)
-ECO_TOP_START ?= $(TOP_DIR)
-ECO_PAIR_DIR ?= build/liu_lane_pair_eco
-# the kit update's rounds on the top, then the trunk width stage, whose folder
-# holds the top after the kit update
-ECO_TOP_KIT_DIR ?= build/liu_top_eco
-ECO_TOP_DIR ?= build/liu_top_trunk
-KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt setRC.tcl rcx_patterns.rules)
-
-.PHONY: kit-update eco-pair eco-top eco
-
-kit-update: $(KIT_UPDATE_FILES)
-eco-pair: build/views/liu_lane_pair/after/.done
-eco-top: build/views/liu_top/after/.done
-eco: eco-pair eco-top
-
-# banned cells, Liberty without them, and the scaled RC, from the installed kit
-$(KIT_UPDATE_FILES) &: scripts/kit_update.py
-	$(PYTHON_EXE) scripts/kit_update.py --kit $(KIT_DIR) --out $(KIT_UPDATE_DIR)
-
-ECO_TOP_PAIR_VIEW = slow
-liu_lane_pair_ECO_ENV = $(liu_lane_pair_ENV) $(liu_lane_pair_BUILT_ENV) ECO_START=$(ECO_PAIR_START)
-liu_top_ECO_ENV = MACRO_LEFS="$(ECO_PAIR_DIR)/liu_lane_pair.lef" \
-  MACRO_LIBS="$(ECO_PAIR_DIR)/liu_lane_pair_$(ECO_TOP_PAIR_VIEW).lib" PLACE_DENSITY=0.60 \
-  $(liu_top_BUILT_ENV) MACRO_LIBS_FF="$(ECO_PAIR_DIR)/liu_lane_pair_fast.lib" ECO_START=$(ECO_TOP_START)
-
-# level, build folder, log, script, sdc, corner
-eco_openroad = mkdir -p $(2)/logs && env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow BUILD_DIR=$(2) DESIGN_NAME=$(1) \
-  SDC_FILE=$(5) LIB_CORNER=$(or $(6),SS) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) $($(1)_ECO_ENV) \
-  $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES) \
-  -log $(2)/logs/$(3).log $(4) > /dev/null \
-  || { tail -n 20 $(2)/logs/$(3).log; exit 1; }
-
-# level, build folder, start folder, sdc, other inputs. The closed layout is
-# extracted in a session of its own, since extraction drops the detailed
-# router's patches from the database that the ECO then routes. The ECO runs
-# a further round as long as the last one names it in eco_kit_round.
-define eco_level
-$(2)/.eco_closed.sha: private STAMP_SETTINGS = $($(1)_ECO_ENV)
-$(2)/.eco_closed.sha: $(3)/6_final.odb $(KIT_UPDATE_FILES) $(4) $(5) flow/load.tcl flow/built.tcl \
-  flow/eco_load.tcl flow/eco_swap.tcl flow/eco_closed.tcl FORCE
-	$$(content_stamp)
-
-$(2)/eco_closed.spef: $(2)/.eco_closed.sha
-	$$(call eco_openroad,$(1),$(2),eco_closed,flow/eco_closed.tcl,$(4))
-
-$(2)/.6_final.sha: private STAMP_SETTINGS = $($(1)_ECO_ENV)
-$(2)/.6_final.sha: $(2)/eco_closed.spef $(3)/6_final.odb $(KIT_UPDATE_FILES) $(4) $(5) flow/load.tcl flow/built.tcl \
-  flow/eco_load.tcl flow/eco_swap.tcl flow/routed_repair.tcl flow/eco_kit.tcl FORCE
-	$$(content_stamp)
-
-$(2)/6_final.odb: $(2)/.6_final.sha
-	$$(call eco_openroad,$(1),$(2),eco_kit,flow/eco_kit.tcl,$(4))
-	while [ -f $(2)/eco_kit_round ]; do \
-	  export ECO_ROUND=$$$$(cat $(2)/eco_kit_round); \
-	  $$(call eco_openroad,$(1),$(2),eco_kit_round$$$$ECO_ROUND,flow/eco_kit.tcl,$(4)); \
-	done
-
-$(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef: $(2)/6_final.odb ;
-endef
-
-$(eval $(call eco_level,liu_lane_pair,$(ECO_PAIR_DIR),$(ECO_PAIR_START),$(PAIR_SDC),$(SRAM_LIBS)))
-$(eval $(call eco_level,liu_top,$(ECO_TOP_KIT_DIR),$(ECO_TOP_START),$(TOP_SDC),$(addprefix $(ECO_PAIR_DIR)/liu_lane_pair,_slow.lib _fast.lib) $(ECO_TOP_KIT_DIR)/.pair_abstract))
-
-# the trunk width stage on the kit update's routed top
-$(eval $(call trunk_stage,$(ECO_TOP_DIR),$(ECO_TOP_KIT_DIR),update,$(liu_top_ECO_ENV) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR),$(KIT_UPDATE_FILES) \
-  $(addprefix $(ECO_PAIR_DIR)/liu_lane_pair,_slow.lib _fast.lib) flow/eco_load.tcl flow/eco_swap.tcl))
-
-# read_db replaces what read_lef loaded, so the top's database keeps the
-# partition abstract that it was closed with. The ECO partition must leave
-# that abstract as it was.
-$(ECO_TOP_KIT_DIR)/.pair_abstract: $(ECO_PAIR_DIR)/liu_lane_pair.lef $(ECO_PAIR_START)/liu_lane_pair.lef
-	mkdir -p $(@D)
-	cmp $^ || { echo "the partition's abstract changed in its ECO; the top's database still holds the closed one"; exit 1; }
-	touch $@
-
-$(eval $(call gds_level,$(ECO_PAIR_DIR),liu_lane_pair,$(PAIR_GDS_INPUTS)))
-$(eval $(call gds_level,$(ECO_TOP_DIR),liu_top,$(ECO_PAIR_DIR)/liu_lane_pair.lef $(ECO_PAIR_DIR)/6_final.gds))
-
-# partition views, one corner a session, as for the closed partition
-$(ECO_PAIR_DIR)/.abstract.sha: private STAMP_SETTINGS = $(liu_lane_pair_ENV)
-$(ECO_PAIR_DIR)/.abstract.sha: $(ECO_PAIR_DIR)/6_final.odb $(ECO_PAIR_DIR)/6_final.spef flow/abstract.tcl flow/load.tcl $(PAIR_SDC) FORCE
-	$(content_stamp)
-
-$(ECO_PAIR_DIR)/liu_lane_pair.lef $(foreach view,slow typical fast,$(ECO_PAIR_DIR)/liu_lane_pair_$(view).lib) &: $(ECO_PAIR_DIR)/.abstract.sha
-	$(call eco_openroad,liu_lane_pair,$(ECO_PAIR_DIR),abstract_slow,flow/abstract.tcl,$(PAIR_SDC),SS)
-	$(call eco_openroad,liu_lane_pair,$(ECO_PAIR_DIR),abstract_typical,flow/abstract.tcl,$(PAIR_SDC),TT)
-	$(call eco_openroad,liu_lane_pair,$(ECO_PAIR_DIR),abstract_fast,flow/abstract.tcl,$(PAIR_SDC),FF)
-
-# top views, each corner with the partition's ECO view of that corner
-define eco_top_view
-$(ECO_TOP_DIR)/liu_top_$(1).lib: private ECO_TOP_PAIR_VIEW = $(1)
-$(ECO_TOP_DIR)/liu_top_$(1).lib: $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/6_final.spef $(ECO_PAIR_DIR)/liu_lane_pair_$(1).lib flow/abstract.tcl
-	$$(call eco_openroad,liu_top,$(ECO_TOP_DIR),abstract_$(1),flow/abstract.tcl,$(TOP_SDC),$(2))
-endef
-
-$(eval $(call eco_top_view,slow,SS))
-$(eval $(call eco_top_view,typical,TT))
-$(eval $(call eco_top_view,fast,FF))
-$(ECO_TOP_DIR)/liu_top.lef: $(ECO_TOP_DIR)/liu_top_slow.lib ;
-
-# hand-off views after the update
-$(eval $(call level_views,liu_lane_pair,$(ECO_PAIR_DIR),after))
-$(eval $(call level_views,liu_top,$(ECO_TOP_DIR),after))
-views-after: build/views/liu_lane_pair/after/.done build/views/liu_top/after/.done
+$(eval $(call level_views,liu_lane_pair,$(PAIR_DIR)))
+$(eval $(call level_views,liu_top,$(TOP_DIR)))
+views: build/views/liu_lane_pair/.done build/views/liu_top/.done

@@ -8,7 +8,7 @@ twelve-word row per valid cycle (609 Gb/s of stream). It is implemented in the A
 1.0625 GHz as six lane-pair partitions (`liu_lane_pair`) and the top (`liu_top`), with 24
 SRAM macros.
 
-![Top of release 1.0.1 after the kit update (run 14)](runs/liu_top_route_run14.png)
+![Top of the 1.0.1 candidate after the kit update (run 14)](runs/liu_top_route_run14.png)
 
 ## Releases
 
@@ -35,6 +35,19 @@ Release 1.0 is commit 5d07351. Its top carries the 64 nm trunk wires on M6 and M
 the kit forbids, since the same rule of `flow/cts.tcl` built it; its sampled drc windows
 held no segment end, so its sign-off passed. This is reasoning from its flow; its layout
 was not read again.
+**Release 1.1** is in progress: the power recovery by clock gating of the
+specification's section *Power design*, as a drop-in for release 1.0.1 that must draw at
+most 24.9 mW in a partition and 183.0 mW for the whole unit on the measured stream. It is
+built on the updated kit from synthesis, with one set of hand-off views: synthesis, the
+timing of every layout stage and the final extraction read the kit update's Liberty
+without the banned cells and its raised wire capacitance, as sign-off's corners do, and
+there is no kit-update ECO. The outline, every pin and every macro stay as in release
+1.0.1, and `make signoff` compares them with release 1.0.1's list (`runs/dropin_1.0.1.txt`).
+So far only the partition has been built, through its clock tree (run 16). Release 1.1 is
+not signed off. Release 1.0.1, with its closed and updated views, its kit-update ECO and
+its sign-off configurations, stays buildable at its own commit: check out 3208498 and run
+`make signoff NUM_CORES=10` and `make signoff-frozen NUM_CORES=10` there.
+
 `make signoff NUM_CORES=10`
 (run 10) gave SIGNOFF PASS for both levels after the kit update (`liu_lane_pair_eco`, 30
 checks, and `liu_top_eco`, 31 checks), with power and drop over the whole workload run,
@@ -53,7 +66,8 @@ records are in `runs/`.
 ## Targets and results
 
 Figures are those of release 1.0.1 after the kit update (run 15 at 3208498, equal to run
-14's), unless the row says otherwise.
+14's), unless the row says otherwise. Release 1.1 has figures only from its partition's
+placement and tree stage (run 16).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -73,40 +87,31 @@ Figures are those of release 1.0.1 after the kit update (run 15 at 3208498, equa
 | DRC and LVS | clean | clean at all four configurations with the 32 nm trunk (run 15); before it, the top with the 64 nm trunk had one M6.W.3 marker and a 96 nm try 26 M6 spacing misses (run 14); LVS clean, 0 opens and shorts (the deck on sampled windows) | runs 14, 15 |
 | partition clock insertion at SS | about 150 ps | 214.9 ps mean at the registers, 200.5 ps in the timing view (closed layout, which the ECO left unchanged) | run 8 |
 | top clock insertion at SS | balanced to the partitions | registers 435 to 490 ps, partition registers 456 to 488 ps (flow, closed layout) | run 9 |
-| power at TT, measured stream of the workload run | reported | partition 29.30 mW after the kit update, 29.04 mW closed; whole unit 215.29 mW after the kit update, 213.18 mW closed (whole run, release 1.0: 22.44 and 159.65 mW) | runs 13, 14 |
-| kit update | no banned cell; 90% unmoved | 0 banned at both levels; partition 100% of 50,161 instances unmoved, top 100.00% of 72,777 (1 moved) | runs 14, 15 |
+| power at TT, measured stream of the workload run | release 1.1: partition <= 24.9 mW, whole unit <= 183.0 mW | 1.1 not yet measured; 1.0.1: partition 29.30 mW after the kit update, 29.04 mW closed; whole unit 215.29 mW after the kit update, 213.18 mW closed (whole run, release 1.0: 22.44 and 159.65 mW) | runs 13, 14 |
+| kit update | no banned cell | 1.1: 0 in the partition's synthesis; 1.0.1: 0 at both levels, with 100% of the partition's 50,161 instances and 100.00% of the top's 72,777 unmoved by its ECO | runs 14, 15 |
+| drop-in for 1.0.1 | outline, pins and macros unchanged | 1.1 partition: all 758 lines of its list equal after placement and after the tree stage; top not built | run 16 |
 | row loop | <= 8 cycles | 7 register stages, also checked in CI | run 10 |
 
 Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
 
 ## Open
 
-* The trunk's non-default rule in `flow/cts.tcl` still doubles the width on M6 and M7, and
-  the trunk width stage corrects it after routing at both tops. The next change that
-  rebuilds the top should keep the minimum width there (32 nm, the only width of the
-  layers' table below 160 nm), which makes the stage unnecessary. Sign-off's drc reads 250
-  of the top's 1,248 windows, so the other trunk segment ends were read in no run.
-* The extraction reads the trunk's wires at the layers' default width whatever its rule
-  says (11.89 ohm/um on a 64 nm M6 segment, 11.88 on a 32 nm one; run 14), so every timing
-  figure since run 7 took the trunk at 32 nm, which both tops of release 1.0.1 now draw.
-* The router's checker (`drt::check_drc`) saw no violation even for 1,000 nm trunk wires,
-  so the trunk width stage has no geometric check of its own; sign-off's routing and drc
-  checks judge it.
-* The top's repair stage still calls `repair_design` in its first round, which cost run
-  13's top 103 ps on one path until round 2 sized it away. The kit update's ECO avoids
-  this.
-* The repair stage's in-session retry after DRT-1231 has not yet run (no route stopped so
-  in runs 13 to 15).
-* Each round of the top's kit-update ECO took 43 to 54 minutes for 2 to 22 changed cells
-  (run 14), most of it in the detailed router's first pass; not looked into.
-* `scripts/view_margins.sh` times the partition with the clock slew that run 9 took at its
-  pin (50 ps at SS, 30 ps at FF), not the top's. Release 1.0's updated top gives `u_pair5`'s
-  pin about 54 and 45 ps (the other five about 26 and 15 ps); the cause was the lockup
-  latches behind pair 5 hanging from that pin's net. Release 1.0.1's top gives them their
-  own buffer, and its routed top reads 25.4 to 26.1 ps at all six pins at SS (run 13, flow
-  figures), so the check's 50 ps now overstates the slew.
-* Sizing for slew targets only pins over the limit: the top's worst signal slew is 317.6 ps
-  against 320 ps after the kit update (run 14; 319.4 ps in release 1.0).
+* Release 1.1 has been built only through the partition's tree stage (run 16). There it
+  stands at 55.6% of its core (8,115 um2), above the 7,814 to 7,959 um2 that the routed 54%
+  target leaves: the gated tree has 858 buffers against 494, with 57 ps between the earliest
+  and the latest register at SS against 28 ps, and more hold buffers follow from it. Its
+  mean register arrival rose from 229.0 to 263.0 ps at SS, away from the planned 150 ps.
+* The partition's three register-port gates miss setup on their enable from `reg_sel` by
+  up to 30.4 ps after the tree stage (flow, placement parasitics).
+* The routed repair stage's changes (no `repair_design` in its first round, slew repaired
+  to 304 ps), the retry after DRT-1231 in the same session and the clock trunk at the
+  layers' minimum width from the tree stage on have not yet run on a routed layout.
+* `runs/signoff.csv` holds release 1.0.1's figures under `liu_lane_pair` and `liu_top`, and
+  release 1.1 is meant to move the power figures, so its first whole sign-off will need
+  `SIGNOFF_FLAGS=--record`; the `_eco` rows belong to release 1.0.1.
+* Sign-off's drc reads 250 of the top's 1,248 windows, so the trunk segment ends of release
+  1.0's top outside them were not seen; release 1.0.1's tops draw the trunk at 32 nm
+  (run 15).
 * Surviving mutants: partition 14 and top 19 are counter bits that need 1,024 FIFO
   overflows or 65,536 CRC32 errors, beyond the bench's 40 s. Top 15 and 108 cannot be
   observed (reasoning in `runs/run6_repair_and_whole_signoff.rst`).
@@ -117,10 +122,10 @@ Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
 
 ## Hand-off views
 
-`make views` writes each level's views into `build/views/<level>/before` (the closed
-design) and `build/views/<level>/after` (the kit update's ECO). Each Liberty view is
-written in an OpenROAD session of its own, from an SDC without `set_driving_cell`.
-Chip integration notes are in `doc/integration.rst`.
+`make views` writes one set of views of each level into `build/views/<level>`, from the
+build on the updated kit. Each Liberty view is written in an OpenROAD session of its own,
+from an SDC without `set_driving_cell`. Chip integration notes are in
+`doc/integration.rst`.
 
 | View | Files | Written by |
 |---|---|---|
@@ -131,16 +136,13 @@ Chip integration notes are in `doc/integration.rst`.
 | parasitics | `<level>.spef` | the final stage's extraction |
 | constraints | `<level>.func.sdc`, `<level>.shift.sdc` | `constraints/` |
 
-| Level | Before the update | After the update |
-|---|---|---|
-| `liu_lane_pair` | run 8's partition, views written again in run 9 | the ECO of run 8's partition (run 9 flow), written, whole sign-off passed |
-| `liu_top` | run 13's rebuilt top with the trunk width stage (`build/liu_top_closed`), written, whole sign-off passed (run 15) | its ECO with the trunk width stage (`build/liu_top_trunk`), written, whole sign-off passed (runs 14, 15) |
+Release 1.0.1's views before and after the kit update are built at its own commit.
 
 The views are written from an SDC without `set_driving_cell` and `set_load`, and each
 clock pin's clock tree paths are written again from the clock latency with the partitions'
 internal trees, which the timing model writer leaves out. The partition views are
-optimistic for hold by up to 36 ps at outputs and 22 ps at inputs at SS; `doc/integration.rst`
-gives the margins to carry.
+optimistic for hold by up to 36 ps at outputs and 22 ps at inputs at SS (release 1.0.1);
+`doc/integration.rst` gives the margins to carry.
 
 ## Own checks
 
@@ -154,11 +156,11 @@ failing on a bad case under `tests/cases/`, in CI unless the case needs a routed
 | scan shift through every chain of a written netlist | `scripts/scan_flush.sh` | CI (placed partition), `make signoff` (both levels) |
 | row loop within 8 cycles | `scripts/check_row_loop.py` | CI |
 | floorplan and scan plan of the placed partition | `scripts/check_floorplan.tcl` | CI |
-| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff` (ECO data), `make signoff-frozen`; passes on release 1.0.1 (after the update hold +25.4 ps at SS, +6.2 ps at FF; closed +23.0 ps, +5.9 ps; run 15) |
-| no cell banned by the kit update in a final netlist | `scripts/check_banned.py` | CI (bad case), `make signoff`; 0 at both levels (run 10) |
-| share of instances the kit update's ECO left in place, at least 90% | `scripts/check_moved.py` | CI (bad case), `make signoff`; partition 100%, top 99.99% (run 10) |
+| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff`; passed on release 1.0.1 (hold +25.4 ps at SS, +6.2 ps at FF, run 14) |
+| no cell banned by the kit update in a final netlist | `scripts/check_banned.py` | CI (bad case), `make signoff`; 0 at both levels of release 1.0.1 (run 14) |
+| drop-in: both levels' die and core, every pin shape and every macro (master, origin, orientation) as in release 1.0.1's list `runs/dropin_1.0.1.txt` | `scripts/dropin.sh` | CI (bad case), `make signoff` |
 | routed utilisation, channels, aspect, SLVT share | `scripts/check_layout.tcl` | `make signoff` |
-| hold optimism of the partition's Liberty views against its own timing at SS and FF, within the top flow's margins in `constraints/liu_top.func.sdc` | `scripts/view_margins.sh` | `make signoff` (ECO partition), `make signoff-frozen`; its bad case needs the routed partition, so it runs by hand; ECO partition at SS: least output ratio 0.898 for a derate of 0.86, largest input excess 22.3 ps of 26 ps (runs 10 and 11) |
+| hold optimism of the partition's Liberty views against its own timing at SS and FF, at the largest clock slew that the routed top gives the six partition pins (`scripts/partition_pin_slew.tcl`; it fails when that figure cannot be read), within the top flow's margins in `constraints/liu_top.func.sdc` | `scripts/view_margins.sh` | `make signoff`; its bad case needs the routed partition, so it runs by hand; release 1.0.1 at SS with its top's 27.0 ps: least output ratio 0.890 for a derate of 0.86, largest input excess 19.9 ps of 26 ps (run 16) |
 
 ## Tools
 
@@ -172,17 +174,17 @@ Python 3. `make model` needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels (beside the rest), the reset simulation, the alignment assertions, the flow through placement of the partition and synthesis of the top, the early constraint checks, the floorplan, scan flush and row-loop checks, and the bad cases of the own checks that need no routed layout |
-| `make` or `make final` | both levels to GDS, the partition first and its views from its routed layout |
-| `make signoff` | both levels to GDS, their kit-update ECOs, the whole `signoff run` of each ECO level (the partition's beside the top's flow, the top's after it), and the own checks on the updated design: reset simulation, row loop, banned cells, unmoved share, flat timing, layout checks, the scan flush of both levels and the partition views' margins |
-| `make signoff-frozen` | the same sign-off and own checks on the closed design before the update, whose top is read after its trunk width stage (`build/liu_top_closed`) |
-| `make kit-update`, `make eco-pair`, `make eco-top` | the kit update's banned-cell list, Liberty and extraction rules from the installed kit; its ECO on the closed partition and top, into `build/liu_lane_pair_eco` and `build/liu_top_eco`, then the top's trunk width stage into `build/liu_top_trunk`, with their views in `build/views/<level>/after` |
-| `make views`, `make views-before`, `make views-after` | hand-off views of both levels in `build/views/<level>/before` and `after`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
+| `make` or `make final` | both levels to GDS on the updated kit, the partition first and its views from its routed layout |
+| `make signoff` | both levels to GDS, the whole `signoff run` of each level (the partition's beside the top's flow, the top's after it), and the own checks on that build: reset simulation, row loop, flat timing, layout checks, banned cells, drop-in, the scan flush of both levels and the partition views' margins |
+| `make kit-update` | the kit update's banned-cell list, Liberty without those cells and raised wire capacitance (`setRC.tcl`, extraction rules) from the installed kit into `build/kit_update`; every stage from synthesis on reads them and runs this first |
+| `make views` | hand-off views of both levels in `build/views/<level>`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make place` | synthesis and placement of both levels |
 | `make lint` | Verilator lint of the whole RTL |
 | `make bench` | `signoff` lock, design and bench checks of the top |
 | `make reset-sim`, `make align-assert`, `make scan-flush` | the reset simulation; the alignment assertions; the scan flush of both levels' final netlists |
 | `make model` | the Murphi models of the alignment protocol |
-| `make gate-cost` | the setup cost of clock gates on the power table's candidate registers, an estimate on both levels after the kit update (`scripts/gate_cost.tcl`), not a check |
+| `make activity` | per register group, the share of the workload run's measured-stream cycles in which its enable is low and in which it changes (`scripts/activity.sh`, groups in `scripts/activity_groups.txt`), an analysis, not a check |
+| `make gate-cost` | the setup cost of clock gates on the power table's candidate registers, an estimate on both levels' final build (`scripts/gate_cost.tcl`), not a check |
 
 Build results go to `build/`, which may be a link to a cache folder. The documents are in
 `doc/`: the specification (`doc/plan.rst`), the interface reference (`doc/interface.rst`),
