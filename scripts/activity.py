@@ -625,6 +625,13 @@ def build_probe(flops, groups, members, groups_file):
     for index, register in enumerate(registers):
         dimension = f" [{register['words']}]" if register["first"] is not None else ""
         code.append(f"  logic [{register['word_bits'] - 1}:0] previous_{index}{dimension};")
+
+    # a vector split into words is read through a flat copy, because a part-select of a
+    # packed array such as logic [7:0][2:0] counts elements and not bits
+    flat = {index for index, register in enumerate(registers)
+            if register["first"] is None and any(enable["words"] > 1 for _, enable, _, _ in checks[index])}
+    for index in sorted(flat):
+        code.append(f"  logic [{registers[index]['bits'] - 1}:0] current_{index};")
     code += ["",
              "  initial begin",
              "    armed = $value$plusargs(\"activity_start_ns=%f\", start_ns)",
@@ -659,6 +666,8 @@ def build_probe(flops, groups, members, groups_file):
             marks = "".join(f" touched[{group}] = 1;" for group in sorted(touches[index]))
             # a change in a cycle whose enable was low is a load that a gate on it would drop
             if register["first"] is None:
+                if index in flat:
+                    code.append(f"      current_{index} = {source};")
                 code += [f"      changes = $countones({source} ^ previous_{index});",
                          f"      if (counting && changes != 0) begin changed[{index}]++; flips[{index}] += changes;{marks} end"]
                 for k, (group, enable, word_bits, row) in enumerate(checks[index]):
@@ -668,7 +677,7 @@ def build_probe(flops, groups, members, groups_file):
                         code += [f"      low_change[{k}] = 0;",
                                  f"      if (changes != 0)",
                                  f"        for (int w = 0; w < {enable['words']}; w++)",
-                                 f"          if (({source}[w * {word_bits} +: {word_bits}] ^ previous_{index}[w * {word_bits} +: {word_bits}]) != 0"
+                                 f"          if ((current_{index}[w * {word_bits} +: {word_bits}] ^ previous_{index}[w * {word_bits} +: {word_bits}]) != 0"
                                  f" && !enable_sample[{enable['base']} + w]) low_change[{k}] = 1;"]
                 code.append(f"      previous_{index} = {source};")
             else:
