@@ -63,7 +63,9 @@ expect_failure() {
   grep -E '^(FAIL|  miss|  u_)' "$log" | head -n 12
 }
 
+# the sign-off corners read the kit update's Liberty, which make writes
 function_checks() {
+  step kit_update make kit-update
   for level in liu_lane_pair liu_top; do
     step "$level.function" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
       -j "$NUM_CORES" --out "$out/$level.function" &
