@@ -113,3 +113,25 @@ Open after this run
 * The register-port gates miss setup on ``reg_sel`` by up to 30.4 ps.
 * The routed repair without ``repair_design``, the slew target of 304 ps and the retry
   after DRT-1231 have not run, and the top has not been built on this flow.
+
+With the event counters' gates
+------------------------------
+
+The same stages ran again on the integrated branch with the event counters behind their
+own gates (``make cts-pair NUM_CORES=8`` in a new ``build/`` at fe93377, 18.5 minutes).
+Synthesis gave 124 ``ICGx1`` cells. After the tree stage:
+
+.. code-block:: text
+
+   utilization 55.8% (8150 of 14605 um2)
+   slow setup wns -41.1 tns -106.8, hold wns 2.3 tns 0.0
+   fast setup wns 65.4 tns 0.0, hold wns -10.3 tns -88.2
+   clock clk_core slow registers 7532, arrival min 231.4 mean 255.5 max 279.2
+   [INFO RSZ-0032] Inserted 2670 hold buffers.
+
+The only setup misses are the three register-port gates, whose enable comes from the
+``reg_sel`` pin with 711 ps of external delay (-41.1, -38.4 and -27.3 ps). Their 76 flops
+never change in the stream, so they save about 0.1 mW, and the gates must either leave the
+port register on the free clock or take a registered strobe. The 2,670 hold buffers of the
+tree stage come from the skew between gated and free branches that talk to each other,
+and with them the partition stands above its area window before routing. Both are open.
