@@ -43,8 +43,14 @@ timing of every layout stage and the final extraction read the kit update's Libe
 without the banned cells and its raised wire capacitance, as sign-off's corners do, and
 there is no kit-update ECO. The outline, every pin and every macro stay as in release
 1.0.1, and `make signoff` compares them with release 1.0.1's list (`runs/dropin_1.0.1.txt`).
-So far only the partition has been built, through its clock tree (run 16). Release 1.1 is
-not signed off. Release 1.0.1, with its closed and updated views, its kit-update ECO and
+The RTL adds 106 clock gates to each partition and 106 at the top (framing flag memories,
+the lanes' data stages, the row engine's stages, the register bus, configuration and
+enable-held groups, and the event counters). On the locked testbench it passes every bench
+run with the same results as release 1.0.1, the reset simulation, the alignment assertions,
+coverage (partition 99.7% of lines and 98.3% of branches, top 97.0% and 96.0%) and the
+mutant thresholds (partition 100% and 95% of control mutants, top 90% and 90%), in CI on a
+clean clone of commit 95fdb39. So far only the partition has been built, through its clock
+tree (run 16). Release 1.1 is not signed off. Release 1.0.1, with its closed and updated views, its kit-update ECO and
 its sign-off configurations, stays buildable at its own commit: check out 3208498 and run
 `make signoff NUM_CORES=10` and `make signoff-frozen NUM_CORES=10` there.
 
@@ -112,9 +118,16 @@ Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
 * Sign-off's drc reads 250 of the top's 1,248 windows, so the trunk segment ends of release
   1.0's top outside them were not seen; release 1.0.1's tops draw the trunk at 32 nm
   (run 15).
-* Surviving mutants: partition 14 and top 19 are counter bits that need 1,024 FIFO
-  overflows or 65,536 CRC32 errors, beyond the bench's 40 s. Top 15 and 108 cannot be
-  observed (reasoning in `runs/run6_repair_and_whole_signoff.rst`).
+* Surviving mutants of release 1.1's RTL (CI at 95fdb39): top 17 is a high counter bit
+  (`base[16]`) that needs 65,536 events, as in release 1.0.1. Top 90 (control) sets bit 8
+  of pair 5's register port in a counter's clear decode, and the testbench does not clear
+  that counter through such an address, so it is a listed miss. Top 15 and 94 and partition
+  100 change only a gate's reset term in front of registers that have no reset, so the gate
+  opens or closes in reset with nothing to observe. Top 21 inverts the clock of one flag
+  memory gate, which moves the word's write by half a cycle with the same data and cannot
+  be seen in a simulation without delays. Release 1.0.1's survivors were partition 14 and
+  top 19 (counter bits) and top 15 and 108 (reasoning in
+  `runs/run6_repair_and_whole_signoff.rst`).
 * The alignment assertions (`scripts/align_assert.sh`) never see two restarts near the
   16-cycle holdoff: the closest pair in the twelve bench runs is 40 cycles apart, across a
   core reset, and within one alignment 92. A holdoff shortened to 4 cycles alone passes
