@@ -108,7 +108,12 @@ Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
   and the latest register at SS against 28 ps, and more hold buffers follow from it. Its
   mean register arrival rose from 229.0 to 263.0 ps at SS, away from the planned 150 ps.
 * The partition's three register-port gates miss setup on their enable from `reg_sel` by
-  up to 30.4 ps after the tree stage (flow, placement parasitics).
+  up to 30.4 ps after the tree stage, and by 41.1 ps with the counters' gates (flow,
+  placement parasitics, run 16). They hold 76 flops that never change in the stream (about
+  0.1 mW), so the port register should stay on the free clock or take a registered strobe.
+* With the counters' gates the partition's tree stage inserted 2,670 hold buffers and left
+  it at 55.8% before routing (run 16): the gated and free branches that talk to each other
+  are not balanced through the gates yet.
 * The routed repair stage's changes (no `repair_design` in its first round, slew repaired
   to 304 ps), the retry after DRT-1231 in the same session and the clock trunk at the
   layers' minimum width from the tree stage on have not yet run on a routed layout.
