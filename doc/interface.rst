@@ -417,8 +417,9 @@ it, and they abandon any packet in progress.
 * A packet is taken in full, up to its ``tlast`` word, before it is checked.
 * The time from a command to its response is not fixed, because it includes two crossings
   between the clocks. From the acceptance of the last command word to a valid response
-  header it is 11 ``clk_cfg`` cycles for a write, 12 for a read of a top register and 14
+  header it is 11 ``clk_cfg`` cycles for a write, 12 for a read of a top register and 13
   for a read of a lane register, and each of the two crossings may take one cycle more.
+  A malformed packet is answered in 2 cycles, and a command with a bad address as a write.
 * ``cfg_in_tready`` and ``cfg_out_tvalid`` are low during a configuration reset, from at
   most three ``clk_cfg`` cycles after ``rst_cfg_n`` falls. A word that moves before then
   belongs to the abandoned packet.
@@ -470,8 +471,7 @@ Command packets
    * - ``8'h03``
      - counter read
      - header
-     - count - 1 is 0, the address is a counter. With clear set, the counter is cleared
-       after it is read.
+     - count - 1 is 0. With clear set, the counter is cleared after it is read.
 
 A packet that breaks a rule of its opcode, has another opcode, has another number of words
 or has a non-zero reserved field is malformed.
@@ -676,13 +676,15 @@ Lane counters
      - words sent on the transmit lane, fillers included
    * - ``0x87``
      - Sync rule hits
-     - Sync words changed by the Sync rule
+     - words to which the Sync rule was applied, also when the word is left unchanged
    * - ``0x88``
      - Scrambler State rule hits
-     - Scrambler State words changed by its rule
+     - words to which the Scrambler State rule was applied, also when the word is left
+       unchanged
    * - ``0x89``
      - Diagnostic rule hits
-     - Diagnostic words changed by its rule
+     - words to which the Diagnostic rule was applied, also when the word is left
+       unchanged
 
 Top registers
 ~~~~~~~~~~~~~
@@ -703,12 +705,14 @@ Top registers
      - [0] enable. [1] restart, write 1 to restart alignment, reads 0. Every write sets
        enable from bit 0, so a restart with alignment enabled is written as ``3``. With
        enable clear the controller is idle and issues no reads, and setting it again
-       starts a restart.
+       starts a restart. A write of 3 with enable clear starts one restart, which is not
+       counted.
    * - ``0x01``
      - ``ALIGN_STATUS``
      - RO
      - 0
-     - [0] aligned. [12:1] lanes started, bit 1 + L for lane L.
+     - [0] aligned. [12:1] lanes started, bit 1 + L for lane L. Reads 0 while enable is
+       clear.
    * - ``0x02``
      - ``ID``
      - RO
@@ -764,8 +768,8 @@ Top counters
      - alignment losses
      - restarts of an active alignment controller, one per restart, a written restart
        included. The first restart after a core reset or after enable is set is not
-       counted. While one lane is out of lock, the other lanes' FIFOs overflow about every
-       86 cycles at full rate, and each overflow counts.
+       counted. While one lane is out of lock, the other lanes' FIFOs overflow once per
+       metaframe, 64 words after their Sync word, and each overflow counts.
    * - ``0x81``
      - alignment starts
      - entries into the aligned state

@@ -122,6 +122,9 @@ The row engine sorts every row word into one of three classes.
    * - data
      - every other word, including invalid headers and control words of a reserved block type
 
+A rule never changes a word's class. The CRC24 fields follow the classes found at T1, also
+when the XOR mask changes bit 63.
+
 Interlaken rules
 ----------------
 
@@ -221,7 +224,7 @@ CRC24
 ~~~~~
 
 The burst CRC (section *CRC24 Protection*) uses the polynomial
-x^24 + x^23 + x^21 + x^20 + x^17 + x^15 + x^13 + x^12 + x^8 + x^4 + x^2 + x + 1
+x^24 + x^21 + x^20 + x^17 + x^15 + x^11 + x^9 + x^8 + x^6 + x^5 + x + 1
 (``24'h328B63``), non-reflected and most significant bit first.
 
 * A bit step computes fb = c[23] XOR d and c = {c[22:0], 0} XOR (fb ? ``24'h328B63`` : 0).
@@ -314,8 +317,9 @@ metaframe.
 * While hunting, the first Sync word found counts as the first of the 4 good Sync words.
   Sync is then expected every ``MF_LEN`` words, and a miss restarts the search.
 * In lock, a bad Sync is a word at the Sync position that is not a Sync word. A bad
-  Scrambler State is a word at the position after Sync whose raw header and block type are
-  not those of a Scrambler State word, or whose payload bits 57:0 differ from the running
+  Scrambler State is a word at the position after Sync whose header and block type as
+  received, with the inversion undone and before descrambling, are not those of a
+  Scrambler State word, or whose payload bits 57:0 differ from the running
   state before that word.
 * The descrambler loads its state from a Scrambler State word only when lock was not held
   before that word. In lock it runs on and only compares, so one bit error in the field is
@@ -350,7 +354,7 @@ Alignment FIFO
 ``fakeregfile_64x64`` through ``liu_sram_64x64`` and bits 66:64 in flops beside it.
 
 * After reset and after every ``aln_restart``, the FIFO is empty and waits for the next Sync
-  word seen in metaframe lock. It writes that word and every later valid word, in lock or
+  word at the Sync position seen in metaframe lock. It writes that word and every later valid word, in lock or
   not.
 * Every write sends a one-cycle pulse on ``aln_push`` for the lane, with the partition's
   epoch at the time of the write on ``aln_epoch`` in the same cycle.
@@ -483,8 +487,8 @@ Sync words of different metaframes, which no receiver can tell apart because eve
 carries its own scrambler state, and an overflow restart can fall at the same point of the
 metaframe every time, so that alignment is never reached. Such settings are outside the
 specified use. While one lane is out of lock, the other lanes'
-FIFOs overflow about every 86 cycles at full rate (64 words at 50 in 67), and each
-overflow restarts the alignment and counts a loss.
+FIFOs overflow once per metaframe, 64 words after their Sync word, and each overflow
+restarts the alignment and counts a loss.
 
 Model checking
 ~~~~~~~~~~~~~~
