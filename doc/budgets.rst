@@ -208,10 +208,6 @@ report does not count the multiplexer that a gate takes out of a path.
      - ``rx_a_valid``, ``rx_b_valid`` ports, 360 ps outside
      - 722 - 360 = 362
      - not timed
-   * - register port (partition, three leaf gates)
-     - ``reg_sel`` port, 711 ps outside
-     - 804 - 711 = 93
-     - not timed
    * - ``reg_rdata``, ``MF_LEN``, hunting offset (partition)
      - registers of the module (``access_read``, ``reg_rvalid``, the write decode,
        ``block_lock``)
@@ -259,11 +255,9 @@ module's ``local_rst_n``, a register beside the gate with the budget of 722 ps. 
 flops within the same budget. At the top it is ``top_rst_n``, with the budget of the gate that
 it feeds.
 
-The register port of the partition has the tightest enable. Its 93 ps hold the input
-buffer of ``reg_sel``, the route to the three gates and the gates' share of the derates,
-about 9 ps on a leaf clock branch of about 180 ps. Its gates therefore stand beside the
-register-bus pins, and each drives its flops directly. ``row_in_q`` would have the same
-93 ps and stays ungated.
+An enable from the ``reg_sel`` pin would leave a gate 804 - 711 = 93 ps for the input
+buffer, the route and the gate's share of the derates, so the partition's port register
+and ``row_in_q``, which would have the same 93 ps, stay ungated.
 
 Partition area window
 ---------------------
@@ -283,8 +277,8 @@ below.
      - Cells
      - Area (um2)
    * - new gates, ``ICGx1`` of 0.972 x 0.27 um (0.262 um2)
-     - 106
-     - +27.8
+     - 103
+     - +27.0
    * - ``local_rst_n`` flops, ``SDFHx1`` of 1.35 x 0.27 um (0.365 um2)
      - 20
      - +7.3
@@ -294,7 +288,7 @@ below.
      - -4.5
    * - total
      -
-     - about +31
+     - about +30
 
 A gate for every flag word would take 384 gates, about 101 um2, more than the room above
 release 1.0.1 by itself. Removing the multiplexers of the registers held by the word valid

@@ -1281,10 +1281,10 @@ which holding is safe.
      - 30
      - valid of the stage before
      - ``local_rst_n`` of the module
-   * - register port and read data
+   * - read data
      - partition
-     - 140
-     - 4
+     - 64
+     - 1
      - bus strobe
      - ``local_rst_n`` of the module
    * - hunting offset and ``MF_LEN``
@@ -1324,7 +1324,7 @@ which holding is safe.
      - increment or clear of the counter
      - ``top_rst_n``
 
-A partition then holds 124 gates (18 in place and 106 new) and the top 126 (20 and 106).
+A partition then holds 121 gates (18 in place and 103 new) and the top 126 (20 and 106).
 
 Framing flag memories
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1623,7 +1623,7 @@ Register bus gates
 
 No register transaction runs during the measured stream, and a transaction occupies the bus
 for a few cycles. The address, data and read-data registers of the bus are therefore gated
-on the bus strobe. The strobes themselves (``reg_sel``, ``reg_write``, ``reg_read``,
+on the bus strobe, except the partition's port register. The strobes themselves (``reg_sel``, ``reg_write``, ``reg_read``,
 ``reg_rvalid``, ``top_sel``, ``top_rvalid``) and the alignment pulses that share the channel
 stages (``aln_restart``, ``aln_read`` in ``u_control``, and the push, epoch, lock and
 overflow stages) have no row valid and stay on the free clock.
@@ -1637,13 +1637,6 @@ overflow stages) have no row valid and stay on the free clock.
      - Gates
      - Enable
      - Holds in
-   * - partition
-     - ``reg_addr_q``, ``reg_wdata_q`` of ``liu_lane_pair``
-     - 76
-     - 3
-     - ``reg_sel`` (port)
-     - every cycle without ``reg_sel``. Their readers take ``reg_write_q`` or
-       ``reg_read_q``, set only in the cycle after ``reg_sel``
    * - partition
      - ``reg_rdata`` of ``liu_pair_regs``
      - 64
@@ -1679,16 +1672,11 @@ overflow stages) have no row valid and stay on the free clock.
 The read-data registers load the answer and then the zero of the cycle after it, so they
 carry the same value as in release 1.0.1 in every cycle. A partition's ``reg_rdata`` is
 therefore still 0 whenever ``reg_rvalid`` is low, in the first cycle of a core reset too,
-because it keeps ``rst_n`` as its reset (see `Gate resets`_). The three gates of the
-partition's register port serve at most 26 flops each and stand beside the register-bus
-pins, because their enable comes from the ``reg_sel`` pin and has the tightest budget of the
-partition (timing and area budgets, section *Clock gate enables*).
-
-The port's 76 flops are split in the pins' order from south to north: ``reg_addr`` with
-``reg_wdata[13:0]`` (26 flops), ``reg_wdata[39:14]`` (26) and ``reg_wdata[63:40]`` (24).
-Each group is a generate scope (``g_reg_port[g].port_q``) beside its gate, and
-``reg_addr_q`` and ``reg_wdata_q`` remain as the wires that the partition's register block
-reads.
+because it keeps ``rst_n`` as its reset (see `Gate resets`_). The partition's port
+register (``reg_addr_q``, ``reg_wdata_q``, 76 flops) stays on the free clock, because an
+enable from the ``reg_sel`` pin leaves a gate only 93 ps (timing and area budgets, section
+*Clock gate enables*), which gates beside the pins missed by up to 41.1 ps after the tree
+stage. The bus is idle in the stream, so these flops seldom toggle.
 
 Enable-held registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2030,9 +2018,9 @@ tree buffers that stop below a gate are not counted.
    * - data stages of the lanes
      - partition
      - 1.0 to 1.1
-   * - register port and read data
+   * - read data
      - partition
-     - 0.25
+     - 0.15
    * - hunting offset and ``MF_LEN``
      - partition
      - 0.25

@@ -81,37 +81,12 @@ module liu_lane_pair (
     local_rst_n <= rst_n;
   end
 
-  // register port on the bus strobe, in three gates of at most 26 flops that stand beside
-  // the register-bus pins, because the reg_sel pin leaves a gate enable only 93 ps
-  logic [75:0] reg_port;
-  logic [75:0] reg_port_q;
-
-  assign reg_port = {reg_wdata, reg_addr};
-
-  for (genvar group = 0; group < 3; group++) begin : g_reg_port
-    localparam int LOW = 26 * group;
-    localparam int HIGH = (group == 2) ? 75 : LOW + 25;
-
-    logic            port_clock;
-    logic [HIGH:LOW] port_q;
-
-    liu_clock_gate u_gate (
-      .clk       (clk_core),
-      .enable    (reg_sel),
-      .reset     (~local_rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (port_clock)
-    );
-
-    always_ff @(posedge port_clock) begin
-      port_q <= reg_port[HIGH:LOW];
-    end
-
-    assign reg_port_q[HIGH:LOW] = port_q;
+  // register port on the free clock: an enable from the reg_sel pin leaves a gate too little
+  // of the cycle, and the bus is idle in the stream, so these flops seldom toggle
+  always_ff @(posedge clk_core) begin
+    reg_addr_q <= reg_addr;
+    reg_wdata_q <= reg_wdata;
   end
-
-  assign reg_addr_q = reg_port_q[11:0];
-  assign reg_wdata_q = reg_port_q[75:12];
 
   // receive data, loaded with valid words only
   logic [66:0] rx_port_data [2];

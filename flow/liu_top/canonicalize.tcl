@@ -1,4 +1,3 @@
-# The slang front end hands the partition's own generate variables and their
-# local parameters to each black-box instance as parameters, which the netlist
-# readers reject.
-setparam -unset slot -unset group -unset LOW -unset HIGH t:liu_lane_pair
+# The slang front end hands the partition's own generate variable to each
+# black-box instance as a parameter, which the netlist readers reject.
+setparam -unset slot t:liu_lane_pair
