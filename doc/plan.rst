@@ -96,8 +96,9 @@ place of the inversion bit.
      - Meaning
    * - 66
      - framing flag
-     - set when the header is ``10`` and payload bits 63:58 hold the block type of a Sync,
-       Scrambler State, Skip or Diagnostic word
+     - set on a Sync or Scrambler State word that the receive lane passed plain (see
+       `Scrambler`_), and when the header is ``10`` and payload bits 63:58 hold the block
+       type of a Skip or Diagnostic word
    * - 65:64
      - header
      - as received, even when invalid
@@ -116,9 +117,10 @@ The row engine sorts every row word into one of three classes.
    * - Class
      - Condition
    * - framing
-     - framing flag set
+     - header ``10`` and payload bits 63:58 hold the block type of a Sync, Scrambler State,
+       Skip or Diagnostic word, whatever the framing flag
    * - control
-     - framing flag clear, header ``10`` and payload bit 63 set (Burst and Idle control words)
+     - header ``10`` and payload bit 63 set (Burst and Idle control words)
    * - data
      - every other word, including invalid headers and control words of a reserved block type
 
@@ -436,7 +438,7 @@ leads to a restart:
 * the third consecutive Sync row without a lane's Sync word, while aligned and armed,
 * a restart written to ``ALIGN_CTRL``.
 
-A row at T1 is a Sync row when at least 7 of its 12 words are Sync words (framing flag set
+A row at T1 is a Sync row when at least 7 of its 12 words are Sync words (framing class
 and block type ``011110``). For every lane the controller counts the consecutive Sync rows
 in which the lane's word is not a Sync word, in a two-bit count. A Sync row in which the
 lane's word is a Sync word clears the lane's count, and other rows leave it unchanged. The
@@ -908,7 +910,9 @@ Framing rules
 
 Each lane has one framing rule for Sync, one for Scrambler State and one for Diagnostic
 words. A word's kind is found from its framing flag and block type at the output of the
-delay line, before any rule, and that kind is used by every later stage.
+delay line, before any rule, and that kind is used by every later stage. A word is of the
+Sync or Scrambler State kind only when the receive lane passed it plain, since only then is
+its framing flag set.
 
 .. list-table::
    :header-rows: 1
@@ -960,11 +964,13 @@ therefore counted by the receive lane and replaced by a good value.
 Transmit scrambler
 ~~~~~~~~~~~~~~~~~~
 
-``liu_tx_scrambler`` loads its state from payload bits 57:0 of every Scrambler State word as
-it arrived at the transmit lane, before any framing rule changed it, and advances 64 steps
-per word. Unlike the receiver, it does not require a Sync word before the Scrambler State
-word. It sends Sync and Scrambler State words plain and scrambles every other word,
-fillers included. A Scrambler State rule therefore changes the value sent without changing
+``liu_tx_scrambler`` sends plain exactly the words of the Sync and Scrambler State kinds,
+which are the words that the receive lane passed plain, and scrambles every other word with
+the running state, fillers included. A word that the receive lane descrambled is therefore
+scrambled again, even when its bits read as a Sync or Scrambler State word, and a line error
+in it reaches the far end as it came. The scrambler loads its state from payload bits 57:0
+of every word of the Scrambler State kind as it arrived at the transmit lane, before any
+framing rule changed it, and advances 64 steps per word. A Scrambler State rule therefore changes the value sent without changing
 the scrambling, and the receiver downstream sees a bad Scrambler State. Because the receive
 lane forwards the running state in that field while it is in lock, the transmit scrambler
 loads the state that the receiver kept, and a damaged field received in lock is not passed

@@ -14,6 +14,7 @@ module liu_rx_descrambler
   output logic        plain_lock_loss,
   output logic        sync_word,
   output logic        state_word,
+  output logic        plain_word,
   output logic        state_mismatch
 );
 
@@ -136,6 +137,7 @@ module liu_rx_descrambler
       plain_payload <= '0;
       sync_word <= 1'b0;
       state_word <= 1'b0;
+      plain_word <= 1'b0;
       state_mismatch <= 1'b0;
     end else begin
       plain_header <= stage_header;
@@ -143,6 +145,7 @@ module liu_rx_descrambler
       plain_payload[57:0] <= state_kept ? scrambler_state : descrambled[57:0];
       sync_word <= stage_sync;
       state_word <= stage_state;
+      plain_word <= ~scrambled;
       state_mismatch <= stage_payload[57:0] != scrambler_state;
     end
   end

@@ -51,6 +51,7 @@ module liu_rx_lane (
   logic        plain_lock_loss;
   logic        sync_word;
   logic        state_word;
+  logic        plain_word;
   logic        state_mismatch;
   logic        next_in_lock;
 
@@ -68,6 +69,7 @@ module liu_rx_lane (
     .plain_lock_loss(plain_lock_loss),
     .sync_word(sync_word),
     .state_word(state_word),
+    .plain_word(plain_word),
     .state_mismatch(state_mismatch)
   );
 
@@ -88,6 +90,7 @@ module liu_rx_lane (
     .block_lock_loss(plain_lock_loss),
     .sync_word(sync_word),
     .state_word(state_word),
+    .plain_word(plain_word),
     .state_mismatch(state_mismatch),
     .row_word(lane_word),
     .row_valid(lane_valid),

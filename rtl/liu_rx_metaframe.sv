@@ -11,6 +11,7 @@ module liu_rx_metaframe
   input  logic        block_lock_loss,
   input  logic        sync_word,
   input  logic        state_word,
+  input  logic        plain_word,
   input  logic        state_mismatch,
   output logic [66:0] row_word,
   output logic        row_valid,
@@ -107,11 +108,13 @@ module liu_rx_metaframe
   logic framing;
   logic row_clock;
 
+  // the framing flag marks the words that the transmit lane may send plain: a Sync or
+  // Scrambler State word only where the descrambler passed it plain, so that a descrambled
+  // word whose bits read as one is scrambled again downstream
   assign plain_control = plain_header == HEADER_CONTROL;
-  assign framing = plain_control &
-                   (plain_payload[63:58] == TYPE_SYNC ||
-                    plain_payload[63:58] == TYPE_SCRAMBLER_STATE ||
-                    plain_payload[63:58] == TYPE_SKIP ||
+  assign framing = plain_word |
+                   plain_control &
+                   (plain_payload[63:58] == TYPE_SKIP ||
                     plain_payload[63:58] == TYPE_DIAGNOSTIC);
 
   // gates and the registers behind them take a registered copy of rst_n, which comes too
