@@ -77,11 +77,56 @@ proc stitch_chain { name flops source_net sink } {
   utl::report "scan chain $name: [llength $flops] flops"
 }
 
+proc clock_net { inst } {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+
+# A link between flops on different clock gates, or between a gate and the
+# free clock, sees the skew between their trees in the shift mode: 84% of
+# such links in the partition needed hold buffers, against 10% of the others,
+# and they took 2,804 of its 3,587 hold cells (run 17). So the flops of each
+# clock net follow one another in their own serpentine, and the nets in a
+# serpentine of their centres.
+proc grouped_serpentine { flops } {
+  set members [dict create]
+  foreach inst $flops {
+    dict lappend members [clock_net $inst] $inst
+  }
+  set centres {}
+  dict for {net group} $members {
+    set x 0
+    set y 0
+    foreach inst $group {
+      lassign [$inst getLocation] ix iy
+      incr x $ix
+      incr y $iy
+    }
+    set count [llength $group]
+    lappend centres [list [expr { $x / $count }] [expr { $y / $count }] $net]
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set columns [expr { [$core dx] > [$core dy] }]
+  set keyed {}
+  foreach centre $centres {
+    lassign $centre x y net
+    if { $columns } {
+      lassign [list $y $x] x y
+    }
+    set band [expr { $y / 5400 }]
+    lappend keyed [list $band [expr { $band % 2 ? -$x : $x }] $net]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[serpentine [dict get $members [lindex $item 2]]]
+  }
+  return $ordered
+}
+
 # Chains differ by one flop at most. The partition's longer chains come first
 # and the top's last, so the top's full chains stay within a few flops.
 proc stitch_chains { flops sources sinks } {
   set chains [llength $sources]
-  set ordered [serpentine $flops]
+  set ordered [grouped_serpentine $flops]
   set count [llength $ordered]
   set length [expr { $count / $chains }]
   set longer [expr { $count % $chains }]
@@ -142,7 +187,8 @@ proc lockup_latch { name data clock x y } {
 # The top's core flops follow pair 5 on each chain and end at the west edge,
 # so that every partition input stays as the RTL wires it. Each chain takes
 # a band of the strip's height with an equal share of the flops and runs
-# east to west through it, in columns 5.4 um wide. A lockup latch, open
+# east to west through it, branch by branch, with each clock net's flops
+# together in columns 5.4 um wide. A lockup latch, open
 # while the clock is low, follows pair 5 and each change of clock branch, so
 # a link between branches holds for half a cycle.
 proc stitch_top_chains { flops sources sinks clock } {
@@ -159,14 +205,32 @@ proc stitch_top_chains { flops sources sinks clock } {
   set latches 0
   for { set chain 0 } { $chain < $chains } { incr chain } {
     set size [expr { $count / $chains + ($chain < $count % $chains) }]
-    set band {}
+    # each branch east to west, and in it each clock net's flops together,
+    # the nets from east to west
+    set members [dict create]
     foreach item [lrange $keyed $start [expr { $start + $size - 1 }]] {
       lassign $item y x inst
-      set column [expr { $x / 5400 }]
-      lappend band [list [expr { -$column }] [expr { $column % 2 ? -$y : $y }] $inst]
+      dict lappend members [list [clock_region $taps $x] [clock_net $inst]] $inst
     }
     incr start $size
-    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $band]] { lindex $item 2 }]
+    set groups {}
+    dict for {key group} $members {
+      set x 0
+      foreach inst $group {
+        incr x [lindex [$inst getLocation] 0]
+      }
+      lappend groups [list [lindex $key 0] [expr { $x / [llength $group] }] $group]
+    }
+    set ordered {}
+    foreach item [lsort -integer -decreasing -index 0 [lsort -integer -decreasing -index 1 $groups]] {
+      set band {}
+      foreach inst [lindex $item 2] {
+        lassign [$inst getLocation] x y
+        set column [expr { $x / 5400 }]
+        lappend band [list [expr { -$column }] [expr { $column % 2 ? -$y : $y }] $inst]
+      }
+      lappend ordered {*}[lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $band]] { lindex $entry 2 }]
+    }
 
     # a chain never ends on a synchroniser's first stage
     set last [llength $ordered]
