@@ -959,7 +959,10 @@ CRC32 insertion
 ``liu_tx_crc32`` computes the CRC32 over each metaframe as sent, after the rule changes of
 Sync and Scrambler State words and of Diagnostic bits 63:32. It restarts at every Sync word
 and inserts the field into bits 31:0 of every Diagnostic word. Received CRC32 errors are
-therefore counted by the receive lane and replaced by a good value.
+therefore counted by the receive lane and replaced by a good value. The state field is left
+out only in words of the Scrambler State kind, so a descrambled word that reads as a
+Scrambler State word is covered whole, and a receiver that finds that field by its block type
+counts a CRC32 error in that metaframe.
 
 Transmit scrambler
 ~~~~~~~~~~~~~~~~~~

@@ -163,6 +163,43 @@ workload = "test=workload"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
+# Four more runs of the top bench, beyond the twelve that the design's JSON may list: line
+# errors that the receive lane descrambles into a Sync or Scrambler State block type. They
+# are judged by coverage and mutants, not by bench.
+[[extra_bench]]
+top = "liu_tb"
+files = [
+  "rtl/liu_cfg_cdc.sv",
+  "rtl/liu_cfg_stream.sv",
+  "rtl/liu_crc24_power.sv",
+  "rtl/liu_crc24_scan.sv",
+  "rtl/liu_crc24_state.sv",
+  "rtl/liu_crc24_word.sv",
+  "rtl/liu_reg_master.sv",
+  "rtl/liu_reset_sync.sv",
+  "rtl/liu_row_burst.sv",
+  "rtl/liu_row_classify.sv",
+  "rtl/liu_row_closers.sv",
+  "rtl/liu_row_engine.sv",
+  "rtl/liu_row_expand.sv",
+  "rtl/liu_rule_match.sv",
+  "rtl/liu_rule_mode.sv",
+  "rtl/liu_rule_rank.sv",
+  "rtl/liu_sync_2ff.sv",
+  "rtl/liu_channel_stage.sv",
+  "rtl/liu_top.sv",
+  "rtl/liu_top_regs.sv",
+  "model/liu_ref_pkg.sv",
+  "tb/liu_bench_pkg.sv",
+  "tb/liu_tb.sv",
+]
+plusargs = [
+  "+test=damaged_sync",
+  "+test=damaged_state_type",
+  "+test=control_read_as_state",
+  "+test=control_read_as_sync",
+]
+
 # SRAM macros: the kit's LEF, and Liberty copies without power groups, whose
 # 1.5 mW an instance comes from the limits
 [[macro]]
