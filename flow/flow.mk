@@ -116,8 +116,11 @@ liu_top_ENV = $(TOP_MACROS)
 # settings of the stages after placement, margins in ps
 # The partition's tree is SLVT: with LVT buffers its registers were clocked
 # 263 to 291 ps after the clock pin at SS, against the 150 ps planned (run 6).
+# Its root buffer is a BUFx12 as well, since the builder gives every level
+# above the leaves the root's cell, and with a tree below each clock gate
+# 524 BUFx16f held 168 um2 (run 17).
 liu_lane_pair_BUILT_ENV = TOP_ROUTING_LAYER=M5 HOLD_MARGIN=10 SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 REPAIR_SLEW=304 BALANCE_LEAVES=0 \
-  CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=50 CTS_BUFFER=BUFx12_ASAP7_75t_SL CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_SL
+  CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=50 CTS_BUFFER=BUFx12_ASAP7_75t_SL CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_SL
 liu_top_BUILT_ENV = TOP_ROUTING_LAYER=M7 HOLD_MARGIN=10 SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 REPAIR_SLEW=304 BALANCE_LEAVES=1 \
   CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30 CTS_BUFFER=BUFx12_ASAP7_75t_L CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
   MACRO_LIBS_FF="$(PAIR_DIR)/liu_lane_pair_fast.lib"

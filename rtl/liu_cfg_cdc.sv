@@ -3,7 +3,6 @@ module liu_cfg_cdc (
   input  logic        rst_cfg_n,
   input  logic        clk_core,
   input  logic        rst_core_n,
-  input  logic        scan_en,
 
   output logic        link_up,
   output logic        request_ready,
@@ -73,10 +72,6 @@ module liu_cfg_cdc (
   core_state_t core_state;
   logic [1:0]  core_confirm_count;
   logic        core_dropped;
-  logic        core_take;
-  logic        core_answer;
-  logic        take_clock;
-  logic        answer_clock;
 
   // configuration side synchronisers
   liu_sync_2ff u_sync_core_down (
@@ -226,23 +221,13 @@ module liu_cfg_cdc (
   assign core_alive = core_up && !cfg_down_sync;
 
   // core side request capture
-  assign core_take = core_state == CORE_IDLE && core_alive && request_sync != acknowledge_toggle;
-
-  liu_clock_gate u_gate_take (
-    .clk       (clk_core),
-    .enable    (core_take),
-    .reset     (!rst_core_n),
-    .scan_en   (scan_en),
-    .gated_clk (take_clock)
-  );
-
-  always_ff @(posedge take_clock) begin
+  always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       transaction_op <= '0;
       transaction_address <= '0;
       transaction_wdata <= '0;
       transaction_clear <= 1'b0;
-    end else begin
+    end else if (core_state == CORE_IDLE && core_alive && request_sync != acknowledge_toggle) begin
       transaction_op <= held_op;
       transaction_address <= held_address;
       transaction_wdata <= held_wdata;
@@ -258,6 +243,8 @@ module liu_cfg_cdc (
       core_confirm_count <= '0;
       core_dropped <= 1'b0;
       transaction_start <= 1'b0;
+      held_status <= '0;
+      held_rdata <= '0;
     end else begin
       transaction_start <= 1'b0;
       if (!core_up)
@@ -290,8 +277,11 @@ module liu_cfg_cdc (
             core_dropped <= 1'b1;
           if (transaction_done) begin
             core_state <= CORE_IDLE;
-            if (core_alive && !core_dropped)
+            if (core_alive && !core_dropped) begin
+              held_status <= transaction_status;
+              held_rdata <= transaction_rdata;
               acknowledge_toggle <= !acknowledge_toggle;
+            end
           end
         end
 
@@ -299,27 +289,6 @@ module liu_cfg_cdc (
           core_state <= CORE_IDLE;
         end
       endcase
-    end
-  end
-
-  // answer held for the configuration side
-  assign core_answer = core_state == CORE_BUSY && transaction_done && core_alive && !core_dropped;
-
-  liu_clock_gate u_gate_answer (
-    .clk       (clk_core),
-    .enable    (core_answer),
-    .reset     (!rst_core_n),
-    .scan_en   (scan_en),
-    .gated_clk (answer_clock)
-  );
-
-  always_ff @(posedge answer_clock) begin
-    if (!rst_core_n) begin
-      held_status <= '0;
-      held_rdata <= '0;
-    end else begin
-      held_status <= transaction_status;
-      held_rdata <= transaction_rdata;
     end
   end
 

@@ -8,8 +8,8 @@ module liu_channel_stage #(
   output logic [WIDTH-1:0] q
 );
 
-  // one instance per copy keeps synthesis from merging equal copies, so that
-  // each stage can stand beside the partition or the gates that it drives
+  // one instance per partition keeps synthesis from merging equal copies,
+  // so that each stage can stand in the channel beside its partition
   if (RESET) begin : g_reset
     always_ff @(posedge clk) begin
       if (!rst_n) begin

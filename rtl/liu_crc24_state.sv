@@ -1,7 +1,6 @@
 module liu_crc24_state (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        row_valid,
   input  logic [23:0] row_last,
   input  logic        row_control,
   input  logic        row_data,
@@ -35,11 +34,11 @@ module liu_crc24_state (
     .result(carried_next)
   );
 
-  // rows of framing words only and cycles without a row leave the state alone
+  // rows of framing words only leave the state alone
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       carried <= CARRIED_RESET;
-    end else if (row_valid & (row_control | row_data)) begin
+    end else if (row_control | row_data) begin
       carried <= carried_next;
     end
   end

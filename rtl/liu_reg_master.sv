@@ -1,7 +1,6 @@
 module liu_reg_master (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
 
   input  logic             transaction_start,
   input  logic [1:0]       transaction_op,
@@ -49,11 +48,6 @@ module liu_reg_master (
   logic [63:0]        answer_data;
   logic [TARGETS-1:0] answer_valid_q;
   logic [63:0]        answer_data_q;
-  logic               request_load;
-  logic               request_clock;
-  logic               answer_clock;
-  logic               transaction_end;
-  logic               result_clock;
 
   // address decode
   assign lane = transaction_address[11:8];
@@ -72,43 +66,27 @@ module liu_reg_master (
   end
 
   // bus request
-  assign request_load = transaction_start && address_valid;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_sel <= '0;
       top_sel <= 1'b0;
       reg_write <= 1'b0;
       reg_read <= 1'b0;
+      reg_addr <= '0;
+      reg_wdata <= '0;
     end else begin
       reg_sel <= '0;
       top_sel <= 1'b0;
       reg_write <= 1'b0;
       reg_read <= 1'b0;
-      if (request_load) begin
+      if (transaction_start && address_valid) begin
         reg_sel <= target[5:0];
         top_sel <= target[6];
         reg_write <= (transaction_op == OP_WRITE);
         reg_read <= (transaction_op == OP_READ) || counter_read;
+        reg_addr <= {counter_read && transaction_clear, 2'b00, slot && !top_block, transaction_address[7:0]};
+        reg_wdata <= transaction_wdata;
       end
-    end
-  end
-
-  liu_clock_gate u_gate_request (
-    .clk       (clk),
-    .enable    (request_load),
-    .reset     (!rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (request_clock)
-  );
-
-  always_ff @(posedge request_clock) begin
-    if (!rst_n) begin
-      reg_addr <= '0;
-      reg_wdata <= '0;
-    end else begin
-      reg_addr <= {counter_read && transaction_clear, 2'b00, slot && !top_block, transaction_address[7:0]};
-      reg_wdata <= transaction_wdata;
     end
   end
 
@@ -122,78 +100,56 @@ module liu_reg_master (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       answer_valid_q <= '0;
-    else
-      answer_valid_q <= answer_valid;
-  end
-
-  // every read data input is 0 while its valid is low, so loading the answer and the cycle
-  // after it keeps answer_data_q as before
-  liu_clock_gate u_gate_answer (
-    .clk       (clk),
-    .enable    ((|answer_valid) | (|answer_valid_q)),
-    .reset     (!rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (answer_clock)
-  );
-
-  always_ff @(posedge answer_clock) begin
-    if (!rst_n)
       answer_data_q <= '0;
-    else
+    end else begin
+      answer_valid_q <= answer_valid;
       answer_data_q <= answer_data;
+    end
   end
 
   // transaction result
-  assign transaction_end = transaction_start ? (!address_valid || transaction_op == OP_WRITE)
-                                             : (waiting && ((|answer_valid_q) || wait_count[6]));
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expected <= '0;
       waiting <= 1'b0;
       wait_count <= '0;
       transaction_done <= 1'b0;
+      transaction_status <= STATUS_OK;
+      transaction_rdata <= '0;
     end else begin
-      transaction_done <= transaction_end;
+      transaction_done <= 1'b0;
       if (transaction_start) begin
-        if (address_valid && transaction_op != OP_WRITE) begin
+        if (!address_valid) begin
+          transaction_done <= 1'b1;
+          transaction_status <= STATUS_BAD_ADDRESS;
+          transaction_rdata <= '0;
+        end else if (transaction_op == OP_WRITE) begin
+          transaction_done <= 1'b1;
+          transaction_status <= STATUS_OK;
+          transaction_rdata <= '0;
+        end else begin
           expected <= target;
           waiting <= 1'b1;
           wait_count <= '0;
         end
       end else if (waiting) begin
         wait_count <= wait_count + 7'd1;
-        if ((|answer_valid_q) || wait_count[6]) begin
+        if (|answer_valid_q) begin
           expected <= '0;
           waiting <= 1'b0;
+          transaction_done <= 1'b1;
+          transaction_status <= STATUS_OK;
+          transaction_rdata <= answer_data_q;
+        end else if (wait_count[6]) begin
+          expected <= '0;
+          waiting <= 1'b0;
+          transaction_done <= 1'b1;
+          transaction_status <= STATUS_BAD_ADDRESS;
+          transaction_rdata <= '0;
         end
       end
-    end
-  end
-
-  liu_clock_gate u_gate_result (
-    .clk       (clk),
-    .enable    (transaction_end),
-    .reset     (!rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (result_clock)
-  );
-
-  always_ff @(posedge result_clock) begin
-    if (!rst_n) begin
-      transaction_status <= STATUS_OK;
-      transaction_rdata <= '0;
-    end else if (transaction_start) begin
-      transaction_status <= address_valid ? STATUS_OK : STATUS_BAD_ADDRESS;
-      transaction_rdata <= '0;
-    end else if (|answer_valid_q) begin
-      transaction_status <= STATUS_OK;
-      transaction_rdata <= answer_data_q;
-    end else begin
-      transaction_status <= STATUS_BAD_ADDRESS;
-      transaction_rdata <= '0;
     end
   end
 

@@ -1,7 +1,6 @@
 module liu_row_closers (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        valid,
   input  logic        start,
   input  logic        partial,
   input  logic [11:0] first_control,
@@ -41,7 +40,7 @@ module liu_row_closers (
     if (!rst_n) begin
       start_pending <= 1'b1;
       data_pending <= 1'b0;
-    end else if (valid) begin
+    end else begin
       start_pending <= partial | (start_now & ~any_control);
       if (any_control) begin
         data_pending <= data_tail;

@@ -3,7 +3,6 @@ module liu_row_engine #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
 
   input  logic             row_valid,
   input  logic [12*67-1:0] row_words,
@@ -70,16 +69,9 @@ module liu_row_engine #(
   assign mode = rule_mode;
   assign nth = rule_nth;
 
-  // each stage loads only when the stage before holds a row. the valid flags, marks, rule
-  // commit and rule-mode fields stay on the free clock.
-  logic gate_reset;
-
-  assign gate_reset = ~rst_n;
-
   // t1: row register
 
   logic              t1_valid;
-  logic              t1_gate_enable;
   logic              t1_start;
   logic [11:0][66:0] t1_words;
 
@@ -93,34 +85,8 @@ module liu_row_engine #(
     end
   end
 
-  // a copy of t1_valid drives the t2 gates, because t1_valid has little slack to the word
-  // classes. its own instance keeps synthesis from merging the two.
-  liu_channel_stage #(
-    .WIDTH(1)
-  ) u_t1_gate_enable (
-    .clk(clk),
-    .rst_n(rst_n),
-    .d(row_valid),
-    .q(t1_gate_enable)
-  );
-
-  for (genvar i = 0; i < 12; i++) begin : g_t1_lane
-    logic        clock;
-    logic [66:0] word;
-
-    liu_clock_gate u_gate (
-      .clk(clk),
-      .enable(row_valid),
-      .reset(gate_reset),
-      .scan_en(scan_en),
-      .gated_clk(clock)
-    );
-
-    always_ff @(posedge clock) begin
-      word <= row_words[67 * i +: 67];
-    end
-
-    assign t1_words[i] = word;
+  always_ff @(posedge clk) begin
+    t1_words <= row_words;
   end
 
   // word class
@@ -228,58 +194,17 @@ module liu_row_engine #(
   end
 
   always_ff @(posedge clk) begin
-    t2_mode <= mode;
-    t2_nth <= nth;
-  end
-
-  for (genvar i = 0; i < 12; i++) begin : g_t2_lane
-    logic        clock;
-    logic [66:0] inverted_word;
-    logic        control;
-    logic        data;
-    logic [23:0] weighted;
-    logic        win_valid;
-    logic [1:0]  win_rule;
-
-    liu_clock_gate u_gate (
-      .clk(clk),
-      .enable(t1_gate_enable),
-      .reset(gate_reset),
-      .scan_en(scan_en),
-      .gated_clk(clock)
-    );
-
-    always_ff @(posedge clock) begin
-      inverted_word <= ~t1_words[i];
-      control <= t1_control[i];
-      data <= t1_data[i];
-      weighted <= t1_weighted[i];
-      win_valid <= t1_win_valid[i];
-      win_rule <= t1_win_rule[i];
-    end
-
-    assign t2_inverted_words[i] = inverted_word;
-    assign t2_control[i] = control;
-    assign t2_data[i] = data;
-    assign t2_weighted[i] = weighted;
-    assign t2_win_valid[i] = win_valid;
-    assign t2_win_rule[i] = win_rule;
-  end
-
-  logic t2_row_clock;
-
-  liu_clock_gate u_t2_row_gate (
-    .clk(clk),
-    .enable(t1_gate_enable),
-    .reset(gate_reset),
-    .scan_en(scan_en),
-    .gated_clk(t2_row_clock)
-  );
-
-  always_ff @(posedge t2_row_clock) begin
+    t2_inverted_words <= ~t1_words;
+    t2_control <= t1_control;
+    t2_data <= t1_data;
     t2_partial <= t1_partial;
+    t2_weighted <= t1_weighted;
+    t2_win_valid <= t1_win_valid;
+    t2_win_rule <= t1_win_rule;
     t2_xor_high <= xor_high;
     t2_adjust <= adjust;
+    t2_mode <= mode;
+    t2_nth <= nth;
   end
 
   // segment sums over the row
@@ -378,77 +303,28 @@ module liu_row_engine #(
   end
 
   always_ff @(posedge clk) begin
-    t3_mode <= t2_mode;
-    t3_period_last <= t2_period_last;
-    t3_divisor <= t2_divisor;
-  end
-
-  for (genvar i = 0; i < 12; i++) begin : g_t3_lane
-    logic        clock;
-    logic [66:0] word;
-    logic [23:0] segment;
-    logic        first_control;
-    logic        lone_control;
-    logic        later_burst_end;
-    logic        room;
-    logic        room_after_first;
-    logic        win_valid;
-    logic [1:0]  win_rule;
-    logic [3:0]  rank;
-
-    liu_clock_gate u_gate (
-      .clk(clk),
-      .enable(t2_valid),
-      .reset(gate_reset),
-      .scan_en(scan_en),
-      .gated_clk(clock)
-    );
-
-    always_ff @(posedge clock) begin
-      word <= ~t2_inverted_words[i];
-      segment <= t2_segment[i];
-      first_control <= t2_first_control[i];
-      lone_control <= t2_lone_control[i];
-      later_burst_end <= t2_later_burst_end[i];
-      room <= t2_room[i];
-      room_after_first <= t2_room_after_first[i];
-      win_valid <= t2_win_valid[i];
-      win_rule <= t2_win_rule[i];
-      rank <= t2_rank[i];
-    end
-
-    assign t3_words[i] = word;
-    assign t3_segment[i] = segment;
-    assign t3_first_control[i] = first_control;
-    assign t3_lone_control[i] = lone_control;
-    assign t3_later_burst_end[i] = later_burst_end;
-    assign t3_room[i] = room;
-    assign t3_room_after_first[i] = room_after_first;
-    assign t3_win_valid[i] = win_valid;
-    assign t3_win_rule[i] = win_rule;
-    assign t3_rank[i] = rank;
-  end
-
-  logic t3_row_clock;
-
-  liu_clock_gate u_t3_row_gate (
-    .clk(clk),
-    .enable(t2_valid),
-    .reset(gate_reset),
-    .scan_en(scan_en),
-    .gated_clk(t3_row_clock)
-  );
-
-  always_ff @(posedge t3_row_clock) begin
+    t3_words <= ~t2_inverted_words;
     t3_partial <= t2_partial;
+    t3_segment <= t2_segment;
     t3_row_last <= t2_row_last;
+    t3_first_control <= t2_first_control;
+    t3_lone_control <= t2_lone_control;
+    t3_later_burst_end <= t2_later_burst_end;
+    t3_room <= t2_room;
+    t3_room_after_first <= t2_room_after_first;
     t3_any_control <= t2_any_control;
     t3_any_data <= t2_any_data;
     t3_data_tail <= t2_data_tail;
     t3_data_before_first <= t2_data_before_first;
+    t3_win_valid <= t2_win_valid;
+    t3_win_rule <= t2_win_rule;
+    t3_rank <= t2_rank;
     t3_count <= t2_count;
     t3_inverted_xor_high <= ~t2_xor_high;
     t3_inverted_adjust <= ~t2_adjust;
+    t3_mode <= t2_mode;
+    t3_period_last <= t2_period_last;
+    t3_divisor <= t2_divisor;
   end
 
   // kept and rebuilt control words
@@ -458,7 +334,6 @@ module liu_row_engine #(
   liu_row_closers u_closers (
     .clk(clk),
     .rst_n(rst_n),
-    .valid(t3_valid),
     .start(t3_start),
     .partial(t3_partial),
     .first_control(t3_first_control),
@@ -480,7 +355,6 @@ module liu_row_engine #(
   liu_rule_mode u_mode (
     .clk(clk),
     .rst_n(rst_n),
-    .valid(t3_valid),
     .commit_next(t2_commit),
     .period_next(t2_period_last),
     .mode(t3_mode),
@@ -500,7 +374,6 @@ module liu_row_engine #(
   liu_crc24_state u_state (
     .clk(clk),
     .rst_n(rst_n),
-    .row_valid(t3_valid),
     .row_last(t3_row_last),
     .row_control(t3_any_control),
     .row_data(t3_any_data),
@@ -551,51 +424,13 @@ module liu_row_engine #(
     end
   end
 
-  for (genvar i = 0; i < 12; i++) begin : g_t4_lane
-    logic        clock;
-    logic [66:0] inverted_word;
-    logic        mismatch;
-    logic        rebuilt;
-    logic        exceeded;
-    logic        applied;
-    logic [1:0]  win_rule;
-
-    liu_clock_gate u_gate (
-      .clk(clk),
-      .enable(t3_valid),
-      .reset(gate_reset),
-      .scan_en(scan_en),
-      .gated_clk(clock)
-    );
-
-    always_ff @(posedge clock) begin
-      inverted_word <= ~t3_out_words[i];
-      mismatch <= t3_mismatch[i];
-      rebuilt <= t3_rebuilt[i];
-      exceeded <= t3_exceeded[i];
-      applied <= t3_applied[i];
-      win_rule <= t3_win_rule[i];
-    end
-
-    assign t4_inverted_words[i] = inverted_word;
-    assign t4_mismatch[i] = mismatch;
-    assign t4_rebuilt[i] = rebuilt;
-    assign t4_exceeded[i] = exceeded;
-    assign t4_applied[i] = applied;
-    assign t4_win_rule[i] = win_rule;
-  end
-
-  logic t4_row_clock;
-
-  liu_clock_gate u_t4_row_gate (
-    .clk(clk),
-    .enable(t3_valid),
-    .reset(gate_reset),
-    .scan_en(scan_en),
-    .gated_clk(t4_row_clock)
-  );
-
-  always_ff @(posedge t4_row_clock) begin
+  always_ff @(posedge clk) begin
+    t4_inverted_words <= ~t3_out_words;
+    t4_mismatch <= t3_mismatch;
+    t4_rebuilt <= t3_rebuilt;
+    t4_exceeded <= t3_exceeded;
+    t4_applied <= t3_applied;
+    t4_win_rule <= t3_win_rule;
     t4_xor_high <= ~t3_inverted_xor_high;
     t4_adjust <= ~t3_inverted_adjust;
   end
@@ -664,72 +499,13 @@ module liu_row_engine #(
     end
   end
 
-  for (genvar i = 0; i < 12; i++) begin : g_t5_lane
-    logic        clock;
-    logic [66:0] word;
-
-    liu_clock_gate u_gate (
-      .clk(clk),
-      .enable(t4_valid),
-      .reset(gate_reset),
-      .scan_en(scan_en),
-      .gated_clk(clock)
-    );
-
-    always_ff @(posedge clock) begin
-      word <= t4_changed_words[i];
-    end
-
-    assign t5_words[i] = word;
-  end
-
-  logic t5_row_clock;
-
-  liu_clock_gate u_t5_row_gate (
-    .clk(clk),
-    .enable(t4_valid),
-    .reset(gate_reset),
-    .scan_en(scan_en),
-    .gated_clk(t5_row_clock)
-  );
-
-  always_ff @(posedge t5_row_clock) begin
+  always_ff @(posedge clk) begin
+    t5_words <= t4_changed_words;
     t5_errors <= t4_errors;
     t5_closers_exceeded <= t4_closers_exceeded;
     t5_rule_hits <= t4_rule_hits;
     t5_rebuilt_count <= t4_rebuilt_count;
-  end
-
-  for (genvar i = 0; i < 12; i++) begin : g_t6_lane
-    logic        clock;
-    logic [66:0] inverted_word;
-
-    liu_clock_gate u_gate (
-      .clk(clk),
-      .enable(t5_valid),
-      .reset(gate_reset),
-      .scan_en(scan_en),
-      .gated_clk(clock)
-    );
-
-    always_ff @(posedge clock) begin
-      inverted_word <= ~t5_words[i];
-    end
-
-    assign t6_inverted_words[i] = inverted_word;
-  end
-
-  logic t6_row_clock;
-
-  liu_clock_gate u_t6_row_gate (
-    .clk(clk),
-    .enable(t5_valid),
-    .reset(gate_reset),
-    .scan_en(scan_en),
-    .gated_clk(t6_row_clock)
-  );
-
-  always_ff @(posedge t6_row_clock) begin
+    t6_inverted_words <= ~t5_words;
     t6_errors <= t5_errors;
     t6_closers_exceeded <= t5_closers_exceeded;
     t6_rule_hits <= t5_rule_hits;
@@ -738,7 +514,7 @@ module liu_row_engine #(
 
   assign out_words = ~t6_inverted_words;
 
-  // t7: row events, none without a row at t6
+  // t7: row events
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -748,10 +524,10 @@ module liu_row_engine #(
       ev_rebuilt <= '0;
       ev_row <= 1'b0;
     end else begin
-      ev_crc24_errors <= out_valid ? t6_errors : '0;
-      ev_closers_exceeded <= out_valid ? t6_closers_exceeded : '0;
-      ev_rule_hits <= out_valid ? t6_rule_hits : '0;
-      ev_rebuilt <= out_valid ? t6_rebuilt_count : '0;
+      ev_crc24_errors <= t6_errors;
+      ev_closers_exceeded <= t6_closers_exceeded;
+      ev_rule_hits <= t6_rule_hits;
+      ev_rebuilt <= t6_rebuilt_count;
       ev_row <= out_valid;
     end
   end

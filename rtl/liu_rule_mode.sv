@@ -1,7 +1,6 @@
 module liu_rule_mode (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             valid,
   input  logic [3:0]       commit_next,
   input  logic [3:0][15:0] period_next,
   input  logic [3:0][1:0]  mode,
@@ -103,8 +102,6 @@ module liu_rule_mode (
 
     assign restart = period_next[k];
 
-    // a commit is taken in any cycle, so that a rule write between rows is not lost, and the
-    // step only with a row at t3, whose fields are held otherwise
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         distance <= '0;
@@ -114,7 +111,7 @@ module liu_rule_mode (
         distance <= restart;
         near <= (restart[15:4] == 12'h000) ? restart[3:0] : 4'hF;
         armed[k] <= 1'b1;
-      end else if (valid) begin
+      end else begin
         distance <= distance_next;
         near <= near_next;
         armed[k] <= armed_next;

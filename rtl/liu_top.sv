@@ -465,7 +465,6 @@ module liu_top #(
   ) u_row_engine (
     .clk(clk_core),
     .rst_n(top_rst_n),
-    .scan_en(scan_en),
     .row_valid(row_valid),
     .row_words(row_words),
     .row_start(row_start),
@@ -575,11 +574,7 @@ module liu_top #(
   logic [11:0] reg_addr;
   logic [63:0] reg_wdata;
   logic [PAIRS-1:0] reg_rvalid;
-
-  // each pair's slice of the read data has a gated clock of its own
-  /* verilator lint_off MULTIDRIVEN */
   logic [PAIRS*64-1:0] reg_rdata;
-  /* verilator lint_on MULTIDRIVEN */
 
   // restart, read and register bus, one channel stage beside every partition
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_channel
@@ -592,23 +587,11 @@ module liu_top #(
       .q({pair_restart[pair], pair_read[pair], pair_reg_sel[pair], pair_reg_write[pair], pair_reg_read[pair]})
     );
 
-    // address and data load only with a request to the pair, which samples them only with
-    // its reg_sel
-    logic data_clock;
-
-    liu_clock_gate u_data_gate (
-      .clk(clk_core),
-      .enable(reg_sel[pair]),
-      .reset(!top_rst_n),
-      .scan_en(scan_en),
-      .gated_clk(data_clock)
-    );
-
     liu_channel_stage #(
       .WIDTH(76),
       .RESET(1'b0)
     ) u_data (
-      .clk(data_clock),
+      .clk(clk_core),
       .rst_n(top_rst_n),
       .d({reg_addr, reg_wdata}),
       .q({pair_reg_addr[pair], pair_reg_wdata[pair]})
@@ -622,19 +605,7 @@ module liu_top #(
       end
     end
 
-    // read data loads the answer and the zero after it, so it reads 0 whenever its valid is
-    // low, as before
-    logic rdata_clock;
-
-    liu_clock_gate u_rdata_gate (
-      .clk(clk_core),
-      .enable(pair_reg_rvalid[pair] | reg_rvalid[pair]),
-      .reset(!top_rst_n),
-      .scan_en(scan_en),
-      .gated_clk(rdata_clock)
-    );
-
-    always_ff @(posedge rdata_clock) begin
+    always_ff @(posedge clk_core) begin
       reg_rdata[64 * pair +: 64] <= pair_reg_rdata[pair];
     end
   end
@@ -690,7 +661,6 @@ module liu_top #(
     .rst_cfg_n(cfg_rst_n),
     .clk_core(clk_core),
     .rst_core_n(top_rst_n),
-    .scan_en(scan_en),
     .link_up(link_up),
     .request_ready(request_ready),
     .request_valid(request_valid),
@@ -714,7 +684,6 @@ module liu_top #(
   liu_reg_master u_reg_master (
     .clk(clk_core),
     .rst_n(top_rst_n),
-    .scan_en(scan_en),
     .transaction_start(transaction_start),
     .transaction_op(transaction_op),
     .transaction_address(transaction_address),

@@ -75,35 +75,21 @@ module liu_top_regs #(
   assign unused_address = ^reg_addr[10:8];
 
   // access capture
-  logic access_clock;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_write <= 1'b0;
       access_read <= 1'b0;
-    end else begin
-      access_write <= top_sel && reg_write;
-      access_read <= top_sel && reg_read;
-    end
-  end
-
-  liu_clock_gate u_gate_access (
-    .clk       (clk),
-    .enable    (top_sel),
-    .reset     (core_reset),
-    .scan_en   (scan_en),
-    .gated_clk (access_clock)
-  );
-
-  always_ff @(posedge access_clock) begin
-    if (!rst_n) begin
       access_clear <= 1'b0;
       access_address <= '0;
       access_wdata <= '0;
     end else begin
-      access_clear <= reg_addr[11];
-      access_address <= reg_addr[7:0];
-      access_wdata <= reg_wdata;
+      access_write <= top_sel && reg_write;
+      access_read <= top_sel && reg_read;
+      if (top_sel) begin
+        access_clear <= reg_addr[11];
+        access_address <= reg_addr[7:0];
+        access_wdata <= reg_wdata;
+      end
     end
   end
 
@@ -287,7 +273,6 @@ module liu_top_regs #(
     ) u_counter (
       .clk       (clk),
       .rst_n     (rst_n),
-      .scan_en   (scan_en),
       .increment (event_increment[index]),
       .clear     (counter_clear[index]),
       .value     (counter_value[index])
@@ -320,28 +305,13 @@ module liu_top_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       top_rvalid <= 1'b0;
-    else
-      top_rvalid <= access_read;
-  end
-
-  // the zero after the answer is loaded too, so top_rdata reads 0 whenever top_rvalid is low
-  logic read_clock;
-
-  liu_clock_gate u_gate_read (
-    .clk       (clk),
-    .enable    (access_read | top_rvalid),
-    .reset     (core_reset),
-    .scan_en   (scan_en),
-    .gated_clk (read_clock)
-  );
-
-  always_ff @(posedge read_clock) begin
-    if (!rst_n)
       top_rdata <= '0;
-    else
+    end else begin
+      top_rvalid <= access_read;
       top_rdata <= access_read ? read_value : '0;
+    end
   end
 
 endmodule
