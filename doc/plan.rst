@@ -1237,6 +1237,15 @@ and macros, clocks, modes and every other target stay as in release 1.0.1, and t
 testbench and the reference model are those of release 1.0.1. Release 1.1 is built on the
 updated kit from synthesis on.
 
+The top of this build keeps release 1.0.1's registers on the free clock, apart from its
+event counters, and takes the word classes of `Word classes`_. On the top's first tree
+stage with all its gates (run 17, on the partition's views from its tree stage), the
+trunk's branches gave the gates' clock pins 169 to 431 ps and their registers 298 to 520 ps
+at SS on placement parasitics, and global routing read up to -101 ps of setup at SS and
+-110 ps of hold at FF. The sections below on the row engine's stages, idle rows, the
+rule commit, the top's register bus and its configuration path therefore describe gates
+that are not built, until the top's tree balances them.
+
 .. list-table:: Power on the measured stream at TT
    :header-rows: 1
 
@@ -1333,7 +1342,7 @@ which holding is safe.
      - increment or clear of the counter
      - ``top_rst_n``
 
-A partition then holds 121 gates (18 in place and 103 new) and the top 126 (20 and 106).
+A partition then holds 121 gates (18 in place and 103 new). The top as built holds 30 (20 in place and its 10 event counters' gates), and 126 with every gate of the plan (20 and 106).
 
 Framing flag memories
 ~~~~~~~~~~~~~~~~~~~~~

@@ -273,6 +273,7 @@ module liu_top_regs #(
     ) u_counter (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .increment (event_increment[index]),
       .clear     (counter_clear[index]),
       .value     (counter_value[index])
