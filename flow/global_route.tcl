@@ -78,9 +78,14 @@ if { !$over_partitions } {
 } else {
   # Slew, and hold with delay cells in front of the register pins under the
   # margin: run 5's routed top missed hold by 44 ps at FF, where these
-  # parasitics had read 74 ps.
-  repair_design -slew_margin 15 -cap_margin 15
+  # parasitics had read 74 ps. The repair runs inside an incremental route
+  # on placement parasitics, as the balancing does: begun after the repair,
+  # the route's end stopped with EST-0104 (inconsistent parasitics state),
+  # and on routed parasitics every repeater rerouted the congested nets
+  # around it (run 17).
   global_route -start_incremental
+  estimate_parasitics -placement
+  repair_design -slew_margin 15 -cap_margin 15
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
