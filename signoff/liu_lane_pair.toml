@@ -163,9 +163,10 @@ workload = "test=workload"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
-# Four more runs of the top bench, beyond the twelve that the design's JSON may list: line
-# errors that the receive lane descrambles into a Sync or Scrambler State block type. They
-# are judged by coverage and mutants, not by bench.
+# Six more runs of the top bench, beyond the twelve that the design's JSON may list: line
+# errors that the receive lane descrambles into a Sync or Scrambler State block type, Sync
+# words missing on one lane at a time, and counter reads with clear on both slots of a pair.
+# They are judged by coverage and mutants, not by bench.
 [[extra_bench]]
 top = "liu_tb"
 files = [
@@ -198,6 +199,8 @@ plusargs = [
   "+test=damaged_state_type",
   "+test=control_read_as_state",
   "+test=control_read_as_sync",
+  "+test=sync_miss",
+  "+test=counter_clear",
 ]
 
 # SRAM macros: the kit's LEF, and Liberty copies without power groups, whose

@@ -111,9 +111,10 @@ reason = "lockup latches on the scan links that follow pair 5 or cross between c
 registers = ["u_align.count", "u_align.miss", "channel_epoch", "align_epoch"]
 reason = "the controller's counter and miss arrays are vectors in the netlist, and each pair's two epoch registers are one"
 
-# Four more runs of the top bench, beyond the twelve that the design's JSON may list: line
-# errors that the receive lane descrambles into a Sync or Scrambler State block type. They
-# are judged by coverage and mutants, not by bench.
+# Six more runs of the top bench, beyond the twelve that the design's JSON may list: line
+# errors that the receive lane descrambles into a Sync or Scrambler State block type, Sync
+# words missing on one lane at a time, and counter reads with clear on both slots of a pair.
+# They are judged by coverage and mutants, not by bench.
 [[extra_bench]]
 top = "liu_tb"
 files = ["model/liu_ref_pkg.sv", "tb/liu_bench_pkg.sv", "tb/liu_tb.sv"]
@@ -122,6 +123,8 @@ plusargs = [
   "+test=damaged_state_type",
   "+test=control_read_as_state",
   "+test=control_read_as_sync",
+  "+test=sync_miss",
+  "+test=counter_clear",
 ]
 
 # resets
