@@ -319,6 +319,29 @@ clocks, and the figures come from extracted parasitics, sign-off's own where it 
      - 44,921 (partition)
      - 51.5% (partition); 55.6% after the tree
 
+   * - 17
+     - 4acffa1 stages, RTL 73e5cff (``make``, 8 threads)
+     - partition
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +2.1 (signoff)
+     - 0
+     - +3.8 ps at FF (signoff)
+     - none
+     - 0; signoff drc passed
+     - 45,028
+     - 54.02% routed
+   * - 17
+     - 4acffa1 stages, RTL 73e5cff (``make``, 8 threads)
+     - top
+     - GDS, whole sign-off: SIGNOFF FAIL (slack, electrical); flat timing fails at SS
+     - -25.9 (signoff), 3 endpoints; -206.4 flat
+     - -29.5
+     - +5.7 ps at FF (signoff)
+     - global route left congestion (GRT-0115), which detailed routing cleared
+     - 0; signoff drc passed
+     - 49,169
+     - 83.6% (partitions included)
+
 Run 4 is the first with clock trees and routing: hold is measured with propagated clocks at
 FF, and timing comes from signoff's own extraction. Its partition was built in a scratch
 folder without the later changes named in its record.
@@ -330,4 +353,4 @@ Records: :doc:`run1_first_synthesis_and_placement`, :doc:`run2_strip_and_channel
 :doc:`run9_view_margins_and_rounds`, :doc:`run10_release_signoff`, :doc:`run11_make_rounds`,
 :doc:`run12_power_window`, :doc:`run13_window_record_and_trunk`,
 :doc:`run14_top_window_and_trunk_width`, :doc:`run15_release_1_0_1`,
-:doc:`run16_updated_kit_partition`.
+:doc:`run16_updated_kit_partition`, :doc:`run17_transmit_repair_layout`.

@@ -8,7 +8,7 @@ twelve-word row per valid cycle (609 Gb/s of stream). It is implemented in the A
 1.0625 GHz as six lane-pair partitions (`liu_lane_pair`) and the top (`liu_top`), with 24
 SRAM macros.
 
-![Top of the 1.0.1 candidate after the kit update (run 14)](runs/liu_top_route_run14.png)
+![Top of the current design, routed (run 17)](runs/liu_top_route_run17.png)
 
 ## Releases
 
@@ -23,7 +23,7 @@ kit update (29 checks; 29.30 mW, static drop 0.478%), the top after it (30 check
 Every own check passed on both: the reset simulation, the row loop, flat timing at SS and
 FF in both modes, the layout checks, the scan flush of both levels and the partition
 views' margins, and on the updated design also the banned cells and the unmoved share.
-`signoff/pending` is empty. The partition is the layout of runs 8 to 13; the top is run
+Its pending list was empty. The partition is the layout of runs 8 to 13; the top is run
 13's rebuild (the lockup latches behind pair 5 clocked by a buffer of their own, the
 repair stage's in-session retry after DRT-1231) and its kit-update ECO of run 14. Both tops
 then pass a stage that draws the clock trunk's M6 and M7 wires at the minimum width, 32 nm,
@@ -35,108 +35,116 @@ Release 1.0 is commit 5d07351. Its top carries the 64 nm trunk wires on M6 and M
 the kit forbids, since the same rule of `flow/cts.tcl` built it; its sampled drc windows
 held no segment end, so its sign-off passed. This is reasoning from its flow; its layout
 was not read again.
-**Release 1.1** is in progress: the power recovery by clock gating of the
-specification's section *Power design*, as a drop-in for release 1.0.1 that must draw at
-most 24.9 mW in a partition and 183.0 mW for the whole unit on the measured stream. It is
-built on the updated kit from synthesis, with one set of hand-off views: synthesis, the
-timing of every layout stage and the final extraction read the kit update's Liberty
-without the banned cells and its raised wire capacitance, as sign-off's corners do, and
-there is no kit-update ECO. The outline, every pin and every macro stay as in release
-1.0.1, and `make signoff` compares them with release 1.0.1's list (`runs/dropin_1.0.1.txt`).
-The RTL adds 106 clock gates to each partition and 106 at the top (framing flag memories,
-the lanes' data stages, the row engine's stages, the register bus, configuration and
-enable-held groups, and the event counters). On the locked testbench it passes every bench
-run with the same results as release 1.0.1, the reset simulation, the alignment assertions,
-coverage (partition 99.7% of lines and 98.3% of branches, top 97.0% and 96.0%) and the
-mutant thresholds (partition 100% and 95% of control mutants, top 90% and 90%), in CI on a
-clean clone of commit 95fdb39. So far only the partition has been built, through its clock
-tree (run 16). Release 1.1 is not signed off. Release 1.0.1, with its closed and updated views, its kit-update ECO and
-its sign-off configurations, stays buildable at its own commit: check out 3208498 and run
-`make signoff NUM_CORES=10` and `make signoff-frozen NUM_CORES=10` there.
+**The current design** (run 17) mends the transmit lane's plain words: a Sync or
+Scrambler State word is sent plain and loads the transmit scrambler only where the receive
+lane passed it plain, so a line error in a word that the receive lane descrambled reaches the
+far end as it came (specification, *Row word*, *Framing rules* and *Transmit scrambler*). It
+is built on the updated kit from synthesis, with one set of hand-off views: synthesis, the
+timing of every layout stage and the final extraction read the kit update's Liberty without
+the banned cells and its raised wire capacitance, as sign-off's corners do, and there is no
+kit-update ECO. The outline, every pin and every macro stay as in release 1.0.1, and
+`make signoff` compares them with release 1.0.1's list (`runs/dropin_1.0.1.txt`). The
+partition carries 103 clock gates of the power recovery of the specification's section
+*Power design* (framing flag memories, the lanes' data stages, read data, enable-held
+groups and the event counters), with its register port on the free clock. The top keeps
+release 1.0.1's registers on the free clock apart from its ten event counters' gates,
+because its clock trunk did not balance the row engine's gates (run 17); the power targets
+of that section (24.9 mW a partition and 183.0 mW for the unit) are not pursued in this
+build.
 
-`make signoff NUM_CORES=10`
-(run 10) gave SIGNOFF PASS for both levels after the kit update (`liu_lane_pair_eco`, 30
-checks, and `liu_top_eco`, 31 checks), with power and drop over the whole workload run,
-and every own check passed; the closed design passed its whole sign-off too (the
-partition in run 8, the top in run 9). After it, the repair rounds of the layout flow are
-started by make (commit 0231fec, run 11), power and static drop are judged on the measured
-stream (commit 8ca041c, run 12), and both partition levels were signed off on that window
-(run 13). A top rebuild does not repeat byte for byte across machines where its repair
-stage fell back to a full reroute after DRT-1231 (a rebuild of release 1.0 from a clean
-checkout elsewhere passed sign-off with other figures); the repair stage now retries such
-a route in its own session first, which has not yet run.
+At the build of run 17 (`make` at 8 threads, then `signoff run` of each level with
+`--record` and `make signoff-checks`), the partition gave SIGNOFF PASS (28 checks; setup +2.1 ps at SS, hold +3.8 ps
+at FF, 26.46 mW, static drop 0.441%). The top failed two checks of 29: setup at SS by
+25.9 ps on 3 of 23,324 endpoints (`u_reg_master/reg_wdata[56]` to `g_channel[5].u_data` and
+two more register-bus paths) and signal slew on 17 pins (worst 669 ps against 320, at the
+scan enable of ten row-engine flops behind two buffers that the routed repair had added). The
+rest passed, with hold +5.7 ps at FF, 198.51 mW for the whole unit and a static drop of
+1.705% on VDD and 2.043% on VSS. Of the own checks, flat timing fails setup at SS by 206.4 ps on one
+path into pair 0's `row_in` register, and the others pass. This build is therefore not
+signed off. The pending list is `tb/pending`, the locked list, whose one row `*` lets any
+item stand open while the layout is rebuilt; the misses and their figures are under *Open*.
+
+Release 1.0.1, with its closed and updated views, its kit-update ECO and its sign-off
+configurations, stays buildable at its own commit: check out 3208498 and run
+`make signoff NUM_CORES=10` and `make signoff-frozen NUM_CORES=10` there. Its ECO scripts,
+the closed top's trunk-width stage and the two ECO sign-off configurations are kept in
+`eco/release_1.0.1/`, outside the build and CI; they run at commit 3208498.
+
 The RTL is frozen at commit 3d87820. After it, an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. Figures below name their run, and the
 records are in `runs/`.
 
 ## Targets and results
 
-Figures are those of release 1.0.1 after the kit update (run 15 at 3208498, equal to run
-14's), unless the row says otherwise. Release 1.1 has figures only from its partition's
-placement and tree stage (run 16).
+Figures are those of run 17, from `signoff run` of each level on its build, unless the row
+says otherwise. Release 1.0.1's figures are in its run 15 record.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 941 ps, WNS >= 0 | partition +13.4 ps; top +11.1 ps; flat across both levels +11.1 ps | runs 14, 15 |
-| hold at FF, 8 ps | >= 0 | partition +9.3 ps; top +6.2 ps at FF, +27.5 ps at SS; flat across both levels +6.2 ps at FF, +25.4 ps at SS | runs 14, 15 |
-| stream rate, workload bench run | >= 608.9 Gb/s | 609.07 Gb/s; all 12 bench runs pass, 16 of 16 items (top), 15 of 15 (partition) | runs 14, 15 |
-| coverage | 90% of lines and branches | partition 99.6% and 98.1%, top 96.6% and 95.6% | runs 14, 15 |
-| mutants caught | 85% of 30, 70% of 20 control | partition 96.7% and 100%, top 93.3% and 95% | runs 14, 15 |
-| outline | strip 5 to 1 | top die 770.904 x 158.760 um, 4.86 to 1 | runs 6 to 10 |
-| partition utilisation (routed) | 54% | 53.9% at 100.872 x 150.12 um | run 10 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 941 ps, WNS >= 0 | partition +2.1 ps; top -25.9 ps on 3 of 23,324 endpoints, all register-bus paths; flat across both levels -206.4 ps at SS on one endpoint, `u_row_engine/t6_inverted_words[92]` into pair 0's `row_in` register, whose wire from the top's driver to the partition's first hold buffer reads 588.7 ps and 1,769 ps of slew flat | run 17 |
+| hold at FF, 8 ps | >= 0 | partition +3.8 ps; top +5.7 ps at FF, +28.8 ps at SS; flat across both levels +5.7 ps at FF, +23.8 ps at SS | run 17 |
+| stream rate, workload bench run | >= 608.9 Gb/s | 609.07 Gb/s; all 12 bench runs pass, 16 of 16 items (top), 15 of 15 (partition) | run 17 |
+| coverage | 90% of lines and branches | partition 99.7% and 98.3%, top 96.7% and 95.8% | run 17 |
+| mutants caught | 85% of 30, 70% of 20 control | partition 100% and 100%, top 86.7% and 95% | run 17 |
+| outline | strip 5 to 1 | top die 770.904 x 158.760 um, 4.86 to 1 (as release 1.0.1, checked by the drop-in list) | run 17 |
+| partition utilisation (routed) | 54% | 54.02% at 100.872 x 150.12 um | run 17 |
 | top channels | <= 12 um | 8.424 um | run 10 |
-| SLVT share per level | <= 28% | partition 727 of 50,157 cells (1.45%); top 15 of 72,773 (0.02%) | runs 14, 15 |
-| signal slew | 320 ps | 0 pins over at both levels; worst 296.1 ps (partition) and 317.6 ps (top) at SS | runs 14, 15 |
-| clock slew at TT | 60 ps | partition 47.3 ps; top 34.7 ps | runs 14, 15 |
-| cells, whole unit | about 137,000 | 315,741 at synthesis (44,501 per partition, 48,735 top, run 2); 292,015 logic cells at sign-off, buffers and ties aside (run 10) | runs 2, 10 |
-| static IR drop, on the measured stream | 0.5% partition, 2.5% top | partition VDD 0.478%, VSS 0.360%; top VDD 1.886%, VSS 2.261% (whole run, release 1.0: 1.443%, 1.729%) | runs 13, 14 |
-| DRC and LVS | clean | clean at all four configurations with the 32 nm trunk (run 15); before it, the top with the 64 nm trunk had one M6.W.3 marker and a 96 nm try 26 M6 spacing misses (run 14); LVS clean, 0 opens and shorts (the deck on sampled windows) | runs 14, 15 |
-| partition clock insertion at SS | about 150 ps | 214.9 ps mean at the registers, 200.5 ps in the timing view (closed layout, which the ECO left unchanged) | run 8 |
-| top clock insertion at SS | balanced to the partitions | registers 435 to 490 ps, partition registers 456 to 488 ps (flow, closed layout) | run 9 |
-| power at TT, measured stream of the workload run | release 1.1: partition <= 24.9 mW, whole unit <= 183.0 mW | 1.1 not yet measured; 1.0.1: partition 29.30 mW after the kit update, 29.04 mW closed; whole unit 215.29 mW after the kit update, 213.18 mW closed (whole run, release 1.0: 22.44 and 159.65 mW) | runs 13, 14 |
-| kit update | no banned cell | 1.1: 0 in the partition's synthesis; 1.0.1: 0 at both levels, with 100% of the partition's 50,161 instances and 100.00% of the top's 72,777 unmoved by its ECO | runs 14, 15 |
-| drop-in for 1.0.1 | outline, pins and macros unchanged | 1.1 partition: all 758 lines of its list equal after placement and after the tree stage; top not built | run 16 |
-| row loop | <= 8 cycles | 7 register stages, also checked in CI | run 10 |
+| SLVT share per level | <= 28% | top 11 of 62,390 placed cells (0.02%); partition 1,121 of 47,158 (2.4%) | run 17 |
+| signal slew | 320 ps | partition 0 pins over; top 17 pins over, worst 669 ps | run 17 |
+| clock slew at TT | 60 ps | partition 56.0 ps; top 30.1 ps | run 17 |
+| cells, whole unit | about 137,000 | 319,337 at synthesis (45,028 per partition, 49,169 top); 294,892 logic cells at sign-off, buffers and ties aside | run 17 |
+| static IR drop, on the measured stream | 0.5% partition, 2.5% top | partition 0.441%; top VDD 1.705%, VSS 2.043% | run 17 |
+| DRC and LVS | clean | drc 3 of 3 and LVS 7 of 7 at both levels (the deck on sampled windows) | run 17 |
+| partition clock insertion at SS | about 150 ps | registers at 215.0 to 264.8 ps, mean 242.9 ps (flow); 226.2 ps at sign-off | run 17 |
+| top clock insertion at SS | balanced to the partitions | registers 499.6 to 557.7 ps (flow) | run 17 |
+| power at TT, measured stream of the workload run | no limit in this build; release 1.1's 24.9 mW and 183.0 mW deferred | partition 26.46 mW (5.31 mW clock); whole unit 198.51 mW (release 1.0.1: 29.30 and 215.29 mW) | run 17 |
+| kit update | no banned cell | 0 of 47,162 partition and 62,396 top instances | run 17 |
+| drop-in for 1.0.1 | outline, pins and macros unchanged | all 2,811 lines of release 1.0.1's list equal at both levels | run 17 |
+| row loop | <= 8 cycles | 7 register stages, also checked in CI | run 17 |
 
 Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
 
 ## Open
 
-* Release 1.1 has been built only through the partition's tree stage (run 16). There it
-  stands at 55.6% of its core (8,115 um2), above the 7,814 to 7,959 um2 that the routed 54%
-  target leaves: the gated tree has 858 buffers against 494, with 57 ps between the earliest
-  and the latest register at SS against 28 ps, and more hold buffers follow from it. Its
-  mean register arrival rose from 229.0 to 263.0 ps at SS, away from the planned 150 ps.
-* The partition's three register-port gates miss setup on their enable from `reg_sel` by
-  up to 30.4 ps after the tree stage, and by 41.1 ps with the counters' gates (flow,
-  placement parasitics, run 16). They hold 76 flops that never change in the stream (about
-  0.1 mW), so the port register should stay on the free clock or take a registered strobe.
-* With the counters' gates the partition's tree stage inserted 2,670 hold buffers and left
-  it at 55.8% before routing (run 16): the gated and free branches that talk to each other
-  are not balanced through the gates yet.
-* The routed repair stage's changes (no `repair_design` in its first round, slew repaired
-  to 304 ps), the retry after DRT-1231 in the same session and the clock trunk at the
-  layers' minimum width from the tree stage on have not yet run on a routed layout.
-* `runs/signoff.csv` holds release 1.0.1's figures under `liu_lane_pair` and `liu_top`, and
-  release 1.1 is meant to move the power figures, so its first whole sign-off will need
-  `SIGNOFF_FLAGS=--record`; the `_eco` rows belong to release 1.0.1.
-* Sign-off's drc reads 250 of the top's 1,248 windows, so the trunk segment ends of release
-  1.0's top outside them were not seen; release 1.0.1's tops draw the trunk at 32 nm
-  (run 15).
-* Surviving mutants of release 1.1's RTL (CI at 95fdb39): top 17 is a high counter bit
-  (`base[16]`) that needs 65,536 events, as in release 1.0.1. Top 90 (control) sets bit 8
-  of pair 5's register port in a counter's clear decode, and the testbench does not clear
-  that counter through such an address, so it is a listed miss. Top 15 and 94 and partition
-  100 change only a gate's reset term in front of registers that have no reset, so the gate
-  opens or closes in reset with nothing to observe. Top 21 inverts the clock of one flag
-  memory gate, which moves the word's write by half a cycle with the same data and cannot
-  be seen in a simulation without delays. Release 1.0.1's survivors were partition 14 and
-  top 19 (counter bits) and top 15 and 108 (reasoning in
-  `runs/run6_repair_and_whole_signoff.rst`).
+* The top is not signed off (run 17). Setup at SS misses by 25.9 ps on three register-bus
+  endpoints (`reg_wdata[56]` to `g_channel[5].u_data`, `u_reg_master/reg_wdata[53]`,
+  `g_channel[5].u_data/q[29]`), and 17 pins are over the 320 ps slew limit, ten of them the
+  scan enable of row-engine flops behind two `BUFx4f` that the routed repair inserted on
+  nets of about 116 um. Each repair round met setup on its estimates and the reroute of the
+  nets that it touched gave the slack back (rounds at -42.4, -123.5, -2.5 and -25.9 ps). A
+  fourth round for setup alone with a 30 ps margin, tried in a scratch copy, sized 15 cells
+  but its incremental detailed route kept one M1 short between a signal and a clock padding
+  net through 64 iterations; it is not in the flow.
+* Flat timing fails at SS (own check, run 17): -206.4 ps on one path from the row engine's
+  T6 into pair 0's `row_in` register, where the wire from the top's `BUFx12` through the
+  partition pin to the partition's first input hold buffer carries 95 fF and 1,769 ps of
+  slew. Neither level's own sign-off sees it: the partition's input is driven by the SDC's
+  driving cell, and the top sees the partition's view. Hold flat passes (+5.7 ps at FF).
+* The partition's margins are thin: setup +2.1 ps at SS and hold +3.8 ps at FF at sign-off,
+  clock slew 56.0 ps at TT against 60 ps.
+* The power recovery of the specification's section *Power design* is not complete. The
+  partition's gates are built (26.46 mW against 29.30 mW in release 1.0.1, target 24.9 mW),
+  the top's row-engine, register-bus and configuration gates are not (the top's trunk did
+  not balance them), and the design review's rows P1 to P5 stay open.
+* A descrambled word that reads as a Scrambler State word is now covered whole by the
+  transmit CRC32, so a receiver that finds the state field by block type counts one CRC32
+  error in that metaframe (seen in the damaged_state_type and control_read_as_state runs,
+  printed, not judged). A descrambled word that reads as a Diagnostic word still gets a
+  CRC32 in bits 31:0, as before.
+* The four line-error runs, sync_miss and counter_clear are extra bench runs: the bench
+  check takes only the twelve runs of the designs' JSON, and sign-off notes that at a
+  release the top's mutants by those twelve alone are 83.3% of all.
+* Surviving mutants (CI at 03f4c1c): top 18 is a high counter bit (`base[16]`) that needs
+  65,536 events. Top 16, 27 and 94 change only a gate's reset term in front of registers
+  that have no reset, and top 21 inverts the clock of one flag memory gate, which moves the
+  word's write by half a cycle with the same data; none can be seen in a simulation without
+  delays.
+* Sign-off's drc reads a sample of each die's windows (36 of 176 in the partition).
 * The alignment assertions (`scripts/align_assert.sh`) never see two restarts near the
   16-cycle holdoff: the closest pair in the twelve bench runs is 40 cycles apart, across a
   core reset, and within one alignment 92. A holdoff shortened to 4 cycles alone passes
   them, so its bad case also counts overflows of a stale epoch.
+* The hand-off views of this build were not written (`make views`).
 
 ## Hand-off views
 
@@ -174,11 +182,11 @@ failing on a bad case under `tests/cases/`, in CI unless the case needs a routed
 | scan shift through every chain of a written netlist | `scripts/scan_flush.sh` | CI (placed partition), `make signoff` (both levels) |
 | row loop within 8 cycles | `scripts/check_row_loop.py` | CI |
 | floorplan and scan plan of the placed partition | `scripts/check_floorplan.tcl` | CI |
-| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff`; passed on release 1.0.1 (hold +25.4 ps at SS, +6.2 ps at FF, run 14) |
-| no cell banned by the kit update in a final netlist | `scripts/check_banned.py` | CI (bad case), `make signoff`; 0 at both levels of release 1.0.1 (run 14) |
+| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff`; on run 17 it fails setup at SS (-206.4 ps, one endpoint) and passes the other three (hold +23.8 ps at SS, +5.7 ps at FF) |
+| no cell banned by the kit update in a final netlist | `scripts/check_banned.py` | CI (bad case), `make signoff`; 0 at both levels (run 17) |
 | drop-in: both levels' die and core, every pin shape and every macro (master, origin, orientation) as in release 1.0.1's list `runs/dropin_1.0.1.txt` | `scripts/dropin.sh` | CI (bad case), `make signoff` |
 | routed utilisation, channels, aspect, SLVT share | `scripts/check_layout.tcl` | `make signoff` |
-| hold optimism of the partition's Liberty views against its own timing at SS and FF, at the largest clock slew that the routed top gives the six partition pins (`scripts/partition_pin_slew.tcl`; it fails when that figure cannot be read), within the top flow's margins in `constraints/liu_top.func.sdc` | `scripts/view_margins.sh` | `make signoff`; its bad case needs the routed partition, so it runs by hand; release 1.0.1 at SS with its top's 27.0 ps: least output ratio 0.890 for a derate of 0.86, largest input excess 19.9 ps of 26 ps (run 16) |
+| hold optimism of the partition's Liberty views against its own timing at SS and FF, at the largest clock slew that the routed top gives the six partition pins (`scripts/partition_pin_slew.tcl`; it fails when that figure cannot be read), within the top flow's margins in `constraints/liu_top.func.sdc` | `scripts/view_margins.sh` | `make signoff`; its bad case needs the routed partition, so it runs by hand; run 17 at SS with its top's 20.5 ps: least output ratio 0.904 for a derate of 0.86, largest input excess 23.3 ps of 26 ps; at FF 0.908 and 13.5 ps |
 
 ## Tools
 
