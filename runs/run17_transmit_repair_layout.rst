@@ -205,11 +205,13 @@ at SS:
    PASS flat timing func FF   (hold +5.7 ps)
    PASS flat timing shift SS, shift FF
 
-The failing path runs from ``u_row_engine/t6_inverted_words[92]`` through a ``BUFx12`` at
-the top to pair 0's first input hold buffer (``u_pair0/hold5389``, a ``BUFx2``), on a wire
-of 95.1 fF that reads 588.7 ps and 1,769 ps of slew flat. The partition's own sign-off drives
-that input with the SDC's driving cell and the top times the partition by its view, so
-neither sees it.
+The failing path runs from ``u_row_engine/t6_inverted_words[92]`` through ``place10693``, a
+``BUFx12`` at the top, to pair 0's pin ``row_in_b[25]``. That row-bus net carries 93.6 fF
+in both the flow's and sign-off's extraction and reads 588.7 ps of wire delay and 1,769 ps
+of slew at the pin; inside the partition its first hold buffer (``hold5389``) stands 6.8 um
+from the pin. The top's sign-off did not list the pin among its slew misses and times the
+path by the partition's view, and the partition's own sign-off drives the input with the
+SDC's driving cell, so neither sees it.
 
 Not run or not done
 -------------------

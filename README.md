@@ -81,7 +81,7 @@ says otherwise. Release 1.0.1's figures are in its run 15 record.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 941 ps, WNS >= 0 | partition +2.1 ps; top -25.9 ps on 3 of 23,324 endpoints, all register-bus paths; flat across both levels -206.4 ps at SS on one endpoint, `u_row_engine/t6_inverted_words[92]` into pair 0's `row_in` register, whose wire from the top's driver to the partition's first hold buffer reads 588.7 ps and 1,769 ps of slew flat | run 17 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 941 ps, WNS >= 0 | partition +2.1 ps; top -25.9 ps on 3 of 23,324 endpoints, all register-bus paths; flat across both levels -206.4 ps at SS on one endpoint, `u_row_engine/t6_inverted_words[92]` into pair 0's `row_in` register, whose row-bus wire at the top reads 588.7 ps and 1,769 ps of slew at the partition pin | run 17 |
 | hold at FF, 8 ps | >= 0 | partition +3.8 ps; top +5.7 ps at FF, +28.8 ps at SS; flat across both levels +5.7 ps at FF, +23.8 ps at SS | run 17 |
 | stream rate, workload bench run | >= 608.9 Gb/s | 609.07 Gb/s; all 12 bench runs pass, 16 of 16 items (top), 15 of 15 (partition) | run 17 |
 | coverage | 90% of lines and branches | partition 99.7% and 98.3%, top 96.7% and 95.8% | run 17 |
@@ -116,10 +116,12 @@ Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
   but its incremental detailed route kept one M1 short between a signal and a clock padding
   net through 64 iterations; it is not in the flow.
 * Flat timing fails at SS (own check, run 17): -206.4 ps on one path from the row engine's
-  T6 into pair 0's `row_in` register, where the wire from the top's `BUFx12` through the
-  partition pin to the partition's first input hold buffer carries 95 fF and 1,769 ps of
-  slew. Neither level's own sign-off sees it: the partition's input is driven by the SDC's
-  driving cell, and the top sees the partition's view. Hold flat passes (+5.7 ps at FF).
+  T6 into pair 0's `row_in` register. The top's row-bus net from `place10693` (a `BUFx12`)
+  to pair 0's pin `row_in_b[25]` carries 93.6 fF and reads 588.7 ps of wire delay and
+  1,769 ps of slew at the pin; the partition's first hold buffer stands 6.8 um inside. The
+  top's sign-off did not list that pin among its slew misses and times the path by the
+  partition's view, and the partition's own sign-off drives the input with the SDC's
+  driving cell, so neither sees it. Hold flat passes (+5.7 ps at FF).
 * The partition's margins are thin: setup +2.1 ps at SS and hold +3.8 ps at FF at sign-off,
   clock slew 56.0 ps at TT against 60 ps.
 * The power recovery of the specification's section *Power design* is not complete. The
