@@ -216,7 +216,8 @@ SDC's driving cell, so neither sees it.
 Not run or not done
 -------------------
 
-* The hand-off views (``make views``) were not written.
+* ``make views NUM_CORES=4`` wrote both levels' hand-off views after sign-off; they were not
+  read again.
 * The partition was signed off twice on the same build: once with the four line-error runs
   as extra bench runs (PASS apart from the record of the moved figures) and, with
   ``--record``, once more with the sync_miss and counter_clear runs added.

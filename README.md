@@ -146,12 +146,12 @@ Figures rest on the typical-only SRAM Liberty, taken with a 10% derate.
   16-cycle holdoff: the closest pair in the twelve bench runs is 40 cycles apart, across a
   core reset, and within one alignment 92. A holdoff shortened to 4 cycles alone passes
   them, so its bad case also counts overflows of a stale epoch.
-* The hand-off views of this build were not written (`make views`).
 
 ## Hand-off views
 
 `make views` writes one set of views of each level into `build/views/<level>`, from the
-build on the updated kit. Each Liberty view is written in an OpenROAD session of its own,
+build on the updated kit; it wrote both levels' views of run 17's build (`make views
+NUM_CORES=4`). Each Liberty view is written in an OpenROAD session of its own,
 from an SDC without `set_driving_cell`. Chip integration notes are in
 `doc/integration.rst`.
 
