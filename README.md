@@ -61,8 +61,8 @@ scan enable of ten row-engine flops behind two buffers that the routed repair ha
 rest passed, with hold +5.7 ps at FF, 198.51 mW for the whole unit and a static drop of
 1.705% on VDD and 2.043% on VSS. Of the own checks, flat timing fails setup at SS by 206.4 ps on one
 path into pair 0's `row_in` register, and the others pass. This build is therefore not
-signed off. The pending list is `tb/pending`, the locked list, whose one row `*` lets any
-item stand open while the layout is rebuilt; the misses and their figures are under *Open*.
+signed off. The pending list is `tb/pending`: the locked row `*`, and one row with its figure
+for each miss (the top's `slack` and `electrical`, and the own check `flat_timing`).
 
 Release 1.0.1, with its closed and updated views, its kit-update ECO and its sign-off
 configurations, stays buildable at its own commit: check out 3208498 and run
@@ -77,7 +77,9 @@ records are in `runs/`.
 ## Targets and results
 
 Figures are those of run 17, from `signoff run` of each level on its build, unless the row
-says otherwise. Release 1.0.1's figures are in its run 15 record.
+says otherwise. Run 17 built the RTL of commit 73e5cff with the flow of commit 4acffa1; the
+partition's sign-off ran on the configuration of commit 03f4c1c and the top's on that of
+commit 694bd93, whose extra bench runs differ only by sync_miss and counter_clear. Release 1.0.1's figures are in its run 15 record.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
