@@ -77,9 +77,8 @@ records are in `runs/`.
 ## Targets and results
 
 Figures are those of run 17, from `signoff run` of each level on its build, unless the row
-says otherwise. Run 17 built the RTL of commit 73e5cff with the flow of commit 4acffa1; the
-partition's sign-off ran on the configuration of commit 03f4c1c and the top's on that of
-commit 694bd93, whose extra bench runs differ only by sync_miss and counter_clear. Release 1.0.1's figures are in its run 15 record.
+says otherwise. Run 17 built the RTL of commit 73e5cff with the flow of commit 4acffa1;  both
+levels' sign-off ran on the configuration of commit 03f4c1c. Release 1.0.1's figures are in its run 15 record.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
