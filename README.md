@@ -91,7 +91,7 @@ RTL. Release 1.0.1's figures are in its run 15 record.
 | mutants caught | 85% of 30, 70% of 20 control | partition 100% and 100%, top 86.7% and 95% | run 18 |
 | outline | strip 5 to 1 | top die 770.904 x 158.760 um, 4.86 to 1 (as release 1.0.1, checked by the drop-in list) | run 18 |
 | partition utilisation (routed) | 54% | 54.02% at 100.872 x 150.12 um | run 17 |
-| top channels | <= 12 um | 8.424 um | run 10 |
+| top channels | <= 12 um | 8.424 um between partitions, 10.800 um at both die edges; bands south and north of the partitions 4.320 um | run 18 |
 | SLVT share per level | <= 28% | top 12 of 62,536 placed cells (0.02%); partition 1,121 of 47,158 (2.4%) | run 18 (partition run 17) |
 | signal slew | 320 ps | partition 0 pins over; top 0 pins over, partition pins included, worst 302.7 ps at SS | run 18 |
 | clock slew at TT | 60 ps | partition 56.0 ps; top 28.9 ps | run 18 |
@@ -179,9 +179,9 @@ failing on a bad case under `tests/cases/`, in CI unless the case needs a routed
 | four-state reset simulation (Icarus), no control output unknown after reset | `scripts/reset_sim.sh` | CI, `make signoff` |
 | alignment assertions bound into the twelve bench runs: no FIFO read while empty, restarts at least 16 cycles apart and never with a read | `scripts/align_assert.sh` | CI |
 | scan shift through every chain of a written netlist | `scripts/scan_flush.sh` | CI (placed partition), `make signoff` (both levels) |
-| row loop | <= 8 cycles | 7 register stages, also checked in CI | run 18 |
+| row loop within 8 cycles | `scripts/check_row_loop.py` | CI, `make signoff` |
 | floorplan and scan plan of the placed partition | `scripts/check_floorplan.tcl` | CI |
-| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff`; run 18: setup +19.9 ps at SS, hold +22.4 ps at SS and +5.2 ps at FF (run 17 failed setup at SS by 206.4 ps) |
+| flat timing across the hierarchy, SS and FF, both modes | `scripts/flat_timing.sh` | `make signoff`; run 18: setup +19.9 ps at SS, hold +22.4 ps at SS and +5.2 ps at FF |
 | no cell banned by the kit update in a final netlist | `scripts/check_banned.py` | CI (bad case), `make signoff`; 0 at both levels (run 18) |
 | drop-in: both levels' die and core, every pin shape and every macro (master, origin, orientation) as in release 1.0.1's list `runs/dropin_1.0.1.txt` | `scripts/dropin.sh` | CI (bad case), `make signoff` |
 | routed utilisation, channels, aspect, SLVT share | `scripts/check_layout.tcl` | `make signoff` |
